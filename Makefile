@@ -30,6 +30,7 @@ dfe_lane_MACRO_GDS := $(SRAM_GDS)
 dfe_lane_FLOORPLAN := $(SCRIPTS)/floorplan_lane.tcl
 dfe_lane_PDN := $(SCRIPTS)/pdn_lane.tcl
 dfe_lane_CHAINS := $(SCRIPTS)/chains_lane.tcl
+dfe_lane_PLACE := $(SCRIPTS)/place.tcl
 dfe_lane_CTS := $(SCRIPTS)/cts.tcl
 dfe_lane_GROUTE := $(SCRIPTS)/groute.tcl
 dfe_lane_FINAL := $(SCRIPTS)/final.tcl
@@ -44,9 +45,14 @@ bethel_dfe_MACRO_GDS := $(LANE)/6_final.gds
 bethel_dfe_FLOORPLAN := $(SCRIPTS)/floorplan_top.tcl
 bethel_dfe_PDN := $(SCRIPTS)/pdn_top.tcl
 bethel_dfe_CHAINS := $(SCRIPTS)/chains_top.tcl
+bethel_dfe_PLACE := $(SCRIPTS)/place_top.tcl
 bethel_dfe_CTS := $(SCRIPTS)/cts_top.tcl
 bethel_dfe_GROUTE := $(SCRIPTS)/groute_top.tcl
 bethel_dfe_FINAL := $(SCRIPTS)/final.tcl
+
+# The top's wire estimates take sign-off's capacitance scale at each corner
+# (flow/scripts/rc_top.tcl); the lane keeps the kit's values
+bethel_dfe_RC := $(SCRIPTS)/rc_top.tcl
 
 # Functional constraints, or a clock of the flow's own until they exist
 sdc = $(firstword $(wildcard constraints/$(1)_func.sdc) $(BUILD)/$(1)/clock.sdc)
@@ -56,7 +62,7 @@ level_env = LEVEL=$(1) DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc
 	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_LIBS="$($(1)_SYNTH_LIBS)" \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
 	MACRO_LIBS_TYP="$($(1)_MACRO_LIBS_TYP)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_GDS="$($(1)_MACRO_GDS)" \
-	CHAINS_TCL=$($(1)_CHAINS)
+	CHAINS_TCL=$($(1)_CHAINS) $(if $($(1)_RC),SET_RC=$($(1)_RC) KIT_SET_RC=$(SET_RC))
 
 # Run a tool into its log, and show the log's end if it fails. A constraint
 # whose object is not found is only a warning to OpenSTA, so fail on it here.
@@ -121,18 +127,18 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp $(BUILD)/%/2_floorplan.odb
 
 # Global placement, scan chains and timing at the slow corner
 $(BUILD)/%/4_place.stamp: FORCE | $(BUILD)/%/3_pdn.odb
-	@$(call stamp,$@,$(BUILD)/$*/3_pdn.odb $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.tcl $($*_CHAINS) $(SCRIPTS)/load.tcl flow/settings.mk $($*_MACRO_LIBS_SLOW))
+	@$(call stamp,$@,$(BUILD)/$*/3_pdn.odb $($*_PLACE) $(SCRIPTS)/scan.tcl $($*_CHAINS) $(SCRIPTS)/load.tcl flow/settings.mk $($*_MACRO_LIBS_SLOW) $($*_RC))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp $(BUILD)/%/3_pdn.odb
 	@echo "placement: $*"
-	@$(call run,$(call level_env,$*) $(OPENROAD) $(SCRIPTS)/place.tcl,$(BUILD)/$*/logs/4_place.log)
+	@$(call run,$(call level_env,$*) $(OPENROAD) $($*_PLACE),$(BUILD)/$*/logs/4_place.log)
 	@cat $(BUILD)/$*/reports/4_place_summary.txt
 	@$(call run,$(call level_env,$*) MODE=bist MODE_SDC=constraints/$*_bist.sdc $(OPENROAD) $(SCRIPTS)/mode_timing.tcl,$(BUILD)/$*/logs/4_place_bist.log)
 	@cat $(BUILD)/$*/reports/4_place_bist_summary.txt
 
 # Clock tree and timing repair
 $(BUILD)/%/5_cts.stamp: FORCE | $(BUILD)/%/4_place.odb
-	@$(call stamp,$@,$(BUILD)/$*/4_place.odb $($*_CTS) $(SCRIPTS)/load.tcl flow/settings.mk $($*_MACRO_LIBS_SLOW) $($*_MACRO_LIBS_FAST))
+	@$(call stamp,$@,$(BUILD)/$*/4_place.odb $($*_CTS) $(SCRIPTS)/load.tcl flow/settings.mk $($*_MACRO_LIBS_SLOW) $($*_MACRO_LIBS_FAST) $($*_RC))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp $(BUILD)/%/4_place.odb
 	@echo "clock tree: $*"
@@ -141,7 +147,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp $(BUILD)/%/4_place.odb
 
 # Global route and antenna repair
 $(BUILD)/%/6_groute.stamp: FORCE | $(BUILD)/%/5_cts.odb
-	@$(call stamp,$@,$(BUILD)/$*/5_cts.odb $($*_GROUTE) $(SCRIPTS)/load.tcl flow/settings.mk)
+	@$(call stamp,$@,$(BUILD)/$*/5_cts.odb $($*_GROUTE) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC))
 
 $(BUILD)/%/6_groute.odb: $(BUILD)/%/6_groute.stamp $(BUILD)/%/5_cts.odb
 	@echo "global route: $*"
@@ -150,7 +156,7 @@ $(BUILD)/%/6_groute.odb: $(BUILD)/%/6_groute.stamp $(BUILD)/%/5_cts.odb
 
 # Detailed route, antenna repair and fill
 $(BUILD)/%/7_route.stamp: FORCE | $(BUILD)/%/6_groute.odb
-	@$(call stamp,$@,$(BUILD)/$*/6_groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/load.tcl flow/settings.mk)
+	@$(call stamp,$@,$(BUILD)/$*/6_groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC))
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.stamp $(BUILD)/%/6_groute.odb
 	@echo "detailed route: $*"
@@ -167,7 +173,7 @@ $(TOP)/6_final.odb: $(TOP)/7_route.spef
 
 # Final database, DEF and netlist, extracted timing, and the GDS
 $(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/7_route.odb
-	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk)
+	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp $(BUILD)/%/7_route.odb
 	@echo "final: $*"

@@ -146,6 +146,16 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - not run
      - 2848.32 x 1780.38
+   * - T7
+     - top, sign-off's slow wire load (capacitance 1.12), net weight 5, rebuffer chains removed
+     - the commit that follows
+     - placement with repair
+     - +0.098
+     - 0.000
+     - +0.228
+     - not run
+     - not run
+     - 2848.32 x 1780.38
    * - C1
      - top clock tree, lanes on the tree
      - before the commit that follows
@@ -267,4 +277,4 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not finished
      - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and R1, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and R1, each drawn by ``flow/scripts/picture.py`` from the DEF.

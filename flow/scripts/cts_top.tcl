@@ -238,6 +238,8 @@ foreach iterm $lane_pins {
 # case analysis that holds it in every mode keeps timing repair off the net,
 # which had a slew of 1.9 ns at the slow corner.
 set enable_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set enable_buffers {}
+set enable_sources {}
 foreach lane $lanes {
     set iterm [$lane findITerm mbist_bist_en]
     set source [$iterm getNet]
@@ -251,7 +253,39 @@ foreach lane $lanes {
     [$buffer findITerm X] connect $net
     $buffer setLocation [expr {[$box xMax] + round($::env(CHANNEL) * $dbu / 2)}] [$box yMin]
     $buffer setPlacementStatus PLACED
+    lappend enable_buffers $buffer
+    lappend enable_sources $source
 }
+
+# Drive the four lane buffers from one buffer beside the run register. The
+# wire from the register to them spans the lane column, and in shift mode,
+# where the case analysis is lifted, the register's output drove 348.6 fF at
+# the slow corner against the limit of 300 fF (run S1).
+if {[llength [lsort -unique $enable_sources]] != 1} {
+    error "cts: the lanes' BIST enables come from [llength [lsort -unique $enable_sources]] nets, not one"
+}
+set run_net [lindex $enable_sources 0]
+set run_driver ""
+foreach iterm [$run_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set run_driver $iterm
+    }
+}
+if {$run_driver eq ""} {
+    error "cts: no driver on the BIST enable net [$run_net getName]"
+}
+set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] bist_enable_drive]
+set drive_net [odb::dbNet_create $block bist_enable_drive_net]
+[$drive findITerm A] connect $run_net
+[$drive findITerm X] connect $drive_net
+foreach buffer $enable_buffers {
+    set iterm [$buffer findITerm A]
+    $iterm disconnect
+    $iterm connect $drive_net
+}
+$drive setLocation {*}[[$run_driver getInst] getLocation]
+$drive setPlacementStatus PLACED
+puts "cts: lane BIST enable buffers driven by bist_enable_drive beside [[$run_driver getInst] getName]"
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -6,12 +6,45 @@ set block [ord::get_db_block]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 
+# Leave the router the same share of each layer as at global routing
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# Estimate by placement the nets that the repair changes. Fillers are
+# removed first, because removing them later leaves the estimates stale
+# (EST-0104).
+remove_fillers
+estimate_parasitics -placement
+
+# Read a nominal SPEF with each corner's capacitance scale. Sign-off writes
+# the scale into the C_UNIT line of its own extraction, so each corner gets a
+# copy of the file with that line changed.
+proc read_scaled_spef {name} {
+    global results
+    foreach corner $::env(CORNERS) {
+        set scale [dict get $::rc_top::scale $corner]
+        set nominal [open $results/$name.spef]
+        set scaled [open $results/${name}_$corner.spef w]
+        while {[gets $nominal line] >= 0 && ![regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+            puts $scaled $line
+        }
+        if {[eof $nominal]} {
+            error "final: no C_UNIT line in $results/$name.spef"
+        }
+        puts $scaled "*C_UNIT [expr {$value * $scale}] $unit"
+        fcopy $nominal $scaled
+        close $nominal
+        close $scaled
+        read_spef -corner $corner $results/${name}_$corner.spef
+    }
+}
+
 # Report both corners on the routed wires, extracted in a session of their
 # own. Extraction in this session would leave the router's patches as
 # diagonal wires, which the ECO's detailed route refuses (DRT-1010).
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/7_route.spef
-}
+read_scaled_spef 7_route
 write_timing_summary 7_route
 
 # Note each instance's place and master, and each net's pins
@@ -31,12 +64,24 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair setup and hold on the extracted wires
-remove_fillers
+# Repair setup and hold on the extracted wires. On a routed design
+# repair_timing builds its buffer trees from the global routes stored in the
+# database, which no longer reach every pin after detailed routing and
+# antenna repair (RSZ-0074), and global_route skips every net that has
+# wires. The design is therefore reported as unrouted during the repair, so
+# that it builds Steiner trees from the placement.
+set start [clock seconds]
 global_route -start_incremental
+rename design_is_routed design_is_routed_kit
+proc design_is_routed {args} {
+    return 0
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+rename design_is_routed {}
+rename design_is_routed_kit design_is_routed
 detailed_placement
+puts "final: timing repair took [expr {[clock seconds] - $start}] s"
 
 # Destroy the wires of every net whose pins changed, moved or were resized,
 # so that the detailed router routes them afresh
@@ -92,9 +137,7 @@ puts "final: wrote $results/6_final.odb, 6_final.def and 6_final.v"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/6_final.spef
-}
+read_scaled_spef 6_final
 write_timing_summary 6_final
 report_clock_skew -setup -digits 3 > $reports/6_final_skew.txt
 report_clock_skew -hold -digits 3 >> $reports/6_final_skew.txt

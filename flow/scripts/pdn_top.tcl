@@ -48,9 +48,16 @@ foreach inst $lanes {
     }
 }
 
+# TopMetal2 strap width. TopMetal2 carries the north-south current from the
+# south buses, and in run S1 (8 um straps) the drop in the east region rose
+# almost linearly from 2.8 mV at the south edge to 9.4 mV at the north edge.
+# The top keeps TopMetal2 for power, so its straps are twice as wide, which
+# still leaves 9 um between a VDD and a VSS strap 25 um apart.
+set strap_width [expr {2 * $::env(TOP_STRAP_WIDTH)}]
+
 # Continue each net's columns at the same pitch over the west strip and the east region
 set pitch [expr {round($::env(STRAP_PITCH) * $dbu)}]
-set margin [expr {round(($::env(TOP_STRAP_WIDTH) / 2 + 2.0) * $dbu)}]
+set margin [expr {round(($strap_width / 2 + 2.0) * $dbu)}]
 foreach net {VDD VSS} {
     set found [lsort -unique -index 0 -integer [dict get $columns $net]]
     lassign [lindex $found 0] x0 x1
@@ -69,6 +76,37 @@ foreach net {VDD VSS} {
     puts "grid: $net has [llength $found] strap columns"
 }
 
+# Where a net's outermost column leaves more than half a pitch to the core's
+# edge, add one column half a pitch further out, if it stays a pair's spacing
+# from the other net's columns. In run S1 the last VSS column stood 100 um
+# from the east edge (the last VDD column 25 um), and the VSS drop rose by
+# 1.9 mV over that strip to the worst point of the die.
+set half [expr {$pitch / 2}]
+set pair [expr {round($::env(STRAP_PAIR) * $dbu)}]
+set extra [dict create VDD {} VSS {}]
+foreach net {VDD VSS} other {VSS VDD} {
+    set found [dict get $columns $net]
+    foreach {end step} [list 0 [expr {-$half}] end $half] {
+        lassign [lindex $found $end] x0 x1
+        set x0 [expr {$x0 + $step}]
+        set x1 [expr {$x1 + $step}]
+        if {$x0 < [$core xMin] + $margin || $x1 > [$core xMax] - $margin} {
+            continue
+        }
+        set clear 1
+        foreach column [dict get $columns $other] {
+            lassign $column y0 y1
+            if {abs(($y0 + $y1) / 2 - ($x0 + $x1) / 2) < $pair} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            dict lappend extra $net [list $x0 $x1]
+            puts [format "grid: %s column added at %.2f um, half a pitch beyond the last" $net [expr {double($x0 + $x1) / 2 / $dbu}]]
+        }
+    }
+}
+
 # Metal1 rails and TopMetal1 straps under the columns of each net. pdngen
 # leaves out the whole lane column, channels included.
 define_pdn_grid -name core -voltage_domains CORE
@@ -78,6 +116,15 @@ foreach net {VDD VSS} {
     set width [expr {double($x1 - $x0) / $dbu}]
     set offset [expr {double(($x0 + $x1) / 2 - [$core xMin]) / $dbu}]
     add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $width -pitch $::env(STRAP_PITCH) -offset $offset
+    foreach column [dict get $extra $net] {
+        lassign $column x0 x1
+        set offset [expr {double(($x0 + $x1) / 2 - [$core xMin]) / $dbu}]
+        add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $width -pitch $::env(STRAP_PITCH) \
+            -offset $offset -number_of_straps 1
+    }
+}
+foreach net {VDD VSS} {
+    dict set columns $net [lsort -index 0 -integer [concat [dict get $columns $net] [dict get $extra $net]]]
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
@@ -166,7 +213,7 @@ set buses [dict create VDD $vdd_bus VSS $vss_bus]
 # the same net lies beneath. pdngen draws TopMetal2 only east-west, so these
 # are written as special wires. A VSS strap stops short of the VDD bus and
 # reaches the VSS bus on the TopMetal1 strap under it.
-set strap [expr {round($::env(TOP_STRAP_WIDTH) * $dbu)}]
+set strap [expr {round($strap_width * $dbu)}]
 set top [$core yMax]
 foreach net {VDD VSS} {
     set db_net [$block findNet $net]

@@ -409,6 +409,8 @@ Every core and APB flip-flop is on a scan chain, and no chain mixes clocks. Ther
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``, with the test enable on ``scan_en``. Synchronizers are behind the wrapper ``sync_cell``, and the reset synchronizer behind ``reset_sync``.
 
+The RTL is frozen at commit 8641b6d, with 99.6% of lines and 98.9% of branches covered by the testbench. Any later change under ``rtl/`` must name its reason in its commit message, which is a timing or sign-off report, a design review finding or a failing test.
+
 Floorplan
 ---------
 

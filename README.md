@@ -33,6 +33,8 @@ The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at i
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | b1b8a15, run S1 |
 | flat timing across both levels (own script) | no negative slack | setup -0.644 ns (slow), hold -0.166 ns (fast); BIST enable 17.9 ns inside its guard | open | b1b8a15, `make flat-timing` |
 
+The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message.
+
 Run names refer to the run table in `runs/`. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates. Run S1 times the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together. The size of the top's own logic is 3.7 times the plan's first estimate. The specification's planned size is corrected to 58,000 cells, and the size check stays open against the locked limit, which was derived from that estimate. Every open item is listed in `signoff/pending`.
 
 ## Known weaknesses

@@ -24,6 +24,15 @@ The project's own checks were each seen to fail once on a bad input.
    * - scan shift
      - a netlist written from the lane's placed database before the flow renamed the chain's last net
      - chain 0 failed, because ``scan_out[0]`` was tied low
+   * - scan shift, top, in Verilator
+     - R1's top netlist with the buffers on ``scan_in[0]`` and ``scan_in[1]`` swapped
+     - ``chain 0: the output repeats scan_in[1] after 1469 flops``, ``chains hold 8884 flops, the netlists have 11821 scan flops``, ``SCAN SHIFT FAIL``, exit 1
+   * - scan shift, shortened chain
+     - R1's top netlist with ``u_apb.u_slave.prdata[2]`` bypassed in chain 8
+     - ``chain 8: 75 flops``, ``chains hold 11820 flops, the netlists have 11821 scan flops``, exit 1
+   * - scan shift, inverted chain
+     - the lane's final netlist with an inverter added in chain 0
+     - ``chain 0: 761 flops, inverting``, exit 1
    * - floorplan check, utilization of the top's regions
      - the top's clock-tree database of run C5 with a limit of 40%
      - ``FAIL utilization/east_region: 70.4% of 1.430 mm2 of rows, at most 40``, exit 1
@@ -40,4 +49,4 @@ The project's own checks were each seen to fail once on a bad input.
      - a voltage file cut at a line end, so that every line still parses
      - ``VDD lacks 35756 instances that another net has, a file may be cut short``, exit 1
 
-On the current databases the floorplan check passes at both levels (lane utilization 52.6%, top aspect 1.600, channels 22.7 um between lanes and 20.2 um to the regions, nine complete chains at the top and two in the lane), and the reset X check passes on the RTL (400 cycles, no unknown control output). The placement gate passes on both placed databases. At the top it lets four endpoints pass by name, the first stages of the far-end reset synchronizers, which take a reset port as data under a ``set_max_delay`` that OpenSTA's ``check_setup`` does not count; the sign-off's own constrained check passes on the same database in every mode. The scan shift check passes on the lane's final netlist (``SCAN SHIFT PASS``, both chains). On the top's final netlist with the lane's (``scripts/scan_shift.sh top``) it was stopped by a 40-minute time-out while Icarus was still simulating, so it has no result; it counts as failed.
+On the current databases the floorplan check passes at both levels (lane utilization 52.6%, top aspect 1.600, channels 22.7 um between lanes and 20.2 um to the regions, nine complete chains at the top and two in the lane), and the reset X check passes on the RTL (400 cycles, no unknown control output). The placement gate passes on both placed databases. At the top it lets four endpoints pass by name, the first stages of the far-end reset synchronizers, which take a reset port as data under a ``set_max_delay`` that OpenSTA's ``check_setup`` does not count; the sign-off's own constrained check passes on the same database in every mode. The scan shift check passes on the lane's final netlist (``SCAN SHIFT PASS``, both chains). On the top's final netlist with the lane's (``scripts/scan_shift.sh top``) Icarus was stopped by a 40-minute time-out, so the check now runs in Verilator on cell models that Yosys writes from the kit's typical Liberty file at run time, with hand-written models of the clock gate and of the SRAM (read data held at 0; no chain passes through an SRAM, which was traced in both netlists). On R1's final netlist the top's check passes in 136 s of compilation and 0.07 s of simulation, with chains of 1,469, 1,468 (seven) and 76 flops, the lengths of the flow's chain report; the lane's passes in 24 s. The simulation has no delays and two states, so it shows the chains' order and connections in shift mode, not their timing, and the length check sums all chains, so a flop missing from one chain and repeated in another would cancel out.

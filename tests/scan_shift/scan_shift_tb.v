@@ -21,12 +21,15 @@ module scan_shift_tb;
   reg  [CHAINS-1:0] seen [0:CYCLES-1];
   integer           cycle;
   integer           chain;
+  integer           source;
   integer           length;
   integer           step;
   integer           found;
   integer           matched;
   integer           inverted;
   integer           failures;
+  integer           expected;
+  integer           total;
 
   // Hold the design in scan shift with every reset released
 `ifdef LANE
@@ -39,7 +42,7 @@ module scan_shift_tb;
     .scan_out      (scan_out),
     .window_valid  (1'b0),
     .window_commit (1'b0),
-    .window_data   ({96{1'b0}}),
+    .window_data   ('0),
     .tap_load      (1'b0),
     .tap_index     (3'd0),
     .tap_data      (24'd0),
@@ -106,11 +109,15 @@ module scan_shift_tb;
   // Record the outputs and send new random bits between edges
   initial begin
     failures = 0;
+    total = 0;
+    if (!$value$plusargs("scan_flops=%d", expected)) begin
+      $fatal(1, "SCAN SHIFT FAIL: no +scan_flops=N given");
+    end
     $display("shifting %0d random bits into each of %0d chains", CYCLES, CHAINS);
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       seen[cycle] = scan_out;
-      scan_in = $random;
+      scan_in = CHAINS'($random);
       sent[cycle] = scan_in;
       if (cycle % 1024 == 1023) begin
         $display("%0d cycles shifted", cycle + 1);
@@ -127,19 +134,41 @@ module scan_shift_tb;
           if (seen[step][chain] !== sent[step - length][chain]) matched = 0;
           if (seen[step][chain] !== !sent[step - length][chain]) inverted = 0;
         end
-        if (matched || inverted) begin
+        if (matched) begin
           found = 1;
-          if (matched) begin
-            $display("chain %0d: %0d flops", chain, length);
-          end else begin
-            $display("chain %0d: %0d flops, inverting", chain, length);
-          end
+          total = total + length;
+          $display("chain %0d: %0d flops", chain, length);
+        end else if (inverted) begin
+          found = 1;
+          failures = failures + 1;
+          total = total + length;
+          $display("chain %0d: %0d flops, inverting", chain, length);
         end
       end
       if (!found) begin
         failures = failures + 1;
         $display("chain %0d: the output never repeats the input within %0d flops", chain, LONGEST);
       end
+
+      // Name the other input that a broken chain follows
+      for (source = 0; source < CHAINS && !found; source = source + 1) begin
+        for (length = 1; length <= LONGEST && !found; length = length + 1) begin
+          matched = source != chain;
+          for (step = length; step < CYCLES && matched; step = step + 1) begin
+            if (seen[step][chain] !== sent[step - length][source]) matched = 0;
+          end
+          if (matched) begin
+            found = 1;
+            $display("chain %0d: the output repeats scan_in[%0d] after %0d flops", chain, source, length);
+          end
+        end
+      end
+    end
+
+    // Compare the chain lengths with the scan flop count
+    if (total != expected) begin
+      failures = failures + 1;
+      $display("chains hold %0d flops, the netlists have %0d scan flops", total, expected);
     end
 
     if (failures == 0) begin

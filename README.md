@@ -47,7 +47,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - The flow times the top at 5% less setup than sign-off sees (-0.644 against -1.024 ns); the two disagree on the decision-feedback loop paths, and the cause is not yet found.
 - The top's supply enters only at five taps per rail on the south edge, and the VSS drop at the north-east corner is 1.05%.
 - The BIST run register drives a wire across the lane column, 348.6 fF in shift mode.
-- The scan shift check on the top's final netlist did not finish within 40 minutes in Icarus, so the top's nine chains are not yet flushed on the final netlist.
+- The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing, and it checks the sum of the chain lengths rather than each chain's membership.
 - At the top, the register file and BIST controller are placed 350 to 650 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 
 ## Using the repository

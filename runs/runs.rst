@@ -1,7 +1,7 @@
 Bethel-DFE Runs
 ===============
 
-Every run of the flow that decided something, at the slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty in the ``func`` mode. Hold is read with an ideal clock until a clock tree is built, and from run L5 on the lane's figures are the sign-off run's. Where global routing or DRC was not reached, the column reads "not run". A run on a tree that was not yet committed names the commit that followed it.
+Every run of the flow that decided something, at the slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty in the ``func`` mode. Hold is read with an ideal clock until a clock tree is built, and from run L5 on the lane's figures are the sign-off run's. Where global routing or DRC was not reached, the column reads "not run". A run on a tree that was not yet committed names the commit that followed it. From T7 on, the top's placement, clock-tree and global-route figures are taken at sign-off's slow wire load (capacitance 1.12 times the kit's) and its fast one (0.88), while the extracted figures of R1 and R2 are read from the flow's nominal extraction, which sign-off scales.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +216,16 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 
      - not run
      - 2848.32 x 1780.38
+   * - C8
+     - top clock tree on T7, buffer beside the BIST run register
+     - 3ff312c
+     - clock tree with repair and diodes
+     - -0.631
+     - -35.2
+     - +0.219 (slow), +0.050 (fast)
+     -
+     - not run
+     - 2848.32 x 1780.38
    * - G1
      - top global route of C4, lane adjustments
      - d312e1c with the fix of df4d257
@@ -256,6 +266,16 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - congestion
      - not run
      - 2848.32 x 1780.38
+   * - G5
+     - top global route of C8
+     - 3ff312c
+     - global route with repair and antennas
+     - -0.724 (estimate)
+     - -178.3
+     - +0.136 (slow), +0.037 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
    * - R1
      - top detailed route of G3
      - e4a06bc
@@ -263,6 +283,16 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - -0.644
      - -71.9
      - +0.048 (slow), -0.166 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
+   * - R2
+     - top detailed route of G5
+     - 3ff312c
+     - routed, antennas repaired, filled, extracted
+     - -0.531
+     - -20.6
+     - +0.091 (slow), -0.157 (fast)
      - 0
      - 0
      - 2848.32 x 1780.38

@@ -60,3 +60,36 @@ BIST run register
 -----------------
 
 In shift mode the run register drove 348.6 fF at the slow corner (limit 300 fF), because the wire to the four lanes' enable buffers crosses the lane column. The clock tree stage now adds one ``sg13g2_buf_8`` beside the register to drive that wire.
+
+Clock tree, routing and extraction (runs C8, G5, R2)
+----------------------------------------------------
+
+The clock tree's repair left -0.631 ns (C8), and global routing's repair -0.724 ns at its estimate (G5, from -1.309 ns before the repair, no overflow). The worst paths had moved from the decision-feedback loop to the tap update in ``u_taps`` (``update_step[1]`` to ``ffe_words[192]``, a 20-bit word select, shift, subtraction and saturation in one cycle) and to the gradient words, which take each lane's gradient across the die. Detailed routing took 117 minutes on 8 threads, and one antenna round cleared 16 violations. Extracted at the kit's nominal wire load, R2 reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1
+     - R2
+   * - setup, slow
+     - -0.644 ns, TNS -71.9 ns
+     - -0.531 ns, TNS -20.6 ns
+   * - hold, fast
+     - -0.166 ns
+     - -0.157 ns
+   * - worst setup path
+     - ``newest_label[25]`` to ``z_data[56]``
+     - ``newest_label[0]`` to ``z_data[57]``
+   * - worst hold path
+     - ``u_ingress.window_data``
+     - ``window_data[159]`` to ``window_data[211]``
+
+The hold misses are inside the ingress window register in the west strip, where the global-route estimate showed +0.037 ns: the routed clock branch there differs from its estimate.
+
+ECO on the routed top
+---------------------
+
+On a routed database ``repair_timing`` takes its buffer trees from the global routes stored in the database, which no longer reach every pin after detailed routing and antenna repair (``[ERROR RSZ-0074] ... found route to 1 pins, expected 4``). A full ``global_route`` does not renew them, because it skips every net that has wires (``[INFO GRT-0014] Routed nets: 0``), and estimating the repaired nets by placement either stopped with ``EST-0104`` or replaced the extracted parasitics. The ECO script (``flow/scripts/final_top.tcl``) therefore repairs setup by sizing, pin swaps and cloning only (``-skip_buffering -skip_buffer_removal``), and hold with buffers, which works. It reads the flow's nominal extraction with sign-off's scale per corner, and on R1 unchanged it read exactly sign-off's figures (-1.024 ns setup at slow, -0.131 ns hold at fast).
+
+On R1 the repair resized 1,091 cells up and added 19 hold buffers in 11 minutes, which took setup to -0.288 ns at slow and hold to +0.050 ns at fast before routing, with the repaired nets estimated from global routes. Resizing and legalization touched 8,484 nets, and the detailed route of those nets had 26,083 violations at the end of its first pass after 32 minutes on 4 threads, so the ECO is slower than a fresh route of the changed region would be. The top's final stage remains the lane's script (no repair) until a whole ECO run has finished and passed DRC; R2 was finished that way.

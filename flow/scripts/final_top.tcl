@@ -6,18 +6,6 @@ set block [ord::get_db_block]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 
-# Leave the router the same share of each layer as at global routing
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-
-# Estimate by placement the nets that the repair changes. Fillers are
-# removed first, because removing them later leaves the estimates stale
-# (EST-0104).
-remove_fillers
-estimate_parasitics -placement
-
 # Read a nominal SPEF with each corner's capacitance scale. Sign-off writes
 # the scale into the C_UNIT line of its own extraction, so each corner gets a
 # copy of the file with that line changed.
@@ -64,22 +52,22 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair setup and hold on the extracted wires. On a routed design
-# repair_timing builds its buffer trees from the global routes stored in the
-# database, which no longer reach every pin after detailed routing and
-# antenna repair (RSZ-0074), and global_route skips every net that has
-# wires. The design is therefore reported as unrouted during the repair, so
-# that it builds Steiner trees from the placement.
+# Leave the router the same share of each layer as at global routing
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# Repair setup and hold on the extracted wires. The setup repair inserts and
+# removes no buffers. On a routed design repair_timing takes its buffer trees
+# from the global routes stored in the database, which no longer reach every
+# pin after detailed routing (RSZ-0074), and global_route skips every net
+# that has wires, so it cannot renew them.
 set start [clock seconds]
+remove_fillers
 global_route -start_incremental
-rename design_is_routed design_is_routed_kit
-proc design_is_routed {args} {
-    return 0
-}
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-rename design_is_routed {}
-rename design_is_routed_kit design_is_routed
 detailed_placement
 puts "final: timing repair took [expr {[clock seconds] - $start}] s"
 
@@ -112,6 +100,18 @@ foreach net [$block getNets] {
 }
 puts "final: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# Count added and resized cells
+set added 0
+set resized 0
+dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex $cell 1] ne [lindex [dict get $cells_before $name] 1]} {
+        incr resized
+    }
+}
+puts "final: $added cells added, $resized resized"
 
 # Route the changed nets, repair antennas and fill
 set start [clock seconds]

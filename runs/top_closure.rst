@@ -92,4 +92,47 @@ ECO on the routed top
 
 On a routed database ``repair_timing`` takes its buffer trees from the global routes stored in the database, which no longer reach every pin after detailed routing and antenna repair (``[ERROR RSZ-0074] ... found route to 1 pins, expected 4``). A full ``global_route`` does not renew them, because it skips every net that has wires (``[INFO GRT-0014] Routed nets: 0``), and estimating the repaired nets by placement either stopped with ``EST-0104`` or replaced the extracted parasitics. The ECO script (``flow/scripts/final_top.tcl``) therefore repairs setup by sizing, pin swaps and cloning only (``-skip_buffering -skip_buffer_removal``), and hold with buffers, which works. It reads the flow's nominal extraction with sign-off's scale per corner, and on R1 unchanged it read exactly sign-off's figures (-1.024 ns setup at slow, -0.131 ns hold at fast).
 
-On R1 the repair resized 1,091 cells up and added 19 hold buffers in 11 minutes, which took setup to -0.288 ns at slow and hold to +0.050 ns at fast before routing, with the repaired nets estimated from global routes. Resizing and legalization touched 8,484 nets, and the detailed route of those nets had 26,083 violations at the end of its first pass after 32 minutes on 4 threads, so the ECO is slower than a fresh route of the changed region would be. The top's final stage remains the lane's script (no repair) until a whole ECO run has finished and passed DRC; R2 was finished that way.
+On R1 the repair resized 1,091 cells up and added 19 hold buffers in 11 minutes, which took setup to -0.288 ns at slow and hold to +0.050 ns at fast before routing, with the repaired nets estimated from global routes. Resizing and legalization touched 8,484 nets, and the detailed route of those nets reported 40,214 violations after its first pass, 40 minutes on 4 threads. The run was stopped there, so the ECO has no routed result yet. The top's final stage remains the lane's script (no repair) until a whole ECO run has finished and passed DRC; R2 was finished that way.
+
+Sign-off run S2
+---------------
+
+Run S2 is ``signoff run signoff/bethel_dfe.toml --record`` on R2 with the lane of run L5. Against S1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S1 (R1)
+     - S2 (R2)
+   * - setup, slow, ``func`` and ``bist``
+     - -1.024 ns, 453 endpoints
+     - -0.897 ns, 301 endpoints
+   * - hold, fast
+     - -0.131 ns
+     - -0.123 ns, 4 endpoints
+   * - hold, typical
+     - -0.070 ns
+     - -0.024 ns, 1 endpoint
+   * - VDD drop at the measured power
+     - 0.822%
+     - 0.782% at 182 mW
+   * - VSS drop at the measured power
+     - 1.053%
+     - 0.695%
+   * - BIST run register in shift mode
+     - 348.6 fF (limit 300 fF)
+     - no electrical violation
+   * - port skew of ``clk``, slow
+     - within 0.5 ns
+     - 0.526 ns
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.89657 ns (at least 0), g_slicer[0].u_slicer.newest_label[0]/Q to u_feedback.z_data[57]/D; 301 of 12313 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.12327 ns (at least 0), u_ingress.window_data[159]/Q to u_ingress.window_data[211]/SCD; 4 of 12291 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/clk: 0.52598 ns (at most 0.5), u_ingress.window_data[222]/CLK at 3.716, mean 3.19; 30 of 271 port registers over
+
+The grid change closed the IR item: the VSS drop fell from 12.6 mV to 8.3 mV, and at 1.25 times the power both rails stay under 1.0% (0.98% and 0.87%). The worst VDD point is now a local spot at the east region's west edge (2043, 1195 um), beside the VDD column that falls in the channel and is left out. The buffer beside the BIST run register closed the electrical item.
+
+Setup improved by 0.13 ns only, although the placement met timing at the same wire load. The loss is in routing: the loop's nets and the gradient words are routed longer and lower than the placement estimates them. The port skew and the hold misses sit on the ingress register's clock branch in the west strip, which is new in this placement; the global-route estimate met hold there (+0.037 ns).

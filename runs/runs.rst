@@ -306,5 +306,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - not finished
      - 2848.32 x 1780.38
+   * - S2
+     - top sign-off run on R2
+     - 3ff312c
+     - sign-off run
+     - -0.897
+     - -83.4
+     - -0.123 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and R2, each drawn by ``flow/scripts/picture.py`` from the DEF.

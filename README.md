@@ -32,7 +32,7 @@ The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at i
 | static IR drop, lane | 0.6% at the measured power | 0.10% at 30.3 mW | met | 6115336, run L5 |
 | static IR drop, top | 1.0% at the measured power | VDD 0.78%, VSS 0.70% at 182 mW (0.98% and 0.87% at 1.25 times the power) | met | 3ff312c, run S2 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 6115336, run L5 |
-| DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | b1b8a15, run S1 |
+| DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | 3ff312c, run S2 |
 | flat timing across both levels (own script, nominal wire load) | no negative slack | setup -0.736 ns (slow), hold +0.013 ns (fast); BIST enable 18.6 ns inside its guard | open | 3ff312c, R2, `scripts/flat_timing.sh` |
 | scan shift through the nine top chains (own script) | every bit | pass, chains of 1,469, 1,468 and 76 flops | met | 3ff312c, R2, `scripts/scan_shift.sh top` |
 

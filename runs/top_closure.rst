@@ -97,7 +97,7 @@ On R1 the repair resized 1,091 cells up and added 19 hold buffers in 11 minutes,
 Sign-off run S2
 ---------------
 
-Run S2 is ``signoff run signoff/bethel_dfe.toml --record`` on R2 with the lane of run L5. It took 61 minutes, 57 of them in the DRC deck, and passed 25 checks, DRC and LVS among them. Its verdict was SIGNOFF FAIL because the open-item list of that moment still named the IR and electrical items, which now pass, and did not yet name the port skew; the list now matches. Against S1:
+Run S2 is ``signoff run signoff/bethel_dfe.toml --record`` on R2 with the lane of run L5. It took 61 minutes, 57 of them in the DRC deck, and passed 25 checks, DRC and LVS among them. Its verdict was SIGNOFF FAIL because the open-item list of that moment still named the IR and electrical items, which now pass, and did not yet name the port skew. With the list updated, ``signoff run --only size,electrical,slack,clocks`` on the same files gives electrical passed and size, slack and clocks open, and no other item fails. Against S1:
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,7 @@
 # Bethel-DFE
 
 include flow/settings.mk
+include flow/eco.mk
 
 BUILD := build
 FLOW_DIR := flow
@@ -14,6 +15,7 @@ export PYTHON_EXE PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_TYP LIB_FAST SRAM_
 export DIE_ASPECT LANE_COUNT LANE_UTILIZATION LANE_PLACE_GROWTH TOP_UTILIZATION WEST_STRIP WEST_STRIP_DENSITY EAST_REGION CHANNEL MARGIN_NORTH MARGIN_SOUTH LANE_EDGE MACRO_HALO
 export LANE_STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_PAIR TOP_STRAP_WIDTH SOUTH_BUS_WIDTH PLACE_DENSITY FLOW_DIR SRAM
 export CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN MAX_WIRE_LENGTH
+export SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MAX SKEW_FAST_RATIO DETOUR_RATIO DETOUR_SLACK DETOUR_CAP_PER_UM
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES CELL_GDS KLAYOUT_TECH
 
 # Levels
@@ -184,6 +186,32 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py
 	@echo "stream: $*"
 	@$(call run,$(call level_env,$*) $(PYTHON_EXE) $(SCRIPTS)/stream.py $* $(BUILD)/$*/6_final.def $@,$(BUILD)/$*/logs/6_final_stream.log)
 
+# Rounds after the top's final stage, tried in runs K1 and K2 and not taken
+# into the sign-off database (see the Top Closure record): useful skew on the
+# final database (flow/scripts/skew_top.tcl, make bethel_dfe-skew), then a
+# detour repair (flow/scripts/detour_top.tcl, make bethel_dfe-detour)
+$(TOP)/6_skew.stamp: FORCE | $(TOP)/6_final.odb
+	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP)/6_final.spef $(SCRIPTS)/skew_top.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/load.tcl flow/settings.mk flow/eco.mk $(bethel_dfe_RC))
+
+$(TOP)/6_skew.odb: $(TOP)/6_skew.stamp | $(TOP)/6_final.odb
+	@echo "useful skew: bethel_dfe"
+	@$(call run,$(call level_env,bethel_dfe) $(OPENROAD) $(SCRIPTS)/skew_top.tcl,$(TOP)/logs/6_skew.log)
+	@cat $(TOP)/reports/6_skew_summary.txt
+
+# Detour repair after the useful skew: nets on the worst paths that the ECO's
+# route took the long way are routed again
+$(TOP)/6_detour.stamp: FORCE | $(TOP)/6_skew.odb
+	@$(call stamp,$@,$(TOP)/6_skew.odb $(TOP)/6_skew.spef $(SCRIPTS)/detour_top.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/load.tcl flow/settings.mk flow/eco.mk $(bethel_dfe_RC))
+
+$(TOP)/6_detour.odb: $(TOP)/6_detour.stamp | $(TOP)/6_skew.odb
+	@echo "detour repair: bethel_dfe"
+	@$(call run,$(call level_env,bethel_dfe) $(OPENROAD) $(SCRIPTS)/detour_top.tcl,$(TOP)/logs/6_detour.log)
+	@cat $(TOP)/reports/6_detour_summary.txt
+
+$(TOP)/6_detour.gds: $(TOP)/6_detour.odb $(SCRIPTS)/stream.py
+	@echo "stream: bethel_dfe"
+	@$(call run,$(call level_env,bethel_dfe) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP)/6_detour.def $@,$(TOP)/logs/6_detour_stream.log)
+
 # Lane abstract and timing views, one corner a session, from the routed lane
 # once it exists and from the placed lane until then
 LANE_VIEW_STAGE = $(if $(wildcard $(LANE)/6_final.odb),6_final,4_place)
@@ -219,6 +247,9 @@ dfe_lane-place: ; @$(MAKE) --no-print-directory lane
 %-groute: ; @$(MAKE) --no-print-directory $(BUILD)/$*/6_groute.odb
 %-route: ; @$(MAKE) --no-print-directory $(BUILD)/$*/7_route.odb
 %-final: ; @$(MAKE) --no-print-directory $(BUILD)/$*/6_final.gds
+
+bethel_dfe-skew: ; @$(MAKE) --no-print-directory $(TOP)/6_skew.odb
+bethel_dfe-detour: ; @$(MAKE) --no-print-directory $(TOP)/6_detour.gds
 
 # The routed lane replaces its placed views, in a second pass that sees 6_final.odb
 dfe_lane-final:

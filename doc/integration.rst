@@ -82,4 +82,4 @@ Inside a lane, the two SRAMs sit side by side against the north edge in the east
 Views
 -----
 
-The lane is built to GDS. From the routed and extracted lane the flow writes its LEF abstract and its Liberty views at the slow, typical and fast corners, one corner per session, which the top reads, together with the lane's final netlist, SPEF and GDS. The top reaches global placement only, so its GDS, SPEF and final netlist are not built yet, and every timing figure of the top is an estimate that rests on the lane's views and an ideal clock at the top.
+The lane is built to GDS. From the routed and extracted lane the flow writes its LEF abstract and its Liberty views at the slow, typical and fast corners, one corner per session, which the top reads, together with the lane's final netlist, SPEF and GDS. The top is built to GDS as well. After its detailed route, an ECO on the extracted wires sizes cells, adds hold buffers and reroutes its longest clock branches at double width and spacing (``make bethel_dfe-final``). Its final database, GDS, netlist and SPEF are ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder. The top's placed timing figures are estimates that rest on the lane's views and an ideal clock at the top; its routed figures come from the sign-off command on the final layout. The README's table names the run behind each figure and says what is not yet signed off.

@@ -1,7 +1,7 @@
 Bethel-DFE Runs
 ===============
 
-Every run of the flow that decided something, at the slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty in the ``func`` mode. Hold is read with an ideal clock until a clock tree is built, and from run L5 on the lane's figures are the sign-off run's. Where global routing or DRC was not reached, the column reads "not run". A run on a tree that was not yet committed names the commit that followed it. From T7 on, the top's placement, clock-tree and global-route figures are taken at sign-off's slow wire load (capacitance 1.12 times the kit's) and its fast one (0.88), while the extracted figures of R1 and R2 are read from the flow's nominal extraction, which sign-off scales. E2's extracted figures are read at sign-off's scale.
+Every run of the flow that decided something, at the slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty in the ``func`` mode. Hold is read with an ideal clock until a clock tree is built, and from run L5 on the lane's figures are the sign-off run's. Where global routing or DRC was not reached, the column reads "not run". A run on a tree that was not yet committed names the commit that followed it. From T7 on, the top's placement, clock-tree and global-route figures are taken at sign-off's slow wire load (capacitance 1.12 times the kit's) and its fast one (0.88), while the extracted figures of R1 and R2 are read from the flow's nominal extraction, which sign-off scales. E2's and K1's extracted figures are read at sign-off's scale.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +329,10 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
    * - E1
      - top ECO on R2, locked legalization
      - eec2923 without the clock-net step
-     - ECO routed to 0 violations, stopped in its antenna round
-     - -0.089 (repair estimate)
-     - not run
-     - +0.050 (fast, repair estimate)
+     - ECO routed, antennas repaired, filled, extracted (no GDS)
+     - -0.561
+     - -44.6
+     - +0.046 (fast)
      - 0
      - 0
      - 2848.32 x 1780.38
@@ -365,6 +365,26 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - +0.029 (fast)
      - 0
      - 0
+     - 2848.32 x 1780.38
+   * - K1
+     - top useful skew on E2 (96 clock chains, hold and sizing repair)
+     - committed after d31e2d6 (``make bethel_dfe-skew``)
+     - ECO routed, antennas repaired, filled, extracted (no GDS)
+     - -0.530
+     - -10.7
+     - -0.060 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
+   * - K2
+     - top detour repair on K1 (12 nets, 3 hold buffers)
+     - committed after d31e2d6, before the non-default-rule step
+     - stopped by the detailed router (DRT-0206) in its 3rd iteration
+     - not run
+     - not run
+     - +0.054 (fast, repair estimate)
+     - 0
+     - not run
      - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E2, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -147,7 +147,7 @@ ECO on the routed top (runs E1 and E2)
 
 The ECO of run R1 had resized 1,091 cells and then legalized the whole block, which moved neighbours under wires that stayed and left 8,484 nets to route again. The ECO script (``flow/scripts/final_top.tcl``) now locks every cell that kept its master and place around the detailed placement, so that only new and resized cells move, and routes again only the nets whose pins changed or moved.
 
-Run E1 on R2 read sign-off's figures before any change (-0.897 ns setup at slow, -0.123 ns hold at fast). The setup repair resized 632 cells and swapped pins on 210 (-0.089 ns at the repair's estimate), the hold repair added 30 buffers, 75,470 cells stayed locked and 1,658 nets were routed again. The detailed route began at 19,503 violations and reached none after about three hours, most of it in the last few tiles, where one thread worked alone. Its first antenna check found two pins, and the run was stopped in that round once E2 had finished.
+Run E1 on R2 read sign-off's figures before any change (-0.897 ns setup at slow, -0.123 ns hold at fast). The setup repair resized 632 cells and swapped pins on 210 (-0.089 ns at the repair's estimate), the hold repair added 30 buffers, 75,470 cells stayed locked and 1,658 nets were routed again. The detailed route began at 19,503 violations and reached none after about three hours, most of it in the last few tiles, where one thread worked alone. Its first antenna check found two pins, and the route after their repair ended clean (11,858 s for the route and antenna rounds). Extracted with sign-off's wire capacitance scale, E1 reads setup -0.561 ns at slow (TNS -44.6 ns) and hold +0.046 ns at fast: 0.47 ns worse than its repair's estimate. (An earlier version of this record said that E1 was stopped in its antenna round; its log shows that it ran to the end.)
 
 Run E2 is E1 with one more step ahead of the repair. The clock branches to the west strip cross the lane column as single wires of about 2,000 um on Metal3. In S2 two of them of the same length read 517 fF and 267 fF, and the heavier one clocked the ingress window register 0.55 ns late at the fast corner, which made both its hold misses and its port skew. Every clock net whose pins lie more than 1,000 um apart (eight nets) now takes a non-default rule of double width and spacing, and is routed again:
 
@@ -224,3 +224,40 @@ Run S3 is ``signoff run signoff/bethel_dfe.toml --record`` on E2 with the lane o
 The 90 endpoints that miss setup are the feedback sum's registers (from the newest labels, -0.416 ns, and from the product table, -0.233 ns) and the tap accumulators (from the update step counter, -0.195 ns). The worst VDD point is the spot of S2 (2043, 1195 um), a clock buffer beside the VDD column that the channel leaves out; why it reads lower than in S2 was not analysed.
 
 A second repair round on E2 (run E3) was run up to the end of its timing repair, with the same script cut after the repair and without the clock-net step, which E2 already carries. On E2's extraction it resized 111 cells, swapped pins on 188 and added 13 hold buffers, and its estimate reads +0.001 ns setup at slow and +0.051 ns hold at fast. It was not routed: in E2 the extracted result came out 0.27 ns worse than the repair's estimate, so one more round with the same setup margin of 0.1 ns is not expected to close setup on its own. The ECO's margin would have to cover what routing the changed nets costs.
+
+Useful skew (run K1)
+--------------------
+
+E2's 90 failing endpoints end at registers whose own outputs have slack to spare. At S3's wire load the feedback sum's ``z_data`` registers miss by up to 0.416 ns at their inputs and have at least 2.41 ns at their outputs; the ``z_magnitude`` registers miss by up to 0.233 ns and keep 0.09 to 0.63 ns at their outputs (into the slicers' label compare); the tap accumulators ``ffe_words`` and ``dfe_words`` miss by up to 0.195 ns and keep 0.95 ns. Their data-input hold slack at the fast corner is 0.16 ns or more; their scan-data inputs have 0.14 to 0.20 ns.
+
+``flow/scripts/skew_top.tcl`` (``make bethel_dfe-final`` after the final stage) reads E2 and its extraction at sign-off's scale and gives each register whose input setup slack is under 0.08 ns a window: at least the delay that leaves 0.08 ns at its input, at most the delay that leaves 0.08 ns on the paths that it launches and 0.05 ns of hold at its data and reset inputs (its scan-data input is left to hold repair, since a buffer there delays no functional path). Registers on one clock leaf whose windows overlap share one chain: a ``sg13g2_buf_4`` at the registers and delay cells ahead of it, added one at a time until the first register's measured arrival has grown by the chain's target. It then repairs hold with buffers and setup by sizing, locks every unchanged cell around legalization, routes the changed nets again and extracts.
+
+.. code-block:: text
+
+   skew: 83 leaves, 96 chains
+   skew: 152 cells in 96 chains; fast to slow delay ratio 0.38 to 0.43 (assumed 0.70)
+   after the chains  setup slow -> +0.004 ns, hold fast -0.097 ns
+   after repair      setup slow +0.103 ns, hold fast +0.051 ns (26 hold buffers, 4 resized, 28 pin swaps)
+   eco: 357 nets to route again, 178 cells added
+   eco: route took 7021 s   (2 h 04 min in all, 6.5 GB, 8 threads)
+   extracted         setup slow -0.530 ns, TNS -10.7 ns; hold fast -0.060 ns
+
+The chains delayed 197 registers' clocks as planned (``z_data`` +0.12 to +0.71 ns, ``z_magnitude`` +0.12 to +0.41 ns, ``ffe_words`` +0.12 to +0.45 ns at slow; a register-by-register comparison of E2 and K1). The extracted result is still worse than E2's, for two reasons read from the comparison of the two extractions:
+
+- The ECO's detailed route ripped up and rerouted nets that the ECO had not touched, and ten of them came back 0.03 to 0.11 pF heavier. One of them, the output of ``_086508_`` on the path from slicer 1's newest label to lane 0's feedback sum (pins unchanged, 418 um apart), went from 0.072 pF to 0.184 pF, and its NAND2 then took 0.87 ns: lane 0's ``z_data`` and ``z_magnitude`` registers, which had +0.08 to +0.15 ns in E2 and were therefore not delayed, miss by up to 0.530 ns.
+- The hold miss (-0.060 ns) is a scan shift path inside the ingress window (``window_data[302]`` to the scan input of ``window_data[28]``), from a register behind the window's clock gate to one on the main tree. 112 of the window's registers are clocked 0.27 to 0.37 ns earlier at slow than in E2; the cause was not analysed.
+
+K1 is not taken as the top's result: E2 stays the top's final database and sign-off run S3 its figures.
+
+Detour repair (run K2)
+----------------------
+
+``flow/scripts/detour_top.tcl`` (``make bethel_dfe-detour``) reads K1 and its extraction, takes every net on the worst path to each endpoint below the skew's setup margin (663 nets on 82 endpoints), and routes again those whose extracted wire capacitance, read as length at 0.18 fF/um, exceeds 1.5 times their pins' bounding box plus 100 um. Twelve nets qualified, among them the output of ``_086508_`` (0.184 pF, read as 1,024 um over a span of 418 um). Hold repair added three buffers on scan-data inputs (estimate +0.054 ns at fast). The detailed route began at 621 violations and stopped in its third iteration:
+
+.. code-block:: text
+
+   Error: clknet_leaf_48_clk 4 pin not visited #guides = 40
+   Error: delaynet_71_clk 5 pin not visited #guides = 172
+   [ERROR DRT-0206] checkConnectivity error.
+
+The four nets are long clock branches that carry the final stage's non-default rule of double width and spacing; K2 had not touched them, but the router had ripped them up and could not connect them again. Two earlier attempts at the same run were stopped before routing: one ran repair_design, which, with no estimated parasitics on the routed database (EST-0027), buffered 208 nets as long wires; the next moved two loads of every driver with more than eight loads behind a new buffer; the flow's two fanout misses are antenna diodes on such nets, which sign-off leaves aside (S3 passed its electrical check), so that step was removed before the run above.

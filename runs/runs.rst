@@ -368,7 +368,7 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 2848.32 x 1780.38
    * - K1
      - top useful skew on E2 (96 clock chains, hold and sizing repair)
-     - committed after d31e2d6 (``make bethel_dfe-skew``)
+     - 53db2a3 (``make bethel_dfe-skew``)
      - ECO routed, antennas repaired, filled, extracted (no GDS)
      - -0.530
      - -10.7
@@ -378,7 +378,17 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 2848.32 x 1780.38
    * - K2
      - top detour repair on K1 (12 nets, 3 hold buffers)
-     - committed after d31e2d6, before the non-default-rule step
+     - 53db2a3 without the non-default-rule step
+     - stopped by the detailed router (DRT-0206) in its 3rd iteration
+     - not run
+     - not run
+     - +0.054 (fast, repair estimate)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - K3
+     - K2 with the non-default rule taken off every net first
+     - 53db2a3
      - stopped by the detailed router (DRT-0206) in its 3rd iteration
      - not run
      - not run

@@ -261,3 +261,14 @@ Detour repair (run K2)
    [ERROR DRT-0206] checkConnectivity error.
 
 The four nets are long clock branches that carry the final stage's non-default rule of double width and spacing; K2 had not touched them, but the router had ripped them up and could not connect them again. Two earlier attempts at the same run were stopped before routing: one ran repair_design, which, with no estimated parasitics on the routed database (EST-0027), buffered 208 nets as long wires; the next moved two loads of every driver with more than eight loads behind a new buffer; the flow's two fanout misses are antenna diodes on such nets, which sign-off leaves aside (S3 passed its electrical check), so that step was removed before the run above.
+
+Run K3 is K2 with one more step: the non-default rule is taken off every net before the route, so that the router would treat the long clock branches by the LEF's rules. It stopped at the same point, on the same branches and one more (``net32350``, 1,989 um, also one of the final stage's eight):
+
+.. code-block:: text
+
+   Error: clknet_6_17_0_clk_regs 1 pin not visited #guides = 12
+   Error: net32350 1 pin not visited #guides = 138
+   Error: delaynet_71_clk 5 pin not visited #guides = 155
+   [ERROR DRT-0206] checkConnectivity error.
+
+K1 routed on E2 without this error, so the rule is not the cause. The branches' stored guides are the same in E2 and K1 (13 for ``net32350``, 56 for ``delaynet_71_clk``), while the router in K2 and K3 reported 138 and 155 for them: the incremental global route of these rounds made new guides for nets that they had not touched. Why it did so on K1 and not on E2 was not found; any further round on K1 needs that first.

@@ -44,8 +44,9 @@ if {$ends == 0} {
 
 # In run K2 the detailed router ripped up the long clock branches, which
 # carry the final stage's non-default rule, and could not connect them again
-# (DRT-0206). Their wires keep their width and spacing; the router treats
-# them by the LEF's rules from here on, as sign-off's routing check does.
+# (DRT-0206). Run K3 took the rule off them first, so that the router treats
+# them by the LEF's rules, as sign-off's routing check does; it stopped at
+# DRT-0206 on the same branches all the same.
 set ruled 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -6,7 +6,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ![Routed top level (run E2): four lanes stacked at the west, the top's own logic in the east region](runs/bethel_dfe_routed.png)
 
-The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, and again in run L6 on a routed database equal to L5's byte for byte). The top is routed, repaired on its extracted wires by the ECO of its final stage (run E2), and its third whole sign-off run (run S3) passes 27 checks: DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, power, IR drop (0.69% at the measured power), the electrical limits, hold at every corner and the port skew (0.401 ns against 0.5 ns). It misses setup by 0.416 ns at the slow corner on 90 endpoints, and the size limit. Both misses are listed in `signoff/pending`. A useful-skew round after the ECO (run K1) delayed the clocks of 197 failing registers as planned but came out at -0.530 ns, because its detailed route lengthened nets that it had not touched, and the detour repair on it (run K2) was stopped by the router; neither is taken into the final database.
+The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, and again in run L6 on a routed database equal to L5's byte for byte). The top is routed, repaired on its extracted wires by the ECO of its final stage (run E2), and its third whole sign-off run (run S3) passes 27 checks: DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, power, IR drop (0.69% at the measured power), the electrical limits, hold at every corner and the port skew (0.401 ns against 0.5 ns). It misses setup by 0.416 ns at the slow corner on 90 endpoints, and the size limit. Both misses are listed in `signoff/pending`. A useful-skew round after the ECO (run K1) delayed the clocks of 197 failing registers as planned but came out at -0.530 ns, because its detailed route lengthened nets that it had not touched, and the detour repair on it (runs K2 and K3) was stopped by the router; neither is taken into the final database.
 
 ## Targets and measured results
 
@@ -46,7 +46,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - Six mutants of the current draw survive. A stuck compare of the odd SRAM, a March sequence without reads and a fail register loaded every cycle show only with a faulty SRAM, which the bench cannot inject. A missing reset on the BIST capture register of port A changes nothing that a compare reads, and one on a one-cycle pulse of the JTAG crossing shows only with a core reset shorter than the specification's minimum. A constant bit of the point table changes nothing.
 - The bench cannot check the SRAM rule that forbids an access in the cycle before and after a change of the BIST enable, because that needs a look inside the design. It rests on the controller's guard cycles.
 - A BIST start from APB and from JTAG in the same core cycle cannot be aligned from the pins. The bench sweeps 48 offsets and checks that exactly one start is refused each time.
-- The top misses setup by 0.416 ns (run S3) on the decision-feedback loop (the newest label's fan-out to the product selects of all four lanes, then the selects and adder tree spread over 600 by 600 um of the east region) and on the tap update (step counter, word select, shift, subtraction and saturation in one cycle). Placement met timing at the same wire load (+0.098 ns, run T7); the clock-tree stage (-0.631 ns after its repair, run C8) and routing lost about 1 ns, and the ECO of the final stage won back 0.48 ns by sizing. Buffering on the routed database stops at RSZ-0074, so the ECO sizes, swaps pins and adds hold buffers only. Useful skew (run K1: 152 cells in 96 chains on the clock leaves of the failing registers, whose outputs have 0.09 to 2.4 ns to spare) reached +0.103 ns at its estimate, but its detailed route rerouted untouched nets, ten of them 0.03 to 0.11 pF heavier, and the extracted result was -0.530 ns. A detour repair on K1 (run K2) was stopped when the router could not reconnect the long clock branches that carry a non-default rule (DRT-0206). Each ECO round's detailed route, whatever its size, leaves the loop's timing to chance in this way; the fix that the records point to is in the RTL (per-lane copies of the newest label register, a prefetch in the tap update) and a tighter placement of the loop, then a full top run.
+- The top misses setup by 0.416 ns (run S3) on the decision-feedback loop (the newest label's fan-out to the product selects of all four lanes, then the selects and adder tree spread over 600 by 600 um of the east region) and on the tap update (step counter, word select, shift, subtraction and saturation in one cycle). Placement met timing at the same wire load (+0.098 ns, run T7); the clock-tree stage (-0.631 ns after its repair, run C8) and routing lost about 1 ns, and the ECO of the final stage won back 0.48 ns by sizing. Buffering on the routed database stops at RSZ-0074, so the ECO sizes, swaps pins and adds hold buffers only. Useful skew (run K1: 152 cells in 96 chains on the clock leaves of the failing registers, whose outputs have 0.09 to 2.4 ns to spare) reached +0.103 ns at its estimate, but its detailed route rerouted untouched nets, ten of them 0.03 to 0.11 pF heavier, and the extracted result was -0.530 ns. A detour repair on K1 (runs K2 and K3) was stopped twice when the router could not reconnect the long clock branches of the final stage (DRT-0206), with and without their non-default rule. In each of the three routed ECO rounds (E1, E2, K1) the extracted worst slack came out 0.27 to 0.63 ns below the repair's estimate; the fix that the records point to is in the RTL (per-lane copies of the newest label register, a prefetch in the tap update) and a tighter placement of the loop, then a full top run.
 - The ECO's detailed route takes about 2.8 hours on 8 threads for 1,562 nets, most of it in a few last tiles on one thread, so a whole top run from the clock tree to the GDS takes about 6.5 hours.
 - Hold at the fast corner is met with little margin: +0.029 ns at sign-off and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views.
 - The top's worst VDD drop (0.63%) is a local spot at the east region's west edge (2043, 1195 um), where the VDD strap column falls in the channel and is left out.
@@ -61,7 +61,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 | `make lane` | the lane through global placement, with its LEF and Liberty views |
 | `make top` | the top through global placement |
 | `make bethel_dfe-final` | the top through clock tree, routing, ECO and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
-| `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 and K2), which are not part of the final database |
+| `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), which are not part of the final database |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (`scripts/signoff.sh`) |
 | `make flat-timing` | both levels' final netlists and parasitics timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
 | `make cases` | the test vectors again from the reference model |

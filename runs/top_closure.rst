@@ -271,4 +271,4 @@ Run K3 is K2 with one more step: the non-default rule is taken off every net bef
    Error: delaynet_71_clk 5 pin not visited #guides = 155
    [ERROR DRT-0206] checkConnectivity error.
 
-K1 routed on E2 without this error, so the rule is not the cause. The branches' stored guides are the same in E2 and K1 (13 for ``net32350``, 56 for ``delaynet_71_clk``), while the router in K2 and K3 reported 138 and 155 for them: the incremental global route of these rounds made new guides for nets that they had not touched. Why it did so on K1 and not on E2 was not found; any further round on K1 needs that first.
+K1 routed on E2 without this error, so the rule is not the cause. The branches' stored guides are the same in E2 and K1 (13 for ``net32350``, 56 for ``delaynet_71_clk``, 16 for ``clknet_6_17_0_clk_regs``), and an incremental global route with no change leaves them so on both databases; the router's own guide counts in the error lines (138, 155) count its pieces of those guides and are not comparable. The cause was not found; any further round on K1 needs it first.

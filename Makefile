@@ -15,7 +15,7 @@ export PYTHON_EXE PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_TYP LIB_FAST SRAM_
 export DIE_ASPECT LANE_COUNT LANE_UTILIZATION LANE_PLACE_GROWTH TOP_UTILIZATION WEST_STRIP WEST_STRIP_DENSITY EAST_REGION CHANNEL MARGIN_NORTH MARGIN_SOUTH LANE_EDGE MACRO_HALO
 export LANE_STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_PAIR TOP_STRAP_WIDTH SOUTH_BUS_WIDTH PLACE_DENSITY FLOW_DIR SRAM
 export CORNERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN MAX_WIRE_LENGTH
-export SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MAX SKEW_FAST_RATIO DETOUR_RATIO DETOUR_SLACK DETOUR_CAP_PER_UM
+export SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MAX SKEW_FAST_RATIO CTS_SKEW_SETUP_MARGIN CTS_SKEW_HOLD_MARGIN CTS_SKEW_MAX DETOUR_RATIO DETOUR_SLACK DETOUR_CAP_PER_UM
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES CELL_GDS KLAYOUT_TECH
 
 # Levels
@@ -49,6 +49,7 @@ bethel_dfe_PDN := $(SCRIPTS)/pdn_top.tcl
 bethel_dfe_CHAINS := $(SCRIPTS)/chains_top.tcl
 bethel_dfe_PLACE := $(SCRIPTS)/place_top.tcl
 bethel_dfe_CTS := $(SCRIPTS)/cts_top.tcl
+bethel_dfe_CTS_INPUTS := $(SCRIPTS)/useful_skew.tcl flow/eco.mk
 bethel_dfe_GROUTE := $(SCRIPTS)/groute_top.tcl
 bethel_dfe_FINAL := $(SCRIPTS)/final_top.tcl
 
@@ -140,7 +141,7 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp | $(BUILD)/%/3_pdn.odb
 
 # Clock tree and timing repair
 $(BUILD)/%/5_cts.stamp: FORCE | $(BUILD)/%/4_place.odb
-	@$(call stamp,$@,$(BUILD)/$*/4_place.odb $($*_CTS) $(SCRIPTS)/load.tcl flow/settings.mk $($*_MACRO_LIBS_SLOW) $($*_MACRO_LIBS_FAST) $($*_RC))
+	@$(call stamp,$@,$(BUILD)/$*/4_place.odb $($*_CTS) $(SCRIPTS)/load.tcl flow/settings.mk $($*_MACRO_LIBS_SLOW) $($*_MACRO_LIBS_FAST) $($*_RC) $($*_CTS_INPUTS))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp | $(BUILD)/%/4_place.odb
 	@echo "clock tree: $*"
@@ -191,7 +192,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py
 # final database (flow/scripts/skew_top.tcl, make bethel_dfe-skew), then a
 # detour repair (flow/scripts/detour_top.tcl, make bethel_dfe-detour)
 $(TOP)/6_skew.stamp: FORCE | $(TOP)/6_final.odb
-	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP)/6_final.spef $(SCRIPTS)/skew_top.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/load.tcl flow/settings.mk flow/eco.mk $(bethel_dfe_RC))
+	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP)/6_final.spef $(SCRIPTS)/skew_top.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/load.tcl flow/settings.mk flow/eco.mk $(bethel_dfe_RC))
 
 $(TOP)/6_skew.odb: $(TOP)/6_skew.stamp | $(TOP)/6_final.odb
 	@echo "useful skew: bethel_dfe"

@@ -21,6 +21,7 @@
     "rtl/jtag_tap_controller.sv",
     "rtl/jtag_tap_link.sv",
     "rtl/jtag_tap_registers.sv",
+    "rtl/label_register.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/output_stage.sv",
     "rtl/product_table.sv",

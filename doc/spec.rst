@@ -119,7 +119,7 @@ for I and Q separately, with the five-term sum formed exactly. Labels of symbols
 
 Symbol ``4c+k`` needs decisions from groups ``c-2`` and ``c-3`` only, so the lanes never wait for each other within a group. The loop from the decision register through the table lookup, the sum and the slicer back to the decision register has exactly two register stages (7 and 8).
 
-The decision history advances only on valid groups. While group ``g`` is in the feedback stage, the newest decision register holds group ``g-2`` if stage 7 holds a valid group (group ``g-1``), and group ``g-1`` if stage 7 holds a bubble, so the right pair of groups depends on the stage-7 valid. This select is made one cycle early, from the stage-6 and stage-7 valids, ahead of the registers that feed the lookup. The slicer therefore keeps a one-hot copy of the label of group ``g-2`` and the feedback section one of group ``g-3``, each 32 bits per lane, and every lookup is an AND-OR of 32 entries with no select and no decoder in the loop.
+The decision history advances only on valid groups. While group ``g`` is in the feedback stage, the newest decision register holds group ``g-2`` if stage 7 holds a valid group (group ``g-1``), and group ``g-1`` if stage 7 holds a bubble, so the right pair of groups depends on the stage-7 valid. This select is made one cycle early, from the stage-6 and stage-7 valids, ahead of the registers that feed the lookup. The slicer therefore keeps a one-hot copy of the label of group ``g-2`` and the feedback section one of group ``g-3``, each 32 bits per lane, and every lookup is an AND-OR of 32 entries with no select and no decoder in the loop. The label of group ``g-2`` is read by the product selects of its own lane and of every lane after it, so slicer ``k`` keeps one copy of it for each of lanes ``k`` to 3 (ten registers of 32 bits in all), and each copy loads one lane's selects only.
 
 Slicer
 ------

@@ -108,7 +108,7 @@ module bethel_dfe
   logic [2*MAGNITUDE_WIDTH-1:0] z_magnitude [LANES];
   logic                       decision_valid;
   logic [LABEL_WIDTH-1:0]     decision [LANES];
-  logic [LABELS-1:0]          newest_label [LANES];
+  logic [LABELS-1:0]          newest_label [LANES][LANES];
   logic [2*SYMBOL_WIDTH-1:0]  decision_symbol [LANES];
   logic [2*POINT_WIDTH-1:0]   point_words [LABELS];
   logic [2*PRODUCT_WIDTH-1:0] product_words [DFE_TAPS][LABELS];
@@ -422,7 +422,9 @@ module bethel_dfe
   );
 
   for (genvar k = 0; k < LANES; k++) begin : g_slicer
-    symbol_slicer u_slicer (
+    symbol_slicer #(
+      .FIRST_LANE (k)
+    ) u_slicer (
       .clk             (clk),
       .rst_n           (core_rst_n),
       .hold            (hold),

@@ -11,7 +11,10 @@ module feedback_sum
   // verilator lint_off UNUSEDSIGNAL
   input  logic [LABEL_WIDTH-1:0]     decision [LANES],
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [LABELS-1:0]          newest_label [LANES],
+  // Slicer j's copy for lane k; copies with k below j are never read
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [LABELS-1:0]          newest_label [LANES][LANES],
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [2*PRODUCT_WIDTH-1:0] product_words [DFE_TAPS][LABELS],
   output logic                       z_valid,
   output logic [2*SYMBOL_WIDTH-1:0]  z_data [LANES],
@@ -46,7 +49,7 @@ module feedback_sum
     end else begin
       for (int k = 1; k < LANES; k++) begin
         if (group_next) begin
-          older_label[k] <= z_valid ? decision_select[k] : newest_label[k];
+          older_label[k] <= z_valid ? decision_select[k] : newest_label[k][k];
         end else if (hold) begin
           older_label[k] <= LABELS'(1);
         end
@@ -59,7 +62,7 @@ module feedback_sum
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < DFE_TAPS; i++) begin
         if (k >= i) begin
-          tap_label[k][i] = newest_label[k - i];
+          tap_label[k][i] = newest_label[k - i][k];
         end else begin
           tap_label[k][i] = older_label[k - i + LANES];
         end

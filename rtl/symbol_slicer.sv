@@ -1,6 +1,10 @@
 // Bethel-DFE symbol slicer
 module symbol_slicer
   import bethel_pkg::*;
+#(
+  // Lowest lane whose products this slicer's label selects
+  parameter int FIRST_LANE = 0
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -14,7 +18,9 @@ module symbol_slicer
   input  logic [THRESHOLD_WIDTH-1:0]   thresh23,
   output logic [LABEL_WIDTH-1:0]       decision,
   output logic [2*SYMBOL_WIDTH-1:0]    decision_symbol,
-  output logic [LABELS-1:0]            newest_label
+  // One copy of the newest label for each lane from FIRST_LANE up; the
+  // copies below FIRST_LANE read zero and are not used
+  output logic [LABELS-1:0]            newest_label [LANES]
 );
 
   localparam int LINE_WIDTH = MAGNITUDE_WIDTH + 9;
@@ -68,6 +74,7 @@ module symbol_slicer
   logic [LABELS-1:0]                 label_select;
   logic [LABELS-1:0]                 decision_select;
   logic                              group_next;
+  logic [LABELS-1:0]                 label_next;
 
   assign negative_i = z_data[SYMBOL_WIDTH-1];
   assign negative_q = z_data[2*SYMBOL_WIDTH-1];
@@ -227,13 +234,23 @@ module symbol_slicer
   // stage 7 valid, so the loop holds neither the 2:1 select nor a decoder
   assign group_next = ffe_valid & ~hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      newest_label <= LABELS'(1);
-    end else if (group_next) begin
-      newest_label <= z_valid ? label_select : decision_select;
-    end else if (hold) begin
-      newest_label <= LABELS'(1);
+  // A copy for each lane that reads the label, so that each register drives
+  // one lane's product selects rather than all four lanes' (the label's
+  // fan-out across the feedback sum was the top's worst setup path)
+  assign label_next = z_valid ? label_select : decision_select;
+
+  for (genvar c = 0; c < LANES; c++) begin : g_copy
+    if (c >= FIRST_LANE) begin : g_register
+      label_register u_label (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (group_next),
+        .clear      (hold),
+        .next_label (label_next),
+        .label      (newest_label[c])
+      );
+    end else begin : g_unused
+      assign newest_label[c] = '0;
     end
   end
 

@@ -67,7 +67,9 @@ module tap_update
   logic                             adapt;
   logic [3:0]                       ffe_shift;
   logic [3:0]                       dfe_shift;
-  logic [4:0]                       step_word;
+  logic [WORDS-1:0]                 step_select;
+  logic [FFE_ACCUMULATOR_WIDTH-1:0] step_value;
+  logic [GRADIENT_WIDTH-1:0]        step_gradient;
   logic                             step_update;
   logic                             step_load;
   logic [2:0]                       step_tap;
@@ -94,26 +96,33 @@ module tap_update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_step <= '0;
+      step_select <= '0;
       adapt <= 1'b0;
       ffe_shift <= '0;
       dfe_shift <= '0;
     end else if (snapshot) begin
       update_step <= 5'd1;
+      step_select <= WORDS'(1);
       adapt <= cfg_adapt_en & block_complete;
       ffe_shift <= cfg_ffe_shift;
       dfe_shift <= cfg_dfe_shift;
     end else if (update_step == 5'(LAST_STEP)) begin
       update_step <= '0;
+      step_select <= '0;
     end else if (update_step != '0) begin
       update_step <= update_step + 1'b1;
+      step_select <= step_select << 1;
     end
   end
 
-  assign step_word = update_step - 1'b1;
-  assign step_update = adapt && (update_step != '0) && (update_step <= 5'(WORDS));
+  // The word of each step, one-hot beside the step counter: bit w is set
+  // while the step is w+1, and no bit in the load steps. The select and the
+  // write enables then need no subtraction or decoder, which took about
+  // 1.9 ns of the top's tap update path in run E2.
+  assign step_update = adapt && (step_select != '0);
   assign step_load = (update_step > 5'(WORDS)) && (update_step <= 5'(LAST_STEP));
   assign step_tap = 3'(update_step - 5'(WORDS + 1));
-  assign step_ffe = step_word < 5'(FFE_WORDS);
+  assign step_ffe = step_select[FFE_WORDS-1:0] != '0;
   assign busy = adapt && (update_step != '0);
 
   // Line up every accumulator with its gradient
@@ -129,12 +138,22 @@ module tap_update
     end
   end
 
+  // Pick the step's accumulator and gradient as an AND-OR of the one-hot word
+  always_comb begin
+    step_value = '0;
+    step_gradient = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      step_value = step_value | (word_values[w] & {FFE_ACCUMULATOR_WIDTH{step_select[w]}});
+      step_gradient = step_gradient | (gradient_values[w] & {GRADIENT_WIDTH{step_select[w]}});
+    end
+  end
+
   // Apply the step with saturation
-  assign shifted = signed'(gradient_values[step_word]) >>> (step_ffe ? ffe_shift : dfe_shift);
+  assign shifted = signed'(step_gradient) >>> (step_ffe ? ffe_shift : dfe_shift);
 
   always_comb begin
     if (step_ffe) begin
-      step_sum = SUM_WIDTH'(signed'(word_values[step_word])) - SUM_WIDTH'(shifted);
+      step_sum = SUM_WIDTH'(signed'(step_value)) - SUM_WIDTH'(shifted);
       if (step_sum > FFE_MAX) begin
         step_result = FFE_ACCUMULATOR_WIDTH'(FFE_MAX);
       end else if (step_sum < FFE_MIN) begin
@@ -143,7 +162,7 @@ module tap_update
         step_result = step_sum[FFE_ACCUMULATOR_WIDTH-1:0];
       end
     end else begin
-      step_sum = SUM_WIDTH'(signed'(word_values[step_word])) + SUM_WIDTH'(shifted);
+      step_sum = SUM_WIDTH'(signed'(step_value)) + SUM_WIDTH'(shifted);
       if (step_sum > DFE_MAX) begin
         step_result = FFE_ACCUMULATOR_WIDTH'(DFE_MAX);
       end else if (step_sum < DFE_MIN) begin
@@ -171,7 +190,7 @@ module tap_update
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((step_update & (step_word == 5'(w))) | (bus_write & (bus_word == 5'(w)))),
+      .enable      ((step_update & step_select[w]) | (bus_write & (bus_word == 5'(w)))),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );
@@ -195,7 +214,7 @@ module tap_update
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((step_update & (step_word == 5'(FFE_WORDS + w))) | (bus_write & (bus_word == 5'(FFE_WORDS + w)))),
+      .enable      ((step_update & step_select[FFE_WORDS + w]) | (bus_write & (bus_word == 5'(FFE_WORDS + w)))),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );

@@ -1,5 +1,6 @@
 # Bethel-DFE top clock tree
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 read_corner_views
 read_db $results/4_place.odb
 read_constraints
@@ -367,8 +368,19 @@ estimate_parasitics -placement
 # Split long wires, which the placement repair left up to 1.5 mm long
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
-# Repair setup, then hold at both corners with a margin for extraction
+# Repair setup. What the repair leaves ends at registers whose own outputs
+# have slack to spare (the feedback sum's and the tap accumulators' in runs
+# C8 to E2), so those registers' clocks are delayed here, before routing,
+# where the delay chains cost no ECO route (flow/scripts/useful_skew.tcl,
+# settings in flow/eco.mk). Then setup again and hold at both corners, with
+# a margin for extraction.
 set start [clock seconds]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+write_timing_summary 5_cts_repaired
+set skew_cells [::useful_skew::apply cts_skew $::env(CTS_SKEW_SETUP_MARGIN) $::env(CTS_SKEW_HOLD_MARGIN) \
+    $::env(CTS_SKEW_MAX) $::env(SKEW_FAST_RATIO)]
+puts "cts: useful skew added $skew_cells cells"
+write_timing_summary 5_cts_skewed
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "cts: timing repair took [expr {[clock seconds] - $start}] s"

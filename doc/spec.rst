@@ -409,7 +409,7 @@ Every core and APB flip-flop is on a scan chain, and no chain mixes clocks. Ther
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``, with the test enable on ``scan_en``. Synchronizers are behind the wrapper ``sync_cell``, and the reset synchronizer behind ``reset_sync``.
 
-The RTL is frozen at commit 8641b6d, with 99.6% of lines and 98.9% of branches covered by the testbench. Any later change under ``rtl/`` must name its reason in its commit message, which is a timing or sign-off report, a design review finding or a failing test.
+The RTL is frozen at commit 8641b6d, with 99.6% of lines and 98.9% of branches covered by the testbench. Any later change under ``rtl/`` must name its reason in its commit message, which is a timing or sign-off report, a design review finding or a failing test. Commit 9182d98 is such a change: it copies the slicers' label registers for each lane that reads them and keeps the tap update's step select one-hot, for the setup misses of sign-off run S3 (see the Top Closure record); the testbench's coverage after it is again 99.6% of lines and 98.9% of branches.
 
 Floorplan
 ---------
@@ -486,4 +486,4 @@ The first synthesis counted cells per unit with the slow-corner library, the flo
      - 1,700
      - 1,700
 
-The lane comes to 20,900 cells, 19,500 without buffers, so its planned size is corrected to **20,000 cells**. The top's own logic comes to 63,900 cells, 58,500 without buffers and ties, against a plan of 16,000. The plan had under-counted the one-hot lookups that keep the decision-feedback loop within two cycles (16 lookups of 32 words of 18 bits), the error path with its four point lookups and the feedback gradient, and the table's 2,900 flip-flops. The planned size of the top is corrected to **58,000 cells** of its own. No logic was added or cut to approach either figure.
+The lane comes to 20,900 cells, 19,500 without buffers, so its planned size is corrected to **20,000 cells**. The top's own logic comes to 63,900 cells, 58,500 without buffers and ties, against a plan of 16,000. The plan had under-counted the one-hot lookups that keep the decision-feedback loop within two cycles (16 lookups of 32 words of 18 bits), the error path with its four point lookups and the feedback gradient, and the table's 2,900 flip-flops. The planned size of the top was corrected to 58,000 cells of its own. The copies of the slicers' label registers and the tap update's one-hot step select, made for the top's setup misses after sign-off run S3, bring the top's own logic to 60,059 cells without buffers and ties (65,545 in the synthesized netlist), and its planned size is corrected again to **60,000 cells**. No logic was added or cut to approach either figure.

@@ -51,7 +51,12 @@ The project's own checks were each seen to fail once on a bad input.
    * - floorplan check, routing layers of the wires
      - the lane's final database against Metal4 in place of Metal5
      - ``FAIL routing_layers: ... 1081 above it: net err_last on Metal5; ...``, exit 1
+   * - tap update comparison (``scripts/tap_update_compare.sh``)
+     - the one-hot step select shifted by two at step 7, so that word 7 is skipped
+     - ``TAP UPDATE COMPARE FAIL at cycle 65``, exit 1
 
 On the current databases the floorplan check passes at both levels (lane utilization 52.6%, top aspect 1.600, channels 22.7 um between lanes and 20.2 um to the regions, nine complete chains at the top and two in the lane), and the reset X check passes on the RTL (400 cycles, no unknown control output). The placement gate passes on both placed databases. At the top it lets four endpoints pass by name, the first stages of the far-end reset synchronizers, which take a reset port as data under a ``set_max_delay`` that OpenSTA's ``check_setup`` does not count; the sign-off's own constrained check passes on the same database in every mode. The scan shift check passes on the lane's final netlist (``SCAN SHIFT PASS``, both chains). On the top's final netlist with the lane's (``scripts/scan_shift.sh top``) Icarus was stopped by a 40-minute time-out, so the check now runs in Verilator on cell models that Yosys writes from the kit's typical Liberty file at run time, with hand-written models of the clock gate and of the SRAM (read data held at 0; no chain passes through an SRAM, which was traced in both netlists). On R1's final netlist the top's check passes in 136 s of compilation and 0.07 s of simulation, with chains of 1,469, 1,468 (seven) and 76 flops, the lengths of the flow's chain report; the lane's passes in 24 s. The simulation has no delays and two states, so it shows the chains' order and connections in shift mode, not their timing, and the length check sums all chains, so a flop missing from one chain and repeated in another would cancel out.
 
 On a routed database the floorplan check had stopped with a Python error (``module 'odb' has no attribute 'dbWireShapeItr'``), so it had only ever passed on placed and clock-tree databases. It now reads each wire through OpenDB's wire decoder, takes the layer of every path and the top layer of every via, and passes on the final databases of L5 and E2 (74,985 signal nets of the top and 22,508 of the lane checked, none above their top layer). The flat timing script now reads both levels' parasitics through copies whose capacitance unit carries sign-off's scale (1.12 at slow, 1.0 at typical, 0.88 at fast). On R2 it then read setup -0.897 ns and fast hold -0.124 ns, against sign-off's -0.897 ns and -0.123 ns in S2; at the nominal wire load it had read -0.736 ns and +0.013 ns, so the hold that flat timing met in R2 came from the wire load, not from the lane's clock pin in its Liberty view. On E2's final netlist the scan shift check passes (chains of 1,469, 1,468 and 76 flops, 5 minutes).
+
+The tap update comparison simulates the tap update of the working tree and the version of a given commit (25e8700 by default, the last before the one-hot step select) side by side in Icarus, with the kit's clock-gate model, on the same random inputs, and fails on the first cycle where an output differs or where the loaded taps changed in fewer than one cycle in a hundred. On commit 9182d98 it ran 200,000 cycles with 5,199 snapshots (some inside a sweep), 25,046 tap bus writes and 28,818 cycles with new taps, and every output was equal. It is a run of one seed against one earlier version, not a proof of equivalence, and it is not part of CI, since it needs the repository's history.

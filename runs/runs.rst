@@ -1,7 +1,7 @@
 Bethel-DFE Runs
 ===============
 
-Every run of the flow that decided something, at the slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty in the ``func`` mode. Hold is read with an ideal clock until a clock tree is built, and from run L5 on the lane's figures are the sign-off run's. Where global routing or DRC was not reached, the column reads "not run". A run on a tree that was not yet committed names the commit that followed it. From T7 on, the top's placement, clock-tree and global-route figures are taken at sign-off's slow wire load (capacitance 1.12 times the kit's) and its fast one (0.88), while the extracted figures of R1 and R2 are read from the flow's nominal extraction, which sign-off scales. E2's and K1's extracted figures are read at sign-off's scale.
+Every run of the flow that decided something, at the slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty in the ``func`` mode. Hold is read with an ideal clock until a clock tree is built, and from run L5 on the lane's figures are the sign-off run's. Where global routing or DRC was not reached, the column reads "not run". A run on a tree that was not yet committed names the commit that followed it. From T7 on, the top's placement, clock-tree and global-route figures are taken at sign-off's slow wire load (capacitance 1.12 times the kit's) and its fast one (0.88), while the extracted figures of R1 and R2 are read from the flow's nominal extraction, which sign-off scales. E2's, K1's and R3's extracted figures are read at sign-off's scale.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,56 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - +0.054 (fast, repair estimate)
      - 0
      - not run
+     - 2848.32 x 1780.38
+   * - C9
+     - top clock tree on T7 with useful skew after the setup repair (167 chains)
+     - 9182d98, on T7's placement (RTL before 9182d98)
+     - clock tree with repair and diodes
+     - -0.403
+     - -27.2
+     - +0.187 (slow), +0.044 (fast)
+     -
+     - not run
+     - 2848.32 x 1780.38
+   * - T8
+     - top placement of the RTL with label copies and the one-hot step select
+     - 9182d98
+     - placement with repair
+     - +0.208
+     - 0.000
+     - +0.228
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - C10
+     - top clock tree on T8 with useful skew (109 chains, 166 cells)
+     - 9182d98
+     - clock tree with repair and diodes
+     - +0.037
+     - 0.000
+     - +0.150 (slow), +0.047 (fast)
+     -
+     - not run
+     - 2848.32 x 1780.38
+   * - G6
+     - top global route of C10
+     - 9182d98
+     - global route with repair and antennas
+     - -0.457 (estimate)
+     - -49.3
+     - +0.203 (slow), +0.050 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - R3
+     - top detailed route of G6
+     - 9182d98
+     - routed, antennas repaired, filled, extracted (read at sign-off's scale)
+     - -0.133
+     - -1.55
+     - +0.080 (slow), +0.005 (fast)
+     - 0
+     - 0
      - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E2, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -272,3 +272,75 @@ Run K3 is K2 with one more step: the non-default rule is taken off every net bef
    [ERROR DRT-0206] checkConnectivity error.
 
 K1 routed on E2 without this error, so the rule is not the cause. The branches' stored guides are the same in E2 and K1 (13 for ``net32350``, 56 for ``delaynet_71_clk``, 16 for ``clknet_6_17_0_clk_regs``), and an incremental global route with no change leaves them so on both databases; the router's own guide counts in the error lines (138, 155) count its pieces of those guides and are not comparable. The cause was not found; any further round on K1 needs it first.
+
+RTL change and a new top run (T8 onward)
+----------------------------------------
+
+S3's two worst path families each spent a large share of the cycle in fan-out or decoding that the RTL could remove:
+
+- ``g_slicer[0].u_slicer.newest_label[30]`` to ``u_feedback.z_data[57]`` (-0.416 ns): 1.43 ns from the label register's output to the first product select, through five buffers (one of them driving 292 fF), since one register bit loaded the product selects of all four lanes (72 AND gates) and the older label.
+- ``u_taps.update_step[1]`` to ``u_taps.ffe_words[182]`` (-0.195 ns): 1.93 ns from the step counter to the first select gate, in the subtraction ``update_step - 1`` and the decode of the word.
+
+Commit 9182d98 gives each slicer one copy of its label register for each lane that reads it (slicer ``k`` feeds lanes ``k`` to 3, ten copies of 32 bits; each copy is an instance of ``label_register``, since synthesis merges equal registers within one module), and keeps the tap update's word one-hot in a register beside the step counter, so that the accumulator and gradient selects are an AND-OR and the write enables need no decoder. ``make test`` passes, and ``scripts/tap_update_compare.sh`` simulates the new tap update against the one before the change for 200,000 random cycles (5,199 snapshots, some inside a sweep, 25,046 bus writes) with every output equal; a mutant whose select skips a word fails it at cycle 65. Synthesis gives 65,485 cells against 63,939 (synthesis statistics before ties and buffers are added), and the size check counts 60,059 cells of the top's own without buffers and ties against 58,541.
+
+The clock-tree stage also takes useful skew (``flow/scripts/useful_skew.tcl``, shared with ``skew_top.tcl``). After its setup repair, each register whose input has less than 0.3 ns of setup slack, and whose output has more, gets a delay chain on its clock as in K1, before routing, so that the chains are placed, legalized and routed with the rest of the design rather than by an ECO route. Its margin of 0.3 ns (``CTS_SKEW_SETUP_MARGIN`` in ``flow/eco.mk``) is wider than K1's, since routing took 0.3 to 0.9 ns from the clock-tree estimate in R1 and R2.
+
+On T7's placement with the RTL before the change (run C9), the stage ended at -0.403 ns after hold repair, against C8's -0.631 ns; the worst paths were lane 3's gradient words, as in C8. The full run on the new RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (T7, C8, G5)
+     - after (T8, C10, G6)
+   * - placement, after repair
+     - +0.098 ns
+     - +0.208 ns
+   * - clock tree, after skew, setup and hold repair
+     - -0.631 ns, TNS -35.2 ns
+     - +0.037 ns, TNS 0
+   * - clock tree, hold slow / fast
+     - +0.219 / +0.050 ns
+     - +0.150 / +0.047 ns
+   * - global route, after repair (estimate)
+     - -0.724 ns, TNS -178.3 ns
+     - -0.457 ns, TNS -49.3 ns
+   * - global route, hold slow / fast
+     - +0.136 / +0.037 ns
+     - +0.203 / +0.050 ns
+
+The label copies and the step select did what they were for. At the clock-tree estimate the path from a label copy to the feedback sum has 0.88 ns from the register to the first select (0.59 ns of it the register's own output into 68 fF), against 1.43 ns in S3, and the step counter no longer reaches the accumulators' inputs (+2.33 ns; the worst path from the one-hot select has +0.22 ns). At the global-route estimate (G6), the worst paths have moved into the slicer stage:
+
+.. code-block:: text
+
+   -0.457  u_feedback.z_magnitude[43] -> g_slicer[2].u_slicer.g_copy[2].g_register.u_label.label[6]/D
+   -0.436  u_feedback.z_magnitude[43] -> g_slicer[2].u_slicer.decision[3]/D
+   -0.271  (worst to the feedback accumulators) -> u_taps.dfe_words[29]/D
+   -0.118  (worst to the feedback sum) -> u_feedback.z_magnitude[7]/D
+   -0.067  (worst to the gradient words) -> u_taps.g_gradient_word[1].word[21]/D
+
+The slicer path is 6.8 ns of logic from ``z_magnitude`` to the label (the squares of both amplitudes as sixteen rows of partial products, six levels of 3:2 compressors, the threshold compare, the ring choice and the one-hot point select), and the copies moved part of the label's wire from the register's output to its input: the slicer's select now drives a copy beside each lane's product selects. Both stages of the loop miss at this estimate, slicer to label by up to 0.457 ns and label to feedback sum by up to 0.118 ns, and clock skew can only move slack between them where one of the two has slack to give. A unit timing of one slicer alone (synthesized with the flow's script, timed at slow with a 5% derate and no wires) gives 4.63 ns from ``z_magnitude`` to a label copy, so about 2.2 ns of the 6.8 ns in G6 is wire and load. The registers of the loop lie across about 750 um of the east region (median places of the flip-flops in G6: label copies between 220 and 610 um from the south edge, slicer decisions at 560 to 860 um, ``z_magnitude`` and ``z_data`` at 720 to 970 um, the product table around 306 um). A version of the slicer that squares the amplitudes by a table of 256 entries instead of the partial-product rows was slower in the same unit timing (7.26 ns, 4,355 cells against 3,049) and was not taken. The next gain has to come from the slicer's logic depth or from a placement that keeps the slicers and the feedback sum closer together.
+
+Detailed routing of G6 (run R3) took 4,894 s on 8 threads: 35,331 violations after the first pass, none after the eleventh. The antenna check then found 24 nets; 29 diodes and one jumper went in, and two more route rounds ended with no DRC or antenna violation. Extracted in a session of its own and read at sign-off's wire capacitance scale in the same way as the ECO reads it (``::eco::read_scaled_spef``), R3 is the best routed top so far, before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2 (routed, before the ECO; S2)
+     - E2 (after the ECO; S3)
+     - R3 (routed, before the ECO)
+   * - setup, slow
+     - -0.897 ns, TNS -83.4 ns, 301 endpoints
+     - -0.416 ns, TNS -10.6 ns, 90 endpoints
+     - -0.133 ns, TNS -1.55 ns, 26 endpoints
+   * - hold, fast
+     - -0.123 ns
+     - +0.029 ns
+     - +0.005 ns (+0.080 ns at slow)
+   * - latest register clock, slow
+     - 3.716 ns
+     - 3.590 ns
+     - 3.492 ns
+
+Unlike R1 and R2, R3's extraction reads better than its global-route estimate (-0.457 ns). The 26 endpoints that miss are the feedback sum's registers (``z_magnitude`` up to -0.133 ns, ``z_data`` up to -0.046 ns) and one label copy (-0.023 ns); the slicers' decisions have +0.115 ns, the feedback accumulators +0.139 ns and the gradient words +0.379 ns. The final stage's ECO (``final_top.tcl``, as for E2) repairs these by sizing and pin swaps and hold with buffers, and routes the changed nets again.

@@ -52,6 +52,8 @@ bethel_dfe_CTS := $(SCRIPTS)/cts_top.tcl
 bethel_dfe_CTS_INPUTS := $(SCRIPTS)/useful_skew.tcl flow/eco.mk
 bethel_dfe_GROUTE := $(SCRIPTS)/groute_top.tcl
 bethel_dfe_FINAL := $(SCRIPTS)/final_top.tcl
+bethel_dfe_ECO_ROUND := $(SCRIPTS)/eco_round_top.tcl
+bethel_dfe_FINAL_INPUTS := $(SCRIPTS)/eco_round_top.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl flow/eco.mk
 
 # The top's wire estimates take sign-off's capacitance scale at each corner
 # (flow/scripts/rc_top.tcl); the lane keeps the kit's values
@@ -176,11 +178,12 @@ $(TOP)/6_final.odb: $(TOP)/7_route.spef
 
 # Final database, DEF and netlist, extracted timing, and the GDS
 $(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/7_route.odb
-	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC))
+	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC) $($*_FINAL_INPUTS))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp | $(BUILD)/%/7_route.odb
 	@echo "final: $*"
 	@$(call run,$(call level_env,$*) $(OPENROAD) $($*_FINAL),$(BUILD)/$*/logs/6_final.log)
+	@$(if $($*_ECO_ROUND),$(call run,$(call level_env,$*) $(OPENROAD) $($*_ECO_ROUND),$(BUILD)/$*/logs/6_eco_round.log),true)
 	@cat $(BUILD)/$*/reports/6_final_summary.txt
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py

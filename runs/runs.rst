@@ -446,5 +446,35 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0
      - 2848.32 x 1780.38
+   * - E4
+     - top ECO on R3 (final stage's first round)
+     - 9182d98
+     - ECO routed, antennas repaired, filled, extracted, GDS
+     - -0.059
+     - -0.059
+     - +0.081 (slow), +0.022 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
+   * - S4
+     - top sign-off run on E4, stopped in its DRC deck
+     - 9182d98
+     - sign-off run without DRC
+     - -0.059
+     - -0.059
+     - met
+     - 0
+     - not finished
+     - 2848.32 x 1780.38
+   * - E5
+     - second ECO round on E4 (``eco_round_top.tcl``, run outside make)
+     - the commit that follows 373a97c
+     - ECO routed, antennas repaired, filled, extracted, GDS
+     - +0.029
+     - 0.000
+     - +0.081 (slow), +0.022 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E2, each drawn by ``flow/scripts/picture.py`` from the DEF.

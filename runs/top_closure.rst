@@ -344,3 +344,24 @@ Detailed routing of G6 (run R3) took 4,894 s on 8 threads: 35,331 violations aft
      - 3.492 ns
 
 Unlike R1 and R2, R3's extraction reads better than its global-route estimate (-0.457 ns). The 26 endpoints that miss are the feedback sum's registers (``z_magnitude`` up to -0.133 ns, ``z_data`` up to -0.046 ns) and one label copy (-0.023 ns); the slicers' decisions have +0.115 ns, the feedback accumulators +0.139 ns and the gradient words +0.379 ns. The final stage's ECO (``final_top.tcl``, as for E2) repairs these by sizing and pin swaps and hold with buffers, and routes the changed nets again.
+
+ECO on R3 (runs E4 and E5)
+--------------------------
+
+Run E4 is the final stage's ECO (``final_top.tcl``, unchanged since E2) on R3. It gave seven clock nets of more than 1,000 um the non-default rule, resized 63 cells, swapped pins on 54 and added 7 hold buffers in 40 s (estimate +0.073 ns setup at its worst endpoint, +0.051 ns hold at fast), and routed 301 nets again (1,562 in E2) in 1,093 s, with no DRC or antenna violation left. The whole stage took 24 minutes. Extracted at sign-off's wire load, E4 misses setup on one endpoint:
+
+.. code-block:: text
+
+   setup slow  -0.059 ns  u_feedback.z_magnitude[39] -> g_slicer[2].u_slicer.g_copy[2].g_register.u_label.label[17]/D  (TNS -0.059 ns)
+   hold  slow  +0.081 ns, fast +0.022 ns
+
+A sign-off run on E4 (run S4, ``signoff run signoff/bethel_dfe.toml --record``) gave the same figure (``fail setup/func/slow_1p08V_125C: -0.058952 ns ... 1 of 12733 endpoints miss``, and the same in ``bist``), and 25 checks passed before it was stopped in its DRC deck to make room for the run on E5: placement, grid, antennas, macros, structure, crossings, equivalence, RTL match, gate-level simulation, parasitics, electrical limits, corners, clocks, constraints, power, routing, IR drop and LVS among them; size and slack were open. DRC was not finished on E4.
+
+The repair's estimate had been +0.073 ns at that endpoint, so its nets cost 0.13 ns when routed. Run E5 is a second ECO round on E4's database and extraction (``flow/scripts/eco_round_top.tcl``): setup repair by sizing and pin swaps at the same margin of 0.1 ns, useful skew for any register still under 0.08 ns (none was, after sizing), hold repair (nothing to repair), and the changed nets routed again. It resized 3 cells and swapped pins on 21 (estimate +0.101 ns), routed 52 nets, repaired one antenna violation with a diode, and took 31 minutes. Extracted at sign-off's wire load:
+
+.. code-block:: text
+
+   setup slow  +0.029 ns  (TNS 0)
+   hold  slow  +0.081 ns, fast +0.022 ns
+
+E5 was made outside ``make``, in a folder of its own from copies of E4's files, and its database, DEF, netlist and parasitics were then copied into the final stage's place, with a GDS streamed from its DEF by ``flow/scripts/stream.py`` as the stage does. The final stage now runs both rounds: ``final_top.tcl`` writes ``6_eco1`` and ``eco_round_top.tcl`` reads it and writes ``6_final``, with the same logic as E5's run. A ``make bethel_dfe-final`` with both rounds in the stage has not been run yet.

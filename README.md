@@ -8,7 +8,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, and again in run L6 on a routed database equal to L5's byte for byte). The top is routed, repaired on its extracted wires by the ECO of its final stage (run E2), and its third whole sign-off run (run S3) passes 27 checks: DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, power, IR drop (0.69% at the measured power), the electrical limits, hold at every corner and the port skew (0.401 ns against 0.5 ns). It misses setup by 0.416 ns at the slow corner on 90 endpoints, and the size limit. Both misses are listed in `signoff/pending`. A useful-skew round after the ECO (run K1) delayed the clocks of 197 failing registers as planned but came out at -0.530 ns, because its detailed route lengthened nets that it had not touched, and the detour repair on it (runs K2 and K3) was stopped by the router; neither is taken into the final database.
 
-Those figures are those of commit eec2923. Commit 9182d98 changed the RTL for S3's two miss families (a copy of each slicer's label register for every lane that reads it, and a one-hot step select in the tap update) and moved useful skew into the clock-tree stage. The top was run again from synthesis on it: the clock tree met setup at its estimate (+0.037 ns, run C10, against -0.631 ns in C8), and the routed top before its ECO reads -0.133 ns on 26 endpoints with hold +0.005 ns, in the flow's own extraction at sign-off's wire load (run R3, against -0.897 ns for R2). Its final stage's ECO and a sign-off run on it have not finished, so no sign-off figure exists yet for this commit.
+Those figures are those of commit eec2923. Commit 9182d98 changed the RTL for S3's two miss families (a copy of each slicer's label register for every lane that reads it, and a one-hot step select in the tap update) and moved useful skew into the clock-tree stage. The top was run again from synthesis on it: the clock tree met setup at its estimate (+0.037 ns, run C10, against -0.631 ns in C8), and the routed top before its ECO reads -0.133 ns on 26 endpoints with hold +0.005 ns, in the flow's own extraction at sign-off's wire load (run R3, against -0.897 ns for R2). The final stage's ECO on it (run E4) left one endpoint at -0.059 ns, and a sign-off run on E4 (run S4, stopped in its DRC deck) gave the same figure with 25 checks passed. A second ECO round (run E5, 3 cells resized and 21 pin swaps, 52 nets routed again) reads +0.029 ns setup and +0.022 ns hold in the flow's extraction; the final stage now runs both rounds.
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 | `make test` | the model's own checks, then `signoff` on the lock, design, testbench, mutants and coverage |
 | `make lane` | the lane through global placement, with its LEF and Liberty views |
 | `make top` | the top through global placement |
-| `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, ECO and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
+| `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, two ECO rounds and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
 | `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), which are not part of the final database |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (`scripts/signoff.sh`) |
 | `make flat-timing` | both levels' final netlists and parasitics timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |

@@ -468,13 +468,23 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 2848.32 x 1780.38
    * - E5
      - second ECO round on E4 (``eco_round_top.tcl``, run outside make)
-     - the commit that follows 373a97c
-     - ECO routed, antennas repaired, filled, extracted, GDS
+     - the commit that follows 5babb47 (``make bethel_dfe-eco2``)
+     - ECO routed (one clock net left open, found by S5), antennas repaired, filled, extracted, GDS
      - +0.029
      - 0.000
      - +0.081 (slow), +0.022 (fast)
      - 0
      - 0
      - 2848.32 x 1780.38
+   * - S5
+     - top sign-off run on E5, stopped in its DRC deck
+     - 5babb47, E5's files in the final stage's place
+     - sign-off run without DRC
+     - +0.029
+     - 0.000
+     - met
+     - 0
+     - 1 open net (clknet_6_17_0_clk_regs), 4 Min_Area markers on it
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E2, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E4, each drawn by ``flow/scripts/picture.py`` from the DEF.

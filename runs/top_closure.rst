@@ -364,4 +364,17 @@ The repair's estimate had been +0.073 ns at that endpoint, so its nets cost 0.13
    setup slow  +0.029 ns  (TNS 0)
    hold  slow  +0.081 ns, fast +0.022 ns
 
-E5 was made outside ``make``, in a folder of its own from copies of E4's files, and its database, DEF, netlist and parasitics were then copied into the final stage's place, with a GDS streamed from its DEF by ``flow/scripts/stream.py`` as the stage does. The final stage now runs both rounds: ``final_top.tcl`` writes ``6_eco1`` and ``eco_round_top.tcl`` reads it and writes ``6_final``, with the same logic as E5's run. A ``make bethel_dfe-final`` with both rounds in the stage has not been run yet.
+E5 was made outside ``make``, in a folder of its own from copies of E4's files, and its database, DEF, netlist and parasitics were then copied into the final stage's place, with a GDS streamed from its DEF by ``flow/scripts/stream.py`` as the stage does, for a sign-off run.
+
+Sign-off run S5 on E5 (``signoff run signoff/bethel_dfe.toml --record``, stopped in its DRC deck once the result below was known) met setup and hold in every mode at every corner: its slack check failed only because nothing failed under the open item ``bethel_dfe:slack`` any more. It also found an open clock net, which the ECO's router had not reported (its last pass ended at 0 violations, and no DRT-0206 appeared):
+
+.. code-block:: text
+
+   fail opens: 1 of 75844 signal nets open: clknet_6_17_0_clk_regs (wire31302/A on Metal1 at 58.850 1245.305 um does not reach clkbuf_6_17_0_clk_regs/X)
+   fail rules/Min_Area/Metal2: 2 ... clknet_6_17_0_clk_regs at 2031.360 1097.040 um, ...
+   fail lvs opens: 1 opens: clknet_6_17_0_clk_regs is in 2 pieces, the smallest with wire31302/A (54.00, 1245.51)
+   fail parasitics: 1 of 75820 loaded nets have no or partial parasitics (unrouted or open?): clknet_6_17_0_clk_regs
+
+The flow's own extraction of E5 shows the same: the net's resistor network falls into three pieces, one holding ``wire31302/A`` alone, where E4's is one piece. ``clknet_6_17_0_clk_regs`` is one of the seven long clock branches that the final stage gives the non-default rule, 2,141 um long from the east region across the lane column to the west strip, and the same net that the detailed router could not reconnect in K3 (DRT-0206). The round's list of nets to route again (52) is not logged by name, so whether the round took the net up itself or the router ripped it up was not established; the cause was not found. S5's other checks that ran passed, among them placement, grid, antennas, equivalence, RTL match, gate-level simulation, electrical limits, power, IR drop and the mutants; DRC was not finished.
+
+Flat timing on E5 (``scripts/flat_timing.sh --out build/flat_e5``) gave setup +0.029 ns at slow and hold +0.004 ns at fast, and did not flag the open net. E5 is therefore not taken. The final stage stays at one round (E4), whose files were put back in its place, and the second round is an optional target (``make bethel_dfe-eco2``, writing ``6_eco``). E4 is the top's current final database, S4 its sign-off figures, and its one miss (-0.059 ns) stays open.

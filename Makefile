@@ -52,6 +52,8 @@ bethel_dfe_CTS := $(SCRIPTS)/cts_top.tcl
 bethel_dfe_CTS_INPUTS := $(SCRIPTS)/useful_skew.tcl flow/eco.mk
 bethel_dfe_GROUTE := $(SCRIPTS)/groute_top.tcl
 bethel_dfe_FINAL := $(SCRIPTS)/final_top.tcl
+bethel_dfe_ECO_ROUND := $(SCRIPTS)/eco_round_top.tcl
+bethel_dfe_FINAL_INPUTS := $(SCRIPTS)/eco_round_top.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl flow/eco.mk
 
 # The top's wire estimates take sign-off's capacitance scale at each corner
 # (flow/scripts/rc_top.tcl); the lane keeps the kit's values
@@ -176,26 +178,17 @@ $(TOP)/6_final.odb: $(TOP)/7_route.spef
 
 # Final database, DEF and netlist, extracted timing, and the GDS
 $(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/7_route.odb
-	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC))
+	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC) $($*_FINAL_INPUTS))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp | $(BUILD)/%/7_route.odb
 	@echo "final: $*"
 	@$(call run,$(call level_env,$*) $(OPENROAD) $($*_FINAL),$(BUILD)/$*/logs/6_final.log)
+	@$(if $($*_ECO_ROUND),$(call run,$(call level_env,$*) $(OPENROAD) $($*_ECO_ROUND),$(BUILD)/$*/logs/6_eco_round.log),true)
 	@cat $(BUILD)/$*/reports/6_final_summary.txt
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py
 	@echo "stream: $*"
 	@$(call run,$(call level_env,$*) $(PYTHON_EXE) $(SCRIPTS)/stream.py $* $(BUILD)/$*/6_final.def $@,$(BUILD)/$*/logs/6_final_stream.log)
-
-# A second ECO round on the final database (flow/scripts/eco_round_top.tcl,
-# run E5), not part of the final database: its route left a long clock
-# branch open (sign-off run S5)
-$(TOP)/6_eco.stamp: FORCE | $(TOP)/6_final.odb
-	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP)/6_final.spef $(SCRIPTS)/eco_round_top.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/load.tcl flow/settings.mk flow/eco.mk $(bethel_dfe_RC))
-
-$(TOP)/6_eco.odb: $(TOP)/6_eco.stamp | $(TOP)/6_final.odb
-	@echo "second ECO round: bethel_dfe"
-	@$(call run,$(call level_env,bethel_dfe) $(OPENROAD) $(SCRIPTS)/eco_round_top.tcl,$(TOP)/logs/6_eco.log)
 
 # Rounds after the top's final stage, tried in runs K1 and K2 and not taken
 # into the sign-off database (see the Top Closure record): useful skew on the
@@ -260,7 +253,6 @@ dfe_lane-place: ; @$(MAKE) --no-print-directory lane
 %-final: ; @$(MAKE) --no-print-directory $(BUILD)/$*/6_final.gds
 
 bethel_dfe-skew: ; @$(MAKE) --no-print-directory $(TOP)/6_skew.odb
-bethel_dfe-eco2: ; @$(MAKE) --no-print-directory $(TOP)/6_eco.odb
 bethel_dfe-detour: ; @$(MAKE) --no-print-directory $(TOP)/6_detour.gds
 
 # The routed lane replaces its placed views, in a second pass that sees 6_final.odb

@@ -81,7 +81,12 @@ proc ::eco::legalize {cells_before} {
 }
 
 # Destroy the wires of every net whose pins changed, moved or were resized,
-# so that the detailed router routes them afresh; returns their names
+# and of every net with a non-default rule (the long clock branches), so
+# that the detailed router routes them afresh; returns their names. In run
+# E5 the router's repair passes took up part of the untouched branch
+# clknet_6_17_0_clk_regs, wide under its rule, and wrote it back open, with
+# zero-length segments and no report; the final stage, which routes the
+# same branches from nothing, left them closed (sign-off run S4).
 proc ::eco::destroy_touched {cells_before pins_before} {
     set cells_after [::eco::snapshot]
     set touched [dict create]
@@ -90,7 +95,8 @@ proc ::eco::destroy_touched {cells_before pins_before} {
             continue
         }
         set name [$net getName]
-        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [::eco::net_pins $net]}]
+        set changed [expr {[$net getNonDefaultRule] ne "NULL" || ![dict exists $pins_before $name] \
+            || [dict get $pins_before $name] ne [::eco::net_pins $net]}]
         if {!$changed} {
             foreach iterm [$net getITerms] {
                 set cell [[$iterm getInst] getName]
@@ -102,6 +108,17 @@ proc ::eco::destroy_touched {cells_before pins_before} {
         }
         if {$changed} {
             dict set touched $name 1
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                # Reconnecting the driver marks the net for the incremental
+                # global route, as the final stage does
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                }
+                puts "eco: [$net getName] has a non-default rule, routed again"
+            }
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire

@@ -1,4 +1,8 @@
-# Bethel-DFE top ECO and final views
+# Bethel-DFE top ECO, first round
+#
+# Writes its database, netlist and parasitics as 6_eco1; a second round
+# (eco_round_top.tcl) repairs what the extraction of this one shows and
+# writes the final views.
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_routed_checkpoint $results/7_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -186,16 +190,16 @@ puts "final: ECO route took [expr {[clock seconds] - $start}] s"
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $results/6_final.v
-puts "final: wrote $results/6_final.odb, 6_final.def and 6_final.v"
+write_db $results/6_eco1.odb
+write_def $results/6_eco1.def
+write_verilog -remove_cells $::env(FILL_CELLS) $results/6_eco1.v
+puts "final: wrote $results/6_eco1.odb, 6_eco1.def and 6_eco1.v"
 
 # Extract and report both corners
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-read_scaled_spef 6_final
-write_timing_summary 6_final
-report_clock_skew -setup -digits 3 > $reports/6_final_skew.txt
-report_clock_skew -hold -digits 3 >> $reports/6_final_skew.txt
+write_spef $results/6_eco1.spef
+read_scaled_spef 6_eco1
+write_timing_summary 6_eco1
+report_clock_skew -setup -digits 3 > $reports/6_eco1_skew.txt
+report_clock_skew -hold -digits 3 >> $reports/6_eco1_skew.txt

@@ -60,3 +60,5 @@ On the current databases the floorplan check passes at both levels (lane utiliza
 On a routed database the floorplan check had stopped with a Python error (``module 'odb' has no attribute 'dbWireShapeItr'``), so it had only ever passed on placed and clock-tree databases. It now reads each wire through OpenDB's wire decoder, takes the layer of every path and the top layer of every via, and passes on the final databases of L5 and E2 (74,985 signal nets of the top and 22,508 of the lane checked, none above their top layer). The flat timing script now reads both levels' parasitics through copies whose capacitance unit carries sign-off's scale (1.12 at slow, 1.0 at typical, 0.88 at fast). On R2 it then read setup -0.897 ns and fast hold -0.124 ns, against sign-off's -0.897 ns and -0.123 ns in S2; at the nominal wire load it had read -0.736 ns and +0.013 ns, so the hold that flat timing met in R2 came from the wire load, not from the lane's clock pin in its Liberty view. On E2's final netlist the scan shift check passes (chains of 1,469, 1,468 and 76 flops, 5 minutes).
 
 The tap update comparison simulates the tap update of the working tree and the version of a given commit (25e8700 by default, the last before the one-hot step select) side by side in Icarus, with the kit's clock-gate model, on the same random inputs, and fails on the first cycle where an output differs or where the loaded taps changed in fewer than one cycle in a hundred. On commit 9182d98 it ran 200,000 cycles with 5,199 snapshots (some inside a sweep), 25,046 tap bus writes and 28,818 cycles with new taps, and every output was equal. It is a run of one seed against one earlier version, not a proof of equivalence, and it is not part of CI, since it needs the repository's history.
+
+On the final databases of commit e3d85b4 (top run E6, lane run L5) the floorplan check passes at the top (0 unplaced instances, pins 117 east, 111 north and 129 west, 75,820 signal nets none above Metal5, aspect 1.600, channels 22.7 um between lanes and 20.2 um to the top's cells, utilization 28.0% in the west strip and 73.9% in the east region, at most 75%), the scan shift check passes on the top's final netlist with the lane's (``SCAN SHIFT PASS``, nine chains of 1,495, 1,494 and 76 flops, 5,943 scan flops in all, 2 minutes 27 s), and flat timing (``scripts/flat_timing.sh --out build/flat_e6``, 10 minutes 32 s) passes in every mode at both corners: setup +0.027 ns at slow in ``func`` and ``bist``, hold +0.093 ns at slow and +0.004 ns at fast, the BIST enable 19.177 ns inside its guard. The chains are 26 flops longer each than on E2's netlist, from the label copies of commit 9182d98.

@@ -486,5 +486,45 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 1 open net (clknet_6_17_0_clk_regs), 4 Min_Area markers on it
      - 2848.32 x 1780.38
+   * - E6
+     - second ECO round on E4, routing the long clock branches afresh (final stage's second round)
+     - e3d85b4
+     - ECO routed, filled, extracted, GDS (``make bethel_dfe-final``, equal to the same round run outside make)
+     - +0.027
+     - 0.000
+     - +0.081 (slow), +0.022 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
+   * - S6
+     - top partial sign-off run on E6 (routing, antenna, LVS, parasitics, electrical, slack)
+     - e3d85b4 (before it, on E6 outside make)
+     - six checks, all passed
+     - +0.027
+     - 0.000
+     - +0.022
+     - 0
+     - 0 opens, 0 routing markers
+     - 2848.32 x 1780.38
+   * - S7
+     - top sign-off run on E6 (``--record``)
+     - e3d85b4
+     - whole sign-off run: 28 passed, levels failed (lane run older than the top's RTL), size open
+     - +0.027
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
+   * - L7
+     - lane sign-off run on L5's database at the current tree (``--record``)
+     - e3d85b4
+     - SIGNOFF PASS; the top's levels check then passes (``--only levels``)
+     - +0.085
+     - 0
+     - +0.004 (fast)
+     - 0
+     - 0
+     - 1936.32 x 408.24
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E4, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -1,19 +1,19 @@
 name,figure,value
 bethel_dfe,bench_latency_cycles,8
 bethel_dfe,bench_symbol_rate_mbd,532.06
-bethel_dfe,cell_area_um2,1.07388e+06
+bethel_dfe,cell_area_um2,1.08416e+06
 bethel_dfe,core_area_um2,5.03254e+06
 bethel_dfe,die_area_um2,5.07109e+06
-bethel_dfe,excepted_endpoints,12136
+bethel_dfe,excepted_endpoints,12556
 bethel_dfe,exceptions,22
-bethel_dfe,hold_slack_ns,0.028719
+bethel_dfe,hold_slack_ns,0.021628
 bethel_dfe,max_delays_ns,117.518
 bethel_dfe,period_ns,7.518
-bethel_dfe,power_mw,181.352
-bethel_dfe,setup_slack_ns,-0.415695
-bethel_dfe,synth_cells,63999
-bethel_dfe,timed_endpoints,54701
-bethel_dfe,wire_length_um,4.43557e+06
+bethel_dfe,power_mw,183.136
+bethel_dfe,setup_slack_ns,0.027025
+bethel_dfe,synth_cells,65545
+bethel_dfe,timed_endpoints,56591
+bethel_dfe,wire_length_um,4.27894e+06
 dfe_lane,bench_latency_cycles,8
 dfe_lane,bench_symbol_rate_mbd,532.06
 dfe_lane,cell_area_um2,307394

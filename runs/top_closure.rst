@@ -378,3 +378,53 @@ Sign-off run S5 on E5 (``signoff run signoff/bethel_dfe.toml --record``, stopped
 The flow's own extraction of E5 shows the same: the net's resistor network falls into three pieces, one holding ``wire31302/A`` alone, where E4's is one piece. ``clknet_6_17_0_clk_regs`` is one of the seven long clock branches that the final stage gives the non-default rule, 2,141 um long from the east region across the lane column to the west strip, and the same net that the detailed router could not reconnect in K3 (DRT-0206). The round's list of nets to route again (52) is not logged by name, so whether the round took the net up itself or the router ripped it up was not established; the cause was not found. S5's other checks that ran passed, among them placement, grid, antennas, equivalence, RTL match, gate-level simulation, electrical limits, power, IR drop and the mutants; DRC was not finished.
 
 Flat timing on E5 (``scripts/flat_timing.sh --out build/flat_e5``) gave setup +0.029 ns at slow and hold +0.004 ns at fast, and did not flag the open net. E5 is therefore not taken. The final stage stays at one round (E4), whose files were put back in its place, and the second round is an optional target (``make bethel_dfe-eco2``, writing ``6_eco``). E4 is the top's current final database, S4 its sign-off figures, and its one miss (-0.059 ns) stays open.
+
+Second round with the long clock branches routed afresh (runs E6 and S6)
+------------------------------------------------------------------------
+
+E5's DEF shows how the branch broke. E4 and E5 have the same three pins on ``clknet_6_17_0_clk_regs``, and none of its cells was resized or moved by the round, so the round did not take the net up itself: the router's repair passes ripped up part of it, wide under its non-default rule, and wrote it back with zero-length segments (``NEW Metal3 ( 2022720 1121820 200 )``) where E4 had a Metal3 and a Metal2 wire, leaving the driver's end apart from the rest. The only cells that E5 changed were an inverter and a label copy register (sized up) and one diode that its antenna repair put on another long branch, ``clknet_6_33_0_clk_regs``. The final stage's first round, which destroys the seven long branches' wires and routes them from nothing, had left them closed in E2 and E4.
+
+``flow/scripts/eco.tcl`` therefore destroys, in every round after the first, the wires of each net that has a non-default rule, and reconnects its driver so that the incremental global route gives it new guides, as the first round does. The final stage again runs both rounds (``final_top.tcl`` writes ``6_eco1``, ``eco_round_top.tcl`` writes ``6_final``).
+
+Run E6 is that round on E4, first outside ``make`` in a folder of its own, then through ``make bethel_dfe-final``: the make run's first round gave a DEF and netlist equal byte for byte to E4's, and its second round a DEF and netlist equal to the first E6's. The round resized the same 3 cells, routed 59 nets again (52 and the seven branches), needed no antenna repair, and its route took 759 s (1,584 s in E5); the whole stage took 45 minutes. Extracted at sign-off's wire load:
+
+.. code-block:: text
+
+   setup slow  +0.027 ns  (TNS 0)     hold slow +0.081 ns, fast +0.022 ns
+   clock slow  arrival 0.538 to 3.449 ns over 6033 registers
+   violations  0 slew, 0 capacitance, 4 fanout (antenna diodes)
+
+A partial sign-off run on E6 (run S6, ``signoff run --only routing,antenna,lvs,parasitics,slack,electrical`` on a copy of the configuration that points at E6's files) passed every item of the six checks:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 201 s
+   PASS  electrical   28 of 28 items passed, 201 s
+   PASS  slack        60 of 60 items passed, 202 s
+   PASS  routing      6 of 6 items passed, 637 s
+   PASS  lvs          10 of 10 items passed, 959 s
+   figures: wire_length_um=4.2789e+06 period_ns=7.518 setup_slack_ns=0.027025 hold_slack_ns=0.021628
+
+The slack item leaves ``signoff/pending``. Hold at the fast corner keeps the thin margin of E4 (+0.022 ns), since the round repaired no hold.
+
+Sign-off run S7 on E6
+---------------------
+
+Run S7 is ``signoff run signoff/bethel_dfe.toml --record`` on the final stage's result at commit e3d85b4 (E6, made by ``make bethel_dfe-final``) with the lane of run L5. It took 50 minutes, the DRC check ending last (2,997 s after the start), and passed 28 checks. Its verdict:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 250 s
+   PASS  drc          3 of 3 items passed, 2997 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dfe_lane: build/signoff/dfe_lane/report.json says PASS, but changed since: rtl/bethel_dfe.sv, rtl/feedback_sum.sv, rtl/symbol_slicer.sv, rtl/tap_update.sv
+   OPEN  size         1 of 2 items passed, 31 s
+   figures: ... power_mw=183.14 period_ns=7.518 setup_slack_ns=0.027025 hold_slack_ns=0.021628 ...
+   SIGNOFF FAIL bethel_dfe (not signed off): 28 passed; failed: levels; open: size; not applicable: frozen, rebuilt, faults, record
+
+The worst setup path is the same endpoint as in E4 (``u_feedback.z_magnitude[39]`` to ``g_slicer[2].u_slicer.g_copy[2].g_register.u_label.label[17]/D``), now at +0.027 ns; hold is worst at the fast corner (+0.022 ns). Among its other figures: port skew of ``clk`` 0.475 ns at slow (at most 0.5), worst slew 1.829 ns on a diode pin (at most 2.507), worst capacitance 196.5 fF on a label copy's output (at most 300), 0 of 75,844 signal nets open, IR drop 0.566% on VDD and 0.685% on VSS at 183.1 mW (``scripts/ir_map.py``: 0.708% and 0.856% at 1.25 times the current), and 862 DRC rules with no marker.
+
+The levels check failed because the lane's passing run (L6, commit eec2923) records the hashes of every RTL file that the design lists, the top's among them, and commit 9182d98 changed four of the top's files. The lane's own RTL and layout are unchanged.
+
+Lane sign-off run L7 (``signoff run signoff/dfe_lane.toml --record``, 14 minutes) on the lane's unchanged final database at the current tree gave ``SIGNOFF PASS dfe_lane: 28 passed`` with the same figures as L5 (setup +0.084622 ns, hold +0.004072 ns, 30.272 mW). The top's levels check then passes (``signoff run signoff/bethel_dfe.toml --only levels``: ``PASS levels 1 of 1 items passed``), so of S7's checks only the size stays open.

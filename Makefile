@@ -176,7 +176,10 @@ $(BUILD)/%/7_route.spef: $(BUILD)/%/7_route.odb $(SCRIPTS)/extract.tcl
 
 $(TOP)/6_final.odb: $(TOP)/7_route.spef
 
-# Final database, DEF and netlist, extracted timing, and the GDS
+# Final database, DEF and netlist, extracted timing, and the GDS. At the top
+# the stage is two ECO rounds: final_top.tcl writes 6_eco1 from the routed
+# database, and eco_round_top.tcl repairs what its extraction shows and
+# writes 6_final.
 $(BUILD)/%/6_final.stamp: FORCE | $(BUILD)/%/7_route.odb
 	@$(call stamp,$@,$(BUILD)/$*/7_route.odb $($*_FINAL) $(SCRIPTS)/load.tcl flow/settings.mk $($*_RC) $($*_FINAL_INPUTS))
 

@@ -428,3 +428,23 @@ The worst setup path is the same endpoint as in E4 (``u_feedback.z_magnitude[39]
 The levels check failed because the lane's passing run (L6, commit eec2923) records the hashes of every RTL file that the design lists, the top's among them, and commit 9182d98 changed four of the top's files. The lane's own RTL and layout are unchanged.
 
 Lane sign-off run L7 (``signoff run signoff/dfe_lane.toml --record``, 14 minutes) on the lane's unchanged final database at the current tree gave ``SIGNOFF PASS dfe_lane: 28 passed`` with the same figures as L5 (setup +0.084622 ns, hold +0.004072 ns, 30.272 mW). The top's levels check then passes (``signoff run signoff/bethel_dfe.toml --only levels``: ``PASS levels 1 of 1 items passed``), so of S7's checks only the size stays open.
+
+Run S8 is the top's whole sign-off run again on the same files after L7 (``signoff run signoff/bethel_dfe.toml --record``, 51 minutes), with the same figures as S7:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=183.14 period_ns=7.518 setup_slack_ns=0.027025 hold_slack_ns=0.021628 ...
+   SIGNOFF OPEN bethel_dfe (not signed off): 29 passed; open: size; not applicable: frozen, rebuilt, faults, record
+
+Antennas across the lane's edge on E6
+-------------------------------------
+
+The lane's abstract has no antenna values, so neither the router nor the sign-off's antenna check sees the charge that the top's wires bring to gates inside a lane, and the kit's antenna deck counts a gate as protected by any diode on its net, even one that only a higher metal reaches. A stricter copy of the kit's antenna deck, made at run time with ``sed`` so that a diode counts for a layer only where the metal up to that layer reaches it (not committed, since it is the kit's file), was run by hand in KLayout on E6's GDS (49 minutes). It marks two nets, each over the cumulative metal ratio of 200 (rule Ant.b) and neither over 220:
+
+.. code-block:: text
+
+   gates at (2465.0, 1709.4) um, 3 gate shapes   cumulative Metal1 to TopMetal2 ratio 200.27 (Metal3 198.42)
+   gates at (2003.7, 1550.6) um, 2 gate shapes   cumulative ratio 206.19 (Metal2 31.74, Metal3 170.58)
+
+The first is the input of the repair buffer ``wire32186`` (``sg13g2_buf_4``), on the output net of the tap error register ``u_errors.g_tap[2].g_part[0].g_term[0].source[21]``. The second lies inside the northern lane, 0.3 um from its east edge and about 12 um from its ``grad_data`` pins; the gate inside the lane was not traced, since the top's database holds only the lane's abstract. Neither was repaired.

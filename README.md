@@ -6,7 +6,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ![Routed top level (run E6): four lanes stacked at the west, the top's own logic in the east region](runs/bethel_dfe_routed.png)
 
-The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, again in run L6 on a routed database equal to L5's byte for byte, and in run L7 on the current tree). The top is routed and repaired on its extracted wires by the two ECO rounds of its final stage (runs E4 and E6 on detailed route R3, all made by `make bethel_dfe-final` at commit e3d85b4). Its sign-off run S7 passes 28 checks, among them DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, power (183.1 mW), IR drop (0.57% VDD and 0.68% VSS at the measured power), the electrical limits, the port skew (0.475 ns against 0.5 ns) and slack: setup +0.027 ns and hold +0.022 ns, in every mode at every corner. Its verdict is SIGNOFF FAIL on two items. The size of the top's own logic (60,059 cells against 48,000) is open, because the locked limit was derived from a first estimate that the specification has since corrected to 60,000. The levels check failed because the lane's passing run (L6) was made before the top's RTL change of commit 9182d98, whose files the lane's run also records; the lane's layout and RTL are unchanged, a new lane run on the current tree gives SIGNOFF PASS (run L7), and the top's levels check then passes.
+The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, again in run L6 on a routed database equal to L5's byte for byte, and in run L7 on the current tree). The top is routed and repaired on its extracted wires by the two ECO rounds of its final stage (runs E4 and E6 on detailed route R3, all made by `make bethel_dfe-final` at commit e3d85b4). Its sign-off run S8 passes 29 checks, among them DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, the lane's own run (levels), power (183.1 mW), IR drop (0.57% VDD and 0.68% VSS at the measured power), the electrical limits, the port skew (0.475 ns against 0.5 ns) and slack: setup +0.027 ns and hold +0.022 ns, in every mode at every corner. Its verdict is SIGNOFF OPEN on one item, the size of the top's own logic (60,059 cells against 48,000): the locked limit was derived from a first estimate that the specification has since corrected to 60,000, and the item is listed in `signoff/pending`. The run before it on the same files (S7) failed the levels check as well, because the lane's passing run (L6) had been made before the top's RTL change of commit 9182d98, whose files the lane's run also records; the lane's layout and RTL are unchanged, and a new lane run on the current tree gives SIGNOFF PASS (run L7).
 
 The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) through an RTL change for those misses (commit 9182d98: a copy of each slicer's label register for every lane that reads it, and a one-hot step select in the tap update), useful skew in the clock-tree stage, a new run from synthesis (placement +0.208 ns, clock tree +0.037 ns, routed -0.133 ns on 26 endpoints), the final stage's first ECO round (-0.059 ns on one endpoint, run S4 on E4) and its second (+0.027 ns). A first version of the second round (run E5) met timing but its router left the long clock branch `clknet_6_17_0_clk_regs` open without reporting it (found by run S5); the round now routes the seven long clock branches from nothing, as the first round does.
 
@@ -22,9 +22,9 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | placed setup slack, lane, `func` and `bist` | at least -0.38 ns | +0.369 ns | met | 69ef5de, run L4 |
 | placed setup slack, top, `func` and `bist` | at least -0.38 ns | +0.208 ns at sign-off's slow wire load (estimate, on the routed lane's views; +0.098 ns in T7) | met | 9182d98, run T8 |
 | setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 6115336, run L5; e3d85b4, run L7 |
-| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.027 ns (slow, `func` and `bist`), hold +0.022 ns (fast); -0.416 ns in S3 | met | e3d85b4, run S7 on E6 |
-| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | no violation | met | e3d85b4, run S7 |
-| port skew at sign-off, top | at most 0.5 ns | 0.475 ns (`clk`, slow; 0.401 ns in S3) | met | e3d85b4, run S7 |
+| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.027 ns (slow, `func` and `bist`), hold +0.022 ns (fast); -0.416 ns in S3 | met | e3d85b4, runs S7 and S8 on E6 |
+| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | no violation | met | e3d85b4, runs S7 and S8 |
+| port skew at sign-off, top | at most 0.5 ns | 0.475 ns (`clk`, slow; 0.401 ns in S3) | met | e3d85b4, runs S7 and S8 |
 | routing, top | no overflow, no DRC violation | 0 overflow, 0 violations, 0 opens, 0 antenna violations | met | 9182d98, run G6; e3d85b4, run S7 on E6 |
 | die | 1.6:1, long side east-west | 2848.32 x 1780.38 um, 1.600:1 | met | 69ef5de, run T4 |
 | lane utilization | 53% | 52.6% | met | 69ef5de, run L4 |
@@ -32,9 +32,9 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | lane cells | planned 20,000 (corrected from 18,000) | 20,930, 19,595 without buffers | met | 8641b6d, trial synthesis |
 | top cells of its own | at most 48,000 (1.5 times the locked 32,000) | 60,059 without buffers and ties (58,541 before 9182d98) | open | 9182d98, `signoff run --only size` |
 | static IR drop, lane | 0.6% at the measured power | 0.10% at 30.3 mW | met | 6115336, run L5 |
-| static IR drop, top | 1.0% at the measured power | VDD 0.57%, VSS 0.68% at 183.1 mW (0.71% and 0.86% at 1.25 times the power, `scripts/ir_map.py`) | met | e3d85b4, run S7 |
+| static IR drop, top | 1.0% at the measured power | VDD 0.57%, VSS 0.68% at 183.1 mW (0.71% and 0.86% at 1.25 times the power, `scripts/ir_map.py`) | met | e3d85b4, runs S7 and S8 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 6115336, run L5 |
-| DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | e3d85b4, run S7 |
+| DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | e3d85b4, runs S7 and S8 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast); BIST enable 19.2 ns inside its guard | met | e3d85b4, E6, `scripts/flat_timing.sh` |
 | scan shift through the nine top chains (own script) | every bit | pass, chains of 1,495, 1,494 and 76 flops | met | e3d85b4, E6, `scripts/scan_shift.sh top` |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75% | 22.7 and 20.2 um, 28.0% and 73.9% | met | e3d85b4, E6, `scripts/check_floorplan.py` |
@@ -54,6 +54,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` (2,141 um, with the non-default rule), which the round had not touched, and wrote it back open with 0 violations reported; sign-off run S5 found it. The round now routes every branch with a non-default rule from nothing (E6, closed at sign-off), but the router's fault was not found, and only a sign-off run shows such an open: the router's count and flat timing do not.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S7) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views (E6). The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns (S7; 0.401 ns in S3).
 - The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2046, 1157 um), where the VDD strap column falls in the channel and is left out.
+- The sign-off's antenna check and the kit's antenna deck pass the top, but neither sees the charge on gates across the lane's edge, since the lane's abstract has no antenna values, and the kit's deck counts a diode that only a higher metal joins. A stricter copy of the kit's deck, run by hand on E6's GDS, marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (one in the east region, one inside the northern lane at its east edge); neither was repaired (see the Top Closure record).
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing, and it checks the sum of the chain lengths rather than each chain's membership.
 - At the top, the register file and BIST controller are placed 350 to 650 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 

@@ -54,7 +54,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` (2,141 um, with the non-default rule), which the round had not touched, and wrote it back open with 0 violations reported; sign-off run S5 found it. The round now routes every branch with a non-default rule from nothing (E6, closed at sign-off), but the router's fault was not found, and only a sign-off run shows such an open: the router's count and flat timing do not.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S7) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views (E6). The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns (S7; 0.401 ns in S3).
 - The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2046, 1157 um), where the VDD strap column falls in the channel and is left out.
-- The sign-off's antenna check and the kit's antenna deck pass the top, but neither sees the charge on gates across the lane's edge, since the lane's abstract has no antenna values, and the kit's deck counts a diode that only a higher metal joins. A stricter copy of the kit's deck, run by hand on E6's GDS, marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (one in the east region, one inside the northern lane at its east edge); neither was repaired (see the Top Closure record).
+- The sign-off's antenna check and the kit's antenna deck pass the top. A stricter copy of the kit's deck, in which a diode counts for a layer only where the metal up to that layer joins it, run by hand on E6's GDS, marks two nets at cumulative ratios of 200.27 and 206.19 against 200. One is a repair buffer's input in the east region; the other reaches a gate inside the northern lane at its east edge, which no check at the top sees, since the lane's abstract has no antenna values. Neither was repaired (see the Top Closure record).
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing, and it checks the sum of the chain lengths rather than each chain's membership.
 - At the top, the register file and BIST controller are placed 350 to 650 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 

@@ -54,6 +54,9 @@ The project's own checks were each seen to fail once on a bad input.
    * - tap update comparison (``scripts/tap_update_compare.sh``)
      - the one-hot step select shifted by two at step 7, so that word 7 is skipped
      - ``TAP UPDATE COMPARE FAIL at cycle 65``, exit 1
+   * - floorplan check, chain plan
+     - E6's final database with the nets on ``scan_in[0]`` of ``u_lane0`` and ``u_lane1`` swapped, and one APB flop of chain 8 moved onto a ``clk`` leaf
+     - ``FAIL scan_plan: ... 5 differences: scan_in[0] ends at scan_out[2]; scan_in[0] passes u_lane1/scan_in[0], expected u_lane0/scan_in[0]; ...; scan_in[8] is clocked by clk, pclk, expected pclk alone``, exit 1 (the older ``scan_chains`` item passed on it)
 
 On the current databases the floorplan check passes at both levels (lane utilization 52.6%, top aspect 1.600, channels 22.7 um between lanes and 20.2 um to the regions, nine complete chains at the top and two in the lane), and the reset X check passes on the RTL (400 cycles, no unknown control output). The placement gate passes on both placed databases. At the top it lets four endpoints pass by name, the first stages of the far-end reset synchronizers, which take a reset port as data under a ``set_max_delay`` that OpenSTA's ``check_setup`` does not count; the sign-off's own constrained check passes on the same database in every mode. The scan shift check passes on the lane's final netlist (``SCAN SHIFT PASS``, both chains). On the top's final netlist with the lane's (``scripts/scan_shift.sh top``) Icarus was stopped by a 40-minute time-out, so the check now runs in Verilator on cell models that Yosys writes from the kit's typical Liberty file at run time, with hand-written models of the clock gate and of the SRAM (read data held at 0; no chain passes through an SRAM, which was traced in both netlists). On R1's final netlist the top's check passes in 136 s of compilation and 0.07 s of simulation, with chains of 1,469, 1,468 (seven) and 76 flops, the lengths of the flow's chain report; the lane's passes in 24 s. The simulation has no delays and two states, so it shows the chains' order and connections in shift mode, not their timing, and the length check sums all chains, so a flop missing from one chain and repeated in another would cancel out.
 
@@ -62,3 +65,5 @@ On a routed database the floorplan check had stopped with a Python error (``modu
 The tap update comparison simulates the tap update of the working tree and the version of a given commit (25e8700 by default, the last before the one-hot step select) side by side in Icarus, with the kit's clock-gate model, on the same random inputs, and fails on the first cycle where an output differs or where the loaded taps changed in fewer than one cycle in a hundred. On commit 9182d98 it ran 200,000 cycles with 5,199 snapshots (some inside a sweep), 25,046 tap bus writes and 28,818 cycles with new taps, and every output was equal. It is a run of one seed against one earlier version, not a proof of equivalence, and it is not part of CI, since it needs the repository's history.
 
 On the final databases of commit e3d85b4 (top run E6, lane run L5) the floorplan check passes at the top (0 unplaced instances, pins 117 east, 111 north and 129 west, 75,820 signal nets none above Metal5, aspect 1.600, channels 22.7 um between lanes and 20.2 um to the top's cells, utilization 28.0% in the west strip and 73.9% in the east region, at most 75%), the scan shift check passes on the top's final netlist with the lane's (``SCAN SHIFT PASS``, nine chains of 1,495, 1,494 and 76 flops, 5,943 scan flops in all, 2 minutes 27 s), and flat timing (``scripts/flat_timing.sh --out build/flat_e6``, 10 minutes 32 s) passes in every mode at both corners: setup +0.027 ns at slow in ``func`` and ``bist``, hold +0.093 ns at slow and +0.004 ns at fast, the BIST enable 19.177 ns inside its guard. The chains are 26 flops longer each than on E2's netlist, from the label copies of commit 9182d98.
+
+The floorplan check also holds each traced chain to the scan plan (``scan_plan``): chain ``k`` ends at ``scan_out[k]``, chains ``2k`` and ``2k+1`` pass through lane ``k`` at its ``scan_in[0]`` and ``scan_in[1]``, chain 8 passes no lane, and every flop of a chain, together with the lane it passes, is clocked from one port (``clk`` for chains 0 to 7 and in the lane, ``pclk`` for chain 8). The clock port is found by walking back from each clock pin through tree buffers, inverters, the useful-skew delay cells and clock gates. Its first version stopped at the useful-skew delay cells (``sg13g2_dlygate4sd1_1``) on five ``u_feedback.z_data`` flops and failed on E6 for that reason. On E6's final database it passes (nine chains of 733 or 734 top flops plus one lane chain each, and 76 on ``pclk``, 19 s), and on the lane's placed and final databases (two chains of 761 flops on ``clk``). It reads the chains' structure, not their shift, which the scan shift check covers.

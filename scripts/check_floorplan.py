@@ -9,6 +9,7 @@ import odb
 
 LANE = "dfe_lane"
 TOP = "bethel_dfe"
+LANE_COUNT = 4
 SRAM_PREFIX = "RM_IHPSG13_"
 
 # Targets of each level: pin sides in order of precedence, routing layers, chains
@@ -269,6 +270,44 @@ if level == TOP:
         report(f"utilization/{name}", utilization <= arguments.region_utilization,
                f"{utilization:.1f}% of {microns(microns(row_area)) / 1e6:.3f} mm2 of rows, at most {arguments.region_utilization:.0f}")
 
+# Find the clock port behind a clock pin, through tree buffers, the useful-skew
+# delay cells and clock gates
+CLOCK_INPUTS = {"A": r"_(buf|inv|dlygate\w*)_\d+$", "CLK": r"_s?lgcp_\d+$"}
+clock_roots = {}
+
+
+def clock_root(net):
+    path = []
+    root = None
+    while net is not None and root is None:
+        if net.getId() in clock_roots:
+            root = clock_roots[net.getId()]
+            break
+        path.append(net.getId())
+        ports = [term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT"]
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if ports:
+            root = ports[0]
+        elif driver is None:
+            root = "undriven"
+        else:
+            master = driver.getInst().getMaster().getName()
+            pin = next((pin for pin, cells in CLOCK_INPUTS.items() if re.search(cells, master)), None)
+            if pin is None:
+                root = f"{master} output"
+            else:
+                net = driver.getInst().findITerm(pin).getNet()
+    root = root or "unconnected"
+    for net_id in path:
+        clock_roots[net_id] = root
+    return root
+
+
+def clock_of(inst, pin):
+    iterm = inst.findITerm(pin)
+    return clock_root(iterm.getNet() if iterm is not None else None)
+
+
 # Trace the scan chains from each scan input, through buffers and the lanes
 scan_flops = 0
 chains = []
@@ -277,7 +316,8 @@ for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
         continue
     net = bterm.getNet()
     flops = 0
-    blocks = 0
+    lanes = []
+    clocks = set()
     seen = set()
     end = None
     while net is not None and end is None:
@@ -299,10 +339,12 @@ for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
                 pin = iterm.getMTerm().getName()
                 if pin in ("SCD", "SI"):
                     flops += 1
+                    clocks.add(clock_of(inst, "CLK"))
                     following = next(term.getNet() for term in inst.getITerms() if term.isOutputSignal())
                     break
                 if master.getName() == LANE and pin.startswith("scan_in"):
-                    blocks += 1
+                    lanes.append(f"{inst.getName()}/{pin}")
+                    clocks.add(clock_of(inst, "clk"))
                     output = inst.findITerm(pin.replace("scan_in", "scan_out"))
                     following = output.getNet() if output is not None else None
                     break
@@ -311,13 +353,34 @@ for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
                                  if term.isOutputSignal() and term.getNet() is not None]
         net = following
     scan_flops += flops
-    chains.append((bterm.getName(), end, flops, blocks))
-    through = f" and {blocks} lane chain" if blocks else ""
-    print(f"chain {bterm.getName()}: {flops} flops{through}, ends at {end or 'nothing'}")
+    chains.append((bterm.getName(), end, flops, lanes, clocks))
+    through = f" and {', '.join(lanes)}" if lanes else ""
+    print(f"chain {bterm.getName()}: {flops} flops{through}, clocks {', '.join(sorted(clocks)) or 'none'}, "
+          f"ends at {end or 'nothing'}")
 complete = [chain for chain in chains if chain[1] is not None]
 report("scan_chains", len(complete) == targets["chains"] and len(complete) == len(chains),
        f"{len(complete)} complete chains of {len(chains)} scan inputs, {scan_flops} scan flops, "
        f"expected {targets['chains']}")
+
+# Check each chain against the plan: its own output, its lane and one clock
+misrouted = []
+for name, end, flops, lanes, clocks in chains:
+    index = int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0
+    if level == LANE:
+        plan_lanes, plan_clock = [], "clk"
+    elif index < 2 * LANE_COUNT:
+        plan_lanes, plan_clock = [f"u_lane{index // 2}/scan_in[{index % 2}]"], "clk"
+    else:
+        plan_lanes, plan_clock = [], "pclk"
+    if end is not None and end != name.replace("scan_in", "scan_out"):
+        misrouted.append(f"{name} ends at {end}")
+    if lanes != plan_lanes:
+        misrouted.append(f"{name} passes {', '.join(lanes) or 'no lane'}, expected {', '.join(plan_lanes) or 'no lane'}")
+    if clocks != {plan_clock}:
+        misrouted.append(f"{name} is clocked by {', '.join(sorted(clocks)) or 'nothing'}, expected {plan_clock} alone")
+report("scan_plan", not misrouted,
+       f"{len(chains)} chains against their outputs, lanes and clocks; {len(misrouted)} differences"
+       + (f": {'; '.join(misrouted[:5])}" if misrouted else ""))
 
 print(f"{len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
 sys.exit(1 if failures else 0)

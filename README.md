@@ -37,7 +37,7 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | e3d85b4, runs S7 and S8 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast); BIST enable 19.2 ns inside its guard | met | e3d85b4, E6, `scripts/flat_timing.sh` |
 | scan shift through the nine top chains (own script) | every bit | pass, chains of 1,495, 1,494 and 76 flops | met | e3d85b4, E6, `scripts/scan_shift.sh top` |
-| floorplan of the top (own script) | channels at most 30 um, regions at most 75% | 22.7 and 20.2 um, 28.0% and 73.9% | met | e3d85b4, E6, `scripts/check_floorplan.py` |
+| floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks | met | e3d85b4, E6, `scripts/check_floorplan.py` |
 
 The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message; commit 9182d98 is one, for the setup misses of run S3.
 
@@ -55,7 +55,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S7) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views (E6). The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns (S7; 0.401 ns in S3).
 - The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2046, 1157 um), where the VDD strap column falls in the channel and is left out.
 - The sign-off's antenna check and the kit's antenna deck pass the top. A stricter copy of the kit's deck, in which a diode counts for a layer only where the metal up to that layer joins it, run by hand on E6's GDS, marks two nets at cumulative ratios of 200.27 and 206.19 against 200. One is a repair buffer's input in the east region; the other reaches a gate inside the northern lane at its east edge, which no check at the top sees, since the lane's abstract has no antenna values. Neither was repaired (see the Top Closure record).
-- The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing, and it checks the sum of the chain lengths rather than each chain's membership.
+- The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing, and it compares the sum of the chain lengths with the scan flop count. Each chain's lane, output and clock are checked on the database by the floorplan check, but no check fixes how many of the top's flops each chain holds.
 - At the top, the register file and BIST controller are placed 350 to 650 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 
 ## Using the repository

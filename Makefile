@@ -80,7 +80,7 @@ stamp = mkdir -p $(dir $(1)); \
 	{ sha1sum $(2); echo '$(3)'; } > $(1).new; \
 	cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
-.PHONY: all lane lane-views top test cases signoff flat-timing signoff-bench clean-lane clean-top FORCE
+.PHONY: all lane lane-views top test cases signoff flat-timing handoff signoff-bench clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -273,6 +273,23 @@ signoff:
 # Flat timing of the top over its four lanes, from both levels' final views
 flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	scripts/flat_timing.sh --out $(BUILD)/flat
+
+# Hand-off views of the top: GDS, LEF, Liberty at each corner (one corner a
+# session), both levels' netlists in one file, SPEF and the mode SDCs
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/bethel_dfe_%.lib: $(TOP)/6_final.odb $(SCRIPTS)/handoff.tcl
+	@mkdir -p $(HANDOFF)/logs
+	@echo "hand-off view: bethel_dfe, $*"
+	@$(call run,$(call level_env,bethel_dfe) HANDOFF_DIR=$(HANDOFF) CORNER=$* $(OPENROAD) $(SCRIPTS)/handoff.tcl,$(HANDOFF)/logs/$*.log)
+
+handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(LANE)/6_final.gds
+	cp $(TOP)/6_final.gds $(HANDOFF)/bethel_dfe.gds
+	cat $(LANE)/6_final.v $(TOP)/6_final.v > $(HANDOFF)/bethel_dfe.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/bethel_dfe.spef
+	cp $(LANE)/6_final.spef $(HANDOFF)/dfe_lane.spef
+	cp constraints/bethel_dfe.sdc constraints/bethel_dfe_func.sdc constraints/bethel_dfe_bist.sdc constraints/bethel_dfe_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # Model checks, then the design, testbench and mutants through signoff
 test:

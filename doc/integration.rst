@@ -82,4 +82,27 @@ Inside a lane, the two SRAMs sit side by side against the north edge in the east
 Views
 -----
 
-The lane is built to GDS. From the routed and extracted lane the flow writes its LEF abstract and its Liberty views at the slow, typical and fast corners, one corner per session, which the top reads, together with the lane's final netlist, SPEF and GDS. The top is built to GDS as well. After its detailed route, an ECO on the extracted wires sizes cells, adds hold buffers and reroutes its longest clock branches at double width and spacing (``make bethel_dfe-final``). Its final database, GDS, netlist and SPEF are ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder. The top's placed timing figures are estimates that rest on the lane's views and an ideal clock at the top; its routed figures come from the sign-off command on the final layout. The README's table names the run behind each figure and says what is not yet signed off.
+The lane is built to GDS. From the routed and extracted lane the flow writes its LEF abstract and its Liberty views at the slow, typical and fast corners, one corner per session, which the top reads, together with the lane's final netlist, SPEF and GDS. The top is built to GDS as well. After its detailed route, an ECO on the extracted wires sizes cells, adds hold buffers and reroutes its longest clock branches at double width and spacing (``make bethel_dfe-final``). Its final database, GDS, netlist and SPEF are ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder.
+
+``make handoff`` collects the views of the finished block in ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bethel_dfe.gds``
+     - the top's layout with the four lanes merged in
+   * - ``bethel_dfe.lef``
+     - abstract of the top, with the supply pins on TopMetal2 along the south edge and every routing layer blocked over the block
+   * - ``bethel_dfe_slow.lib``, ``bethel_dfe_typ.lib``, ``bethel_dfe_fast.lib``
+     - timing views, each written in a session that loads only its corner
+   * - ``bethel_dfe.v``
+     - the lane's and the top's final netlists in one file
+   * - ``bethel_dfe.spef``, ``dfe_lane.spef``
+     - the extracted wires of each level, at the kit's nominal rules
+   * - ``bethel_dfe.sdc`` and ``bethel_dfe_func.sdc``, ``bethel_dfe_bist.sdc``, ``bethel_dfe_shift.sdc``
+     - the constraints shared by every mode and those of each mode
+
+The timing views carry the clocks and the functional case of ``bethel_dfe_func.sdc``, with propagated clocks on the routed wires at sign-off's capacitance scale for each corner. Port delays, drivers, loads, uncertainty and derating are left out, so apply your own. The arcs count from the clock pins, and each view gives the clock tree's insertion delay (1.65 to 2.84 ns for ``clk`` in the slow view of run E6). The shared SDC counts its port budgets from the mean clock arrival at the block's registers through ``at_mean_arrival``, a procedure of the sign-off command's SDC library, so it reads only where that command is installed.
+ The top's placed timing figures are estimates that rest on the lane's views and an ideal clock at the top; its routed figures come from the sign-off command on the final layout. The README's table names the run behind each figure and says what is not yet signed off.

@@ -68,6 +68,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 | `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, two ECO rounds and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
 | `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), neither of them part of the final database |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (`scripts/signoff.sh`) |
+| `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make flat-timing` | both levels' final netlists and parasitics timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
 | `make cases` | the test vectors again from the reference model |
 | `bash .ci/run` | what CI runs: `make test`, the lane flow, early sign-off of both levels, the floorplan check and the reset X check |

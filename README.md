@@ -31,7 +31,7 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | channels | at most 30 um | 22.7 um between lanes, 20.2 um to the regions | met | 69ef5de, run T4 |
 | lane cells | planned 20,000 (corrected from 18,000) | 20,930, 19,595 without buffers | met | 8641b6d, trial synthesis |
 | top cells of its own | at most 48,000 (1.5 times the locked 32,000) | 60,059 without buffers and ties (58,541 before 9182d98) | open | 9182d98, `signoff run --only size` |
-| static IR drop, lane | 0.6% at the measured power | 0.10% at 30.3 mW | met | 6115336, run L5 |
+| static IR drop, lane | 0.6% at the measured power | VDD 0.10%, VSS 0.08% at 30.3 mW (0.13% and 0.10% at 1.25 times the power, `scripts/ir_map.py`) | met | 6115336, run L5; e3d85b4, run L7 |
 | static IR drop, top | 1.0% at the measured power | VDD 0.57%, VSS 0.68% at 183.1 mW (0.71% and 0.86% at 1.25 times the power, `scripts/ir_map.py`) | met | e3d85b4, runs S7 and S8 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 6115336, run L5 |
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | e3d85b4, runs S7 and S8 |

@@ -536,5 +536,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 2848.32 x 1780.38
+   * - M1
+     - ``make signoff`` from a clean checkout, both levels
+     - 19f5a05, own checks at 07f0d23
+     - whole flow and sign-off: every database equal to L5's and E6's, lane SIGNOFF PASS, top SIGNOFF OPEN (size), own checks passed
+     - +0.027
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure and Own Checks. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks and Clean Rebuild. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -1,0 +1,72 @@
+Clean Rebuild
+=============
+
+Run M1 is ``make signoff`` from a fresh clone of commit 19f5a05 into an empty build folder, on 8 threads (``NUM_THREADS`` of the flow settings). It builds both levels from the RTL to GDS, runs ``signoff`` on the lane and then the top, and then the project's own checks. While the top was in detailed routing, the clone was moved forward to commit 07f0d23. That commit changes only the floorplan check (the chain plan), the hand-off target and the documents, none of which a stage reads, so the own checks of M1 ran in 07f0d23's version.
+
+Every database came out equal to the one that the sign-off runs S8 and L7 judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - against the working build
+   * - lane: synthesized netlist, placed, clock-tree and routed databases, final DEF and netlist, LEF and the three Liberty views
+     - equal byte for byte
+   * - top: synthesized netlist, floorplan, grid, placed and clock-tree databases, routed database (R3), both ECO rounds (E4 and E6: database, DEF, netlist)
+     - equal byte for byte
+   * - top: global-route database
+     - bytes differ; the DEF and route guides written from it are equal
+   * - GDS of both levels
+     - equal by KLayout's layout comparison; the bytes differ in the cells' time stamps
+   * - SPEF of both levels
+     - equal but for the ``*DATE`` line
+
+The sign-off verdicts are those of L7 and S8. The lane gives ``SIGNOFF PASS dfe_lane: 28 passed``, and the top ``SIGNOFF OPEN bethel_dfe (not signed off): 29 passed; open: size``. Of the top's 112 figures, 111 equal S8's (setup +0.027025 ns, hold +0.021628 ns, 183.14 mW, IR drop 0.685%, 65,545 synthesized cells); the other is the RTL simulation's run time. The lock check reads ``N/A`` in both runs, because the clone does not lie where the lock is compared from. ``scripts/signoff.sh`` then reports ``signoff: 1 checks failed: top-signoff``, since it passes a level only on SIGNOFF PASS, and ``make signoff`` exits with status 2. Every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, lane and top
+     - passed, with two and nine chains on their planned lanes, outputs and clocks
+   * - scan shift, lane and top
+     - ``SCAN SHIFT PASS`` (761 flops a chain in the lane; 1,495, 1,494 and 76 at the top)
+   * - reset X
+     - ``RESET X CHECK PASS``
+   * - flat timing
+     - ``flat timing PASS``: setup +0.027 ns at slow, hold +0.004 ns at fast, BIST enable 19.177 ns inside its guard
+   * - IR maps
+     - lane 0.101% VDD and 0.079% VSS, top 0.566% VDD and 0.685% VSS, at the measured power
+
+``make handoff`` on the same clone then wrote the top's LEF, Liberty views and netlist equal byte for byte to those of the working build.
+
+The run took 4 hours 28 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - lane, synthesis to GDS and views
+     - 20
+   * - top synthesis, floorplan and grid
+     - 2
+   * - top placement
+     - 11
+   * - top clock tree
+     - 14
+   * - top global route
+     - 34
+   * - top detailed route and extraction
+     - 79
+   * - top final stage (two ECO rounds) and GDS
+     - 38
+   * - lane sign-off
+     - 12
+   * - top sign-off, whose DRC check alone took 47 minutes
+     - 47
+   * - own checks
+     - 11
+
+It was made at one thread count on one machine, and no other thread count was tried.

@@ -6,7 +6,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ![Routed top level (run E6): four lanes stacked at the west, the top's own logic in the east region](runs/bethel_dfe_routed.png)
 
-The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, again in run L6 on a routed database equal to L5's byte for byte, and in run L7 on the current tree). The top is routed and repaired on its extracted wires by the two ECO rounds of its final stage (runs E4 and E6 on detailed route R3, all made by `make bethel_dfe-final` at commit e3d85b4). Its sign-off run S8 passes 29 checks, among them DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, the lane's own run (levels), power (183.1 mW), IR drop (0.57% VDD and 0.68% VSS at the measured power), the electrical limits, the port skew (0.475 ns against 0.5 ns) and slack: setup +0.027 ns and hold +0.022 ns, in every mode at every corner. Its verdict is SIGNOFF OPEN on one item, the size of the top's own logic (60,059 cells against 48,000): the locked limit was derived from a first estimate that the specification has since corrected to 60,000, and the item is listed in `signoff/pending`. The run before it on the same files (S7) failed the levels check as well, because the lane's passing run (L6) had been made before the top's RTL change of commit 9182d98, whose files the lane's run also records; the lane's layout and RTL are unchanged, and a new lane run on the current tree gives SIGNOFF PASS (run L7).
+The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at its own level (run L5, again in run L6 on a routed database equal to L5's byte for byte, and in run L7 on the current tree). The top is routed and repaired on its extracted wires by the two ECO rounds of its final stage (runs E4 and E6 on detailed route R3, all made by `make bethel_dfe-final` at commit e3d85b4). Its sign-off run S8 passes 29 checks, among them DRC, LVS, antennas, routing, gate-level simulation, equivalence, RTL match, the lane's own run (levels), power (183.1 mW), IR drop (0.57% VDD and 0.68% VSS at the measured power), the electrical limits, the port skew (0.475 ns against 0.5 ns) and slack: setup +0.027 ns and hold +0.022 ns, in every mode at every corner. Its verdict is SIGNOFF OPEN on one item, the size of the top's own logic (60,059 cells against 48,000): the locked limit was derived from a first estimate that the specification has since corrected to 60,000, and the item is listed in `signoff/pending`. The run before it on the same files (S7) failed the levels check as well, because the lane's passing run (L6) had been made before the top's RTL change of commit 9182d98, whose files the lane's run also records; the lane's layout and RTL are unchanged, and a new lane run on the current tree gives SIGNOFF PASS (run L7). `make signoff` from a clean checkout (run M1, 4 hours 28 minutes on 8 threads) rebuilt every database of both levels equal to the ones that L7 and S8 judged, gave the same two verdicts and figures, and passed every own check; it exits with a failure because the top is not SIGNOFF PASS.
 
 The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) through an RTL change for those misses (commit 9182d98: a copy of each slicer's label register for every lane that reads it, and a one-hot step select in the tap update), useful skew in the clock-tree stage, a new run from synthesis (placement +0.208 ns, clock tree +0.037 ns, routed -0.133 ns on 26 endpoints), the final stage's first ECO round (-0.059 ns on one endpoint, run S4 on E4) and its second (+0.027 ns). A first version of the second round (run E5) met timing but its router left the long clock branch `clknet_6_17_0_clk_regs` open without reporting it (found by run S5); the round now routes the seven long clock branches from nothing, as the first round does.
 
@@ -37,6 +37,7 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | e3d85b4, runs S7 and S8 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast); BIST enable 19.2 ns inside its guard | met | e3d85b4, E6, `scripts/flat_timing.sh` |
 | scan shift through the nine top chains (own script) | every bit | pass, chains of 1,495, 1,494 and 76 flops | met | e3d85b4, E6, `scripts/scan_shift.sh top` |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels and their sign-off | equal databases, same verdicts and figures as L7 and S8, own checks passed; top OPEN on size | met (but for the size) | 19f5a05 and 07f0d23, run M1 |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks | met | e3d85b4, E6, `scripts/check_floorplan.py` |
 
 The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message; commit 9182d98 is one, for the setup misses of run S3.
@@ -50,7 +51,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - The bench cannot check the SRAM rule that forbids an access in the cycle before and after a change of the BIST enable, because that needs a look inside the design. It rests on the controller's guard cycles.
 - A BIST start from APB and from JTAG in the same core cycle cannot be aligned from the pins. The bench sweeps 48 offsets and checks that exactly one start is refused each time.
 - The top meets setup with 0.027 ns to spare (run S7), on the decision-feedback loop's slicer stage (`z_magnitude` to the label copies). The margin comes from the final stage's two ECO rounds, which size cells and swap pins on the extracted wires: buffering on the routed database stops at RSZ-0074, so they add no buffers but hold buffers. Earlier ECO rounds came out 0.27 to 0.63 ns below their estimates (E1, E2, K1), and useful skew after the final stage (run K1) lost 0.6 ns to the rerouting of nets it had not touched; the records of the Top Closure give the path from -0.416 ns (S3) through the RTL change of commit 9182d98. At the global-route estimate the slicer stage was -0.457 ns (6.8 ns of logic and wire, where a unit timing of the slicer alone gives 4.6 ns), and the loop's registers lie across about 750 um of the east region; no tighter placement of the loop has been tried, so a change that moves the top's placement may miss again.
-- The ECO's detailed route took about 2.8 hours on 8 threads for 1,562 nets in E2, most of it in a few last tiles on one thread; on R3 the first round routed 301 nets in 18 minutes (E4) and the second 59 nets in 13 minutes (E6). The whole top run on 9182d98 takes about 4 hours from synthesis to the GDS, 45 minutes of it in the final stage.
+- The ECO's detailed route took about 2.8 hours on 8 threads for 1,562 nets in E2, most of it in a few last tiles on one thread; on R3 the first round routed 301 nets in 18 minutes (E4) and the second 59 nets in 13 minutes (E6). The top takes about 3 hours from synthesis to the GDS on 8 threads, 38 minutes of it in the final stage, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1).
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` (2,141 um, with the non-default rule), which the round had not touched, and wrote it back open with 0 violations reported; sign-off run S5 found it. The round now routes every branch with a non-default rule from nothing (E6, closed at sign-off), but the router's fault was not found, and only a sign-off run shows such an open: the router's count and flat timing do not.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S7) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views (E6). The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns (S7; 0.401 ns in S3).
 - The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2046, 1157 um), where the VDD strap column falls in the channel and is left out.

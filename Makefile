@@ -283,12 +283,22 @@ $(HANDOFF)/bethel_dfe_%.lib: $(TOP)/6_final.odb $(SCRIPTS)/handoff.tcl
 	@echo "hand-off view: bethel_dfe, $*"
 	@$(call run,$(call level_env,bethel_dfe) HANDOFF_DIR=$(HANDOFF) CORNER=$* $(OPENROAD) $(SCRIPTS)/handoff.tcl,$(HANDOFF)/logs/$*.log)
 
-handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(LANE)/6_final.gds
+# The shared SDC is written with the reference registers that the sign-off
+# library picks, so that it reads without that library, and the port slacks
+# of the copy are compared with those of the constraints.
+$(HANDOFF)/bethel_dfe.sdc: $(TOP)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constraints/bethel_dfe.sdc constraints/bethel_dfe_func.sdc
+	@mkdir -p $(HANDOFF)/logs
+	cp constraints/bethel_dfe_func.sdc constraints/bethel_dfe_bist.sdc constraints/bethel_dfe_shift.sdc $(HANDOFF)/
+	@echo "hand-off SDC: bethel_dfe"
+	@$(call run,$(call level_env,bethel_dfe) HANDOFF_DIR=$(HANDOFF) CORNERS="slow typ fast" HANDOFF_SDC_STEP=write $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_write.log)
+	@$(call run,$(call level_env,bethel_dfe) HANDOFF_DIR=$(HANDOFF) CORNERS="slow typ fast" HANDOFF_SDC_STEP=check $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_check.log)
+	@grep -A20 "^slow" $(HANDOFF)/logs/sdc_check.log
+
+handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(HANDOFF)/bethel_dfe.sdc $(LANE)/6_final.gds
 	cp $(TOP)/6_final.gds $(HANDOFF)/bethel_dfe.gds
 	cat $(LANE)/6_final.v $(TOP)/6_final.v > $(HANDOFF)/bethel_dfe.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/bethel_dfe.spef
 	cp $(LANE)/6_final.spef $(HANDOFF)/dfe_lane.spef
-	cp constraints/bethel_dfe.sdc constraints/bethel_dfe_func.sdc constraints/bethel_dfe_bist.sdc constraints/bethel_dfe_shift.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
 
 # Model checks, then the design, testbench and mutants through signoff

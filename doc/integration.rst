@@ -102,7 +102,7 @@ The lane is built to GDS. From the routed and extracted lane the flow writes its
    * - ``bethel_dfe.spef``, ``dfe_lane.spef``
      - the extracted wires of each level, at the kit's nominal rules
    * - ``bethel_dfe.sdc`` and ``bethel_dfe_func.sdc``, ``bethel_dfe_bist.sdc``, ``bethel_dfe_shift.sdc``
-     - the constraints shared by every mode and those of each mode
+     - the constraints shared by every mode, with fixed reference registers for the port budgets, and those of each mode
 
-The timing views carry the clocks and the functional case of ``bethel_dfe_func.sdc``, with propagated clocks on the routed wires at sign-off's capacitance scale for each corner. Port delays, drivers, loads, uncertainty and derating are left out, so apply your own. The arcs count from the clock pins, and each view gives the clock tree's insertion delay (1.65 to 2.84 ns for ``clk`` in the slow view of run E6). The shared SDC counts its port budgets from the mean clock arrival at the block's registers through ``at_mean_arrival``, a procedure of the sign-off command's SDC library, so it reads only where that command is installed.
+The timing views carry the clocks and the functional case of ``bethel_dfe_func.sdc``, with propagated clocks on the routed wires at sign-off's capacitance scale for each corner. Port delays, drivers, loads, uncertainty and derating are left out, so apply your own. The arcs count from the clock pins, and each view gives the clock tree's insertion delay (1.65 to 2.84 ns for ``clk`` in the slow view of run E6). In the project's constraints, the port budgets count from the mean clock arrival at the block's registers through ``at_mean_arrival``, a procedure of the sign-off command's SDC library. The hand-off copy of the shared SDC needs no such library. Each call is replaced by the register that the procedure picks on the routed block with all three corners loaded (``u_table.product_words[207]`` for ``clk`` in run E6), given as the ``-reference_pin`` of the port delays, and the clocks are set propagated. ``make handoff`` then times the functional mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in run S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals.
  The top's placed timing figures are estimates that rest on the lane's views and an ideal clock at the top; its routed figures come from the sign-off command on the final layout. The README's table names the run behind each figure and says what is not yet signed off.

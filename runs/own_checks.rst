@@ -57,6 +57,12 @@ The project's own checks were each seen to fail once on a bad input.
    * - floorplan check, chain plan
      - E6's final database with the nets on ``scan_in[0]`` of ``u_lane0`` and ``u_lane1`` swapped, and one APB flop of chain 8 moved onto a ``clk`` leaf
      - ``FAIL scan_plan: ... 5 differences: scan_in[0] ends at scan_out[2]; scan_in[0] passes u_lane1/scan_in[0], expected u_lane0/scan_in[0]; ...; scan_in[8] is clocked by clk, pclk, expected pclk alone``, exit 1 (the older ``scan_chains`` item passed on it)
+   * - floorplan check, scan flops on the chains
+     - E6's final database with ``u_table.factor_im[0]`` taken off its chain (the next flop's scan input joined to its own)
+     - ``FAIL scan_balance: ... clk has 5867 scan flops, its chains hold 5866; chains on clk hold 732 to 734 flops``, exit 1 (``scan_chains`` and ``scan_plan`` passed on it)
+   * - hand-off SDC (``make handoff``)
+     - the hand-off copy of the shared SDC with ``u_feedback.z_data[0]`` as the reference register of ``clk``
+     - ``HANDOFF SDC FAIL: 5 port slacks differ by more than 1 ps`` (input setup at slow 1.1057 against 0.9736 ns), exit 1
 
 On the current databases the floorplan check passes at both levels (lane utilization 52.6%, top aspect 1.600, channels 22.7 um between lanes and 20.2 um to the regions, nine complete chains at the top and two in the lane), and the reset X check passes on the RTL (400 cycles, no unknown control output). The placement gate passes on both placed databases. At the top it lets four endpoints pass by name, the first stages of the far-end reset synchronizers, which take a reset port as data under a ``set_max_delay`` that OpenSTA's ``check_setup`` does not count; the sign-off's own constrained check passes on the same database in every mode. The scan shift check passes on the lane's final netlist (``SCAN SHIFT PASS``, both chains). On the top's final netlist with the lane's (``scripts/scan_shift.sh top``) Icarus was stopped by a 40-minute time-out, so the check now runs in Verilator on cell models that Yosys writes from the kit's typical Liberty file at run time, with hand-written models of the clock gate and of the SRAM (read data held at 0; no chain passes through an SRAM, which was traced in both netlists). On R1's final netlist the top's check passes in 136 s of compilation and 0.07 s of simulation, with chains of 1,469, 1,468 (seven) and 76 flops, the lengths of the flow's chain report; the lane's passes in 24 s. The simulation has no delays and two states, so it shows the chains' order and connections in shift mode, not their timing, and the length check sums all chains, so a flop missing from one chain and repeated in another would cancel out.
 
@@ -67,3 +73,8 @@ The tap update comparison simulates the tap update of the working tree and the v
 On the final databases of commit e3d85b4 (top run E6, lane run L5) the floorplan check passes at the top (0 unplaced instances, pins 117 east, 111 north and 129 west, 75,820 signal nets none above Metal5, aspect 1.600, channels 22.7 um between lanes and 20.2 um to the top's cells, utilization 28.0% in the west strip and 73.9% in the east region, at most 75%), the scan shift check passes on the top's final netlist with the lane's (``SCAN SHIFT PASS``, nine chains of 1,495, 1,494 and 76 flops, 5,943 scan flops in all, 2 minutes 27 s), and flat timing (``scripts/flat_timing.sh --out build/flat_e6``, 10 minutes 32 s) passes in every mode at both corners: setup +0.027 ns at slow in ``func`` and ``bist``, hold +0.093 ns at slow and +0.004 ns at fast, the BIST enable 19.177 ns inside its guard. The chains are 26 flops longer each than on E2's netlist, from the label copies of commit 9182d98.
 
 The floorplan check also holds each traced chain to the scan plan (``scan_plan``): chain ``k`` ends at ``scan_out[k]``, chains ``2k`` and ``2k+1`` pass through lane ``k`` at its ``scan_in[0]`` and ``scan_in[1]``, chain 8 passes no lane, and every flop of a chain, together with the lane it passes, is clocked from one port (``clk`` for chains 0 to 7 and in the lane, ``pclk`` for chain 8). The clock port is found by walking back from each clock pin through tree buffers, inverters, the useful-skew delay cells and clock gates. Its first version stopped at the useful-skew delay cells (``sg13g2_dlygate4sd1_1``) on five ``u_feedback.z_data`` flops and failed on E6 for that reason. On E6's final database it passes (nine chains of 733 or 734 top flops plus one lane chain each, and 76 on ``pclk``, 19 s), and on the lane's placed and final databases (two chains of 761 flops on ``clk``). It reads the chains' structure, not their shift, which the scan shift check covers.
+
+The floorplan check also counts every scan flop of the level by the clock port behind it (``scan_balance``) and fails if the chains of a clock hold fewer or more flops than that clock has, or if two chains of one clock differ by more than one flop. On E6's final database it passes (5,867 scan flops on ``clk`` in chains of 733 or 734 top flops, 76 on ``pclk``), and on the lane's placed and final databases (1,522 on ``clk`` in two chains of 761).
+
+``make handoff`` writes the hand-off copy of the shared SDC with the reference register that ``at_mean_arrival`` picks on E6 with the slow, typical and fast corners loaded (``u_table.product_words[207]/CLK`` for ``clk``, ``u_apb.u_slave.request_addr[7]/CLK`` for ``pclk``, ``u_jtag.u_tap.u_link.g_fail_sync[1].u_fail_sync.stage_q[0]/CLK`` for ``tck``), then times the functional mode on E6's scaled parasitics once with the project's SDC and once with the copy, in an OpenROAD session without the sign-off library. The worst slacks through the input and output ports, setup and hold at each corner, agree to the last printed digit, 0.1 ps (``HANDOFF SDC PASS``; input setup 0.9736, 2.1758 and 2.8653 ns and fast input hold 0.0795 ns, 3 minutes in all). Only the functional mode is compared. The bist and shift modes read the same shared file.
+

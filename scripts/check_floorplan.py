@@ -382,5 +382,23 @@ report("scan_plan", not misrouted,
        f"{len(chains)} chains against their outputs, lanes and clocks; {len(misrouted)} differences"
        + (f": {'; '.join(misrouted[:5])}" if misrouted else ""))
 
+# Count every scan flop by its clock, and hold the chains to them: each flop on
+# a chain, the chains of one clock within a flop of each other
+by_clock = {}
+for inst in instances:
+    if inst.findITerm("SCD") is not None or inst.findITerm("SI") is not None:
+        clock = clock_of(inst, "CLK")
+        by_clock[clock] = by_clock.get(clock, 0) + 1
+uneven = []
+for clock in sorted(by_clock):
+    lengths = [chain[2] for chain in chains if chain[4] == {clock}]
+    if sum(lengths) != by_clock.get(clock, 0):
+        uneven.append(f"{clock} has {by_clock.get(clock, 0)} scan flops, its chains hold {sum(lengths)}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        uneven.append(f"chains on {clock} hold {min(lengths)} to {max(lengths)} flops")
+counts = ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items()))
+report("scan_balance", not uneven,
+       f"scan flops by clock: {counts}; {len(uneven)} differences" + (f": {'; '.join(uneven)}" if uneven else ""))
+
 print(f"{len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
 sys.exit(1 if failures else 0)

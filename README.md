@@ -56,7 +56,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S7) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views (E6). The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns (S7; 0.401 ns in S3).
 - The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2046, 1157 um), where the VDD strap column falls in the channel and is left out.
 - The sign-off's antenna check and the kit's antenna deck pass the top. A stricter copy of the kit's deck, in which a diode counts for a layer only where the metal up to that layer joins it, run by hand on E6's GDS, marks two nets at cumulative ratios of 200.27 and 206.19 against 200. One is a repair buffer's input in the east region; the other reaches a gate inside the northern lane at its east edge, which no check at the top sees, since the lane's abstract has no antenna values. Neither was repaired (see the Top Closure record).
-- The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing, and it compares the sum of the chain lengths with the scan flop count. Each chain's lane, output and clock are checked on the database by the floorplan check, but no check fixes how many of the top's flops each chain holds.
+- The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing. Each chain's lane, output, clock and length are checked on the database by the floorplan check, which fails if a scan flop is on no chain or two chains of one clock differ by more than one flop.
 - At the top, the register file and BIST controller are placed 350 to 650 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 
 ## Using the repository
@@ -69,7 +69,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 | `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, two ECO rounds and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
 | `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), neither of them part of the final database |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (`scripts/signoff.sh`) |
-| `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with the SDC's port slacks compared with the project's constraints |
 | `make flat-timing` | both levels' final netlists and parasitics timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
 | `make cases` | the test vectors again from the reference model |
 | `bash .ci/run` | what CI runs: `make test`, the lane flow, early sign-off of both levels, the floorplan check and the reset X check |

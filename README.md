@@ -38,7 +38,7 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast); BIST enable 19.2 ns inside its guard | met | e3d85b4, E6, `scripts/flat_timing.sh` |
 | scan shift through the nine top chains (own script) | every bit | pass, chains of 1,495, 1,494 and 76 flops | met | e3d85b4, E6, `scripts/scan_shift.sh top` |
 | rebuild from a clean checkout | `make signoff` rebuilds both levels and their sign-off | equal databases, the verdicts and figures of L7 and S8 (the top OPEN on its size), own checks passed | met | 19f5a05 and 07f0d23, run M1 |
-| floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks | met | e3d85b4, E6, `scripts/check_floorplan.py` |
+| floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | e3d85b4, E6, `scripts/check_floorplan.py` at 786a973 |
 
 The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message; commit 9182d98 is one, for the setup misses of run S3.
 

@@ -80,7 +80,7 @@ stamp = mkdir -p $(dir $(1)); \
 	{ sha1sum $(2); echo '$(3)'; } > $(1).new; \
 	cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
-.PHONY: all lane lane-views top test cases signoff flat-timing handoff signoff-bench clean-lane clean-top FORCE
+.PHONY: all lane lane-views top test cases signoff flat-timing handoff bethel_dfe-grid-study signoff-bench clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -218,6 +218,19 @@ $(TOP)/6_detour.odb: $(TOP)/6_detour.stamp | $(TOP)/6_skew.odb
 $(TOP)/6_detour.gds: $(TOP)/6_detour.odb $(SCRIPTS)/stream.py
 	@echo "stream: bethel_dfe"
 	@$(call run,$(call level_env,bethel_dfe) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP)/6_detour.def $@,$(TOP)/logs/6_detour_stream.log)
+
+# Grid study of the top's hot spot (run H1): the final database with the grid
+# column that the channel leaves out, copied across the signal wires, and the
+# sign-off command's IR check on that copy. It is not part of the final database.
+GRID_STUDY := $(BUILD)/grid_study
+
+bethel_dfe-grid-study: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl
+	@rm -rf $(GRID_STUDY) && mkdir -p $(GRID_STUDY)/logs
+	@for file in $(TOP)/*; do case "$${file##*/}" in 6_final.odb|logs) ;; *) ln -s "$$(realpath $$file)" $(GRID_STUDY)/ ;; esac; done
+	@echo "grid study: bethel_dfe"
+	@$(call run,$(call level_env,bethel_dfe) GRID_INPUT=$(TOP)/6_final.odb GRID_OUTPUT=$(GRID_STUDY)/6_final.odb $(OPENROAD) $(SCRIPTS)/grid_top.tcl,$(GRID_STUDY)/logs/grid.log)
+	@grep "^grid:" $(GRID_STUDY)/logs/grid.log
+	signoff run signoff/bethel_dfe.toml --only ir -D build=$(GRID_STUDY) --out $(BUILD)/signoff_grid_study
 
 # Lane abstract and timing views, one corner a session, from the routed lane
 # once it exists and from the placed lane until then

@@ -546,5 +546,75 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 2848.32 x 1780.38
+   * - H1
+     - top IR study on a copy of E6 with the VDD column copied to 2070 um (``--only ir``)
+     - 48fcf9e; by ``make bethel_dfe-grid-study`` at the commit that follows
+     - IR check only: VDD 0.463%, VSS 0.685%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - H2
+     - top IR study on a copy of E6 with 20 um TopMetal2 straps (``--only ir``)
+     - 48fcf9e
+     - IR check only: VDD 0.800% (shapes not merged by the solver), VSS 0.637%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - H3
+     - H1 and H2 together (``--only ir``)
+     - 48fcf9e
+     - IR check only: VDD 0.757%, VSS 0.637%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - G7
+     - top, E6's placement with the VDD column added in the clock-tree stage
+     - 48fcf9e with the column (not merged)
+     - global route
+     - -0.477
+     - -61.837
+     - +0.051 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - R4
+     - top, detailed route of G7
+     - 48fcf9e with the column (not merged)
+     - detailed route, extracted
+     - -0.108
+     - -1.083
+     - +0.013 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
+   * - E7
+     - top, first ECO round on R4
+     - 48fcf9e with the column (not merged)
+     - final stage, first round
+     - -0.138
+     - -0.571
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
+   * - E8
+     - top, second ECO round on E7
+     - 48fcf9e with the column (not merged)
+     - final stage and GDS; setup missed, no sign-off run
+     - -0.099
+     - -0.668
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks and Clean Rebuild. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild and Top Hot Spot. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -1,0 +1,77 @@
+Top Hot Spot
+============
+
+The top's IR map of run S7 (figures equal in S8) shows one local spot on VDD. Its worst drop, 6.795 mV (0.566%), lies at (2037, 1157) um on the east region's west edge, among the clock buffers ``clkbuf_3_2_0_clk_regs`` and ``clkbuf_3_3_0_clk_regs`` (both ``sg13g2_buf_16``) and, 60 um further south, ``clkbuf_6_17_0_clk_regs``. Around the spot the drop is about 5.5 mV. The VSS map has no such spot: its worst drop, 8.219 mV (0.685%) at (2838, 1546) um, ends a smooth rise from the south edge to the north-east corner, set by the north-south TopMetal2 straps that carry the current from the five taps on the south edge.
+
+The cause of the VDD spot is a missing strap column. The grid places the columns of each net 100 um apart (VDD at x = 20 + 100k um, VSS 25 um east of each), and the VDD column at x = 2020 um falls in the 20 um channel between the lanes and the east region. It has no TopMetal1 beneath, so the grid stage leaves it out (``grid: VDD column at 2017.00 um skipped, no TopMetal1 beneath`` in the stage log). The east region's first 84 um, from its west edge at 2036.6 um to the VDD column at 2120 um, are then fed only through the Metal1 rails from the east, and the clock buffers at that edge draw the most current there.
+
+Study on copies of E6
+---------------------
+
+Before any stage was run again, the fix was tried on copies of E6's final database, each measured by the sign-off command's IR check alone (``signoff run signoff/bethel_dfe.toml --only ir -D build=COPY``), which also repeats the power run on the same netlist (every instance's power equal to S8's, 0.183 W in all). The copies ignore the signal wires that the added metal crosses, so they estimate the drop and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - copy of E6
+     - VDD worst drop
+     - VSS worst drop
+   * - S8
+     - none (sign-off run)
+     - 6.795 mV (0.566%) at (2037, 1157) um
+     - 8.219 mV (0.685%) at (2838, 1546) um
+   * - H1
+     - every shape of the VDD column at 2120 um, rails apart, copied to 2070 um
+     - 5.561 mV (0.463%) at (2676, 1368) um
+     - 8.219 mV (0.685%), unchanged
+   * - H2
+     - every north-south TopMetal2 strap drawn again 20 um wide over the 16 um one
+     - 9.604 mV (0.800%) at (2037, 1157) um
+     - 7.645 mV (0.637%) at (2829, 1546) um
+   * - H3
+     - H1 and H2 together
+     - 9.084 mV (0.757%)
+     - 7.645 mV (0.637%)
+
+H1 clears the spot. The VDD map then rises smoothly to the north-east, like the VSS map, and its worst drop falls by 1.23 mV. H2 lowers the VSS drop by 0.57 mV, but its VDD drop rises by 2.8 mV at the old spot, which added metal cannot cause. The solver evidently did not treat the wide shape drawn over the narrow one as one strap, so H2 and H3 are no evidence either way, and widening was not pursued. The VSS drop is a gradient over the whole east region, not a local spot, and stays within the top's 1.0% share.
+
+``make bethel_dfe-grid-study`` repeats H1 with ``flow/scripts/grid_top.tcl``, which finds every planned column of a net that has no TopMetal2 strap, moves it half a pitch into the rows beside it where it stays 25 um from every other column, and copies the net's nearest column in those rows to that place (``grid: VDD column at 2020.00 um left out, 1610 shapes of the column at 2120.00 um copied to 2070.00 um``). It gives H1's figures again in 9 minutes, 5.561 mV on VDD and 8.219 mV on VSS (6.951 and 10.274 mV at 1.25 times the power). Its map is ``bethel_dfe_ir_column.png``, beside ``bethel_dfe_ir.png`` from run S7, the map before the hot-spot work.
+
+Routed attempt
+--------------
+
+The first attempt on the real layout added the column in the clock-tree stage, right after E6's placement was read, so that the placement stood as it was. The stages from the clock tree to the GDS were run again by ``make bethel_dfe-final`` in a clone of the repository with that change (the stages before it were taken from E6's build folder, as their inputs were unchanged). It took 2 hours 57 minutes on 8 threads.
+
+The clock tree came out equal to E6's (the same summary, setup +0.037 ns at the slow wire load). Global routing (G7) then saw the column's vias on Metal2 to Metal5 and routed 0.1% more wire, and from there the layout took its own course:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - E6's line (G6, R3, E4, E6)
+     - with the column (G7, R4, E7, E8)
+   * - global route, setup (slow)
+     - -0.457 ns, TNS -49.3 ns
+     - -0.477 ns, TNS -61.8 ns
+   * - detailed route, extracted setup (slow)
+     - -0.133 ns, TNS -1.55 ns
+     - -0.108 ns, TNS -1.08 ns
+   * - first ECO round: estimate, then extracted
+     - +0.073 ns, then -0.059 ns
+     - +0.083 ns, then -0.138 ns
+   * - second ECO round: estimate, then extracted
+     - +0.101 ns, then +0.027 ns (59 nets routed again)
+     - +0.062 ns, then -0.099 ns (193 nets routed again, TNS -0.668 ns on 10 endpoints)
+   * - hold at the fast corner after the second round
+     - +0.022 ns
+     - +0.050 ns
+
+The attempt missed setup. Its worst path runs from the label copy ``g_slicer[2].u_slicer.g_copy[3].g_register.u_label.label[25]`` to ``u_feedback.z_magnitude[11]``, the decision-feedback loop that limits every run of the top. Both ECO rounds met timing on their own estimates and lost 0.22 and 0.16 ns when the changed nets were routed again and extracted, where E6's line had lost 0.13 and 0.07 ns, and E1, E2 and K1 more (see the Top Closure record). The grid change is therefore not in the flow, and the final database stays E6, with the spot. No sign-off run was made on E8.
+
+What was not done
+-----------------
+
+The VDD spot is not cleared in the signed layout. The next attempt can keep E6's routed database and add the column as an ECO on it, with only the nets that cross the column's vias routed again, which would leave the loop's nets as they are unless they cross the column. The clock buffers at the spot were not spread, because H1 clears the spot without it.
+
+The lane's map (run L7) has its worst points beside the SRAMs' halo (VDD 1.216 mV at (1016, 246) um, VSS 0.942 mV at (1217, 234) um), one sixth of the lane's 0.6% share. No hot-spot work was done on the lane, since any change to it means building the lane and then the whole top again.

@@ -10,6 +10,8 @@ The design is **not signed off**. The lane is routed and gives SIGNOFF PASS at i
 
 The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) through an RTL change for those misses (commit 9182d98: a copy of each slicer's label register for every lane that reads it, and a one-hot step select in the tap update), useful skew in the clock-tree stage, a new run from synthesis (placement +0.208 ns, clock tree +0.037 ns, routed -0.133 ns on 26 endpoints), the final stage's first ECO round (-0.059 ns on one endpoint, run S4 on E4) and its second (+0.027 ns). A first version of the second round (run E5) met timing but its router left the long clock branch `clknet_6_17_0_clk_regs` open without reporting it (found by run S5); the round now routes the seven long clock branches from nothing, as the first round does.
 
+The hot-spot work is open. The top's IR map shows one local spot on VDD, at the east region's west edge, where a strap column falls in the channel and is left out. Moved 50 um into the east region, the column clears the spot on a copy of E6 (VDD 0.46% against 0.57%, run H1), but the first attempt to route the top with it missed setup by 0.099 ns after its ECO rounds (run E8), so E6 stays the final database (see the Top Hot Spot record).
+
 ## Targets and measured results
 
 | target | limit | measured | status | commit, run |
@@ -33,6 +35,7 @@ The top's setup came from -0.416 ns on 90 endpoints (run S3, commit eec2923) thr
 | top cells of its own | at most 48,000 (1.5 times the locked 32,000) | 60,059 without buffers and ties (58,541 before 9182d98) | open | 9182d98, `signoff run --only size` |
 | static IR drop, lane | 0.6% at the measured power | VDD 0.10%, VSS 0.08% at 30.3 mW (0.13% and 0.10% at 1.25 times the power, `scripts/ir_map.py`) | met | 6115336, run L5; e3d85b4, run L7 |
 | static IR drop, top | 1.0% at the measured power | VDD 0.57%, VSS 0.68% at 183.1 mW (0.71% and 0.86% at 1.25 times the power, `scripts/ir_map.py`) | met | e3d85b4, runs S7 and S8 |
+| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot cleared | VDD 0.46% with the column on a copy of E6 (estimate); routed with it, setup -0.099 ns | open | 48fcf9e, runs H1 and E8 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 6115336, run L5 |
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | e3d85b4, runs S7 and S8 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast); BIST enable 19.2 ns inside its guard | met | e3d85b4, E6, `scripts/flat_timing.sh` |
@@ -54,7 +57,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 - The ECO's detailed route took about 2.8 hours on 8 threads for 1,562 nets in E2, most of it in a few last tiles on one thread; on R3 the first round routed 301 nets in 18 minutes (E4) and the second 59 nets in 13 minutes (E6). The top takes about 3 hours from synthesis to the GDS on 8 threads, 38 minutes of it in the final stage, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1).
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` (2,141 um, with the non-default rule), which the round had not touched, and wrote it back open with 0 violations reported; sign-off run S5 found it. The round now routes every branch with a non-default rule from nothing (E6, closed at sign-off), but the router's fault was not found, and only a sign-off run shows such an open: the router's count and flat timing do not.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S7) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views (E6). The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns (S7; 0.401 ns in S3).
-- The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2046, 1157 um), where the VDD strap column falls in the channel and is left out.
+- The top's worst VDD drop (0.57%, S7) is a local spot at the east region's west edge (2037, 1157 um), among clock buffers, where the VDD strap column falls in the channel and is left out. Sign-off's IR check on a copy of E6 with that column moved 50 um into the east region gives 0.46% (run H1), but the routed attempt with the column (runs G7 to E8) missed setup by 0.099 ns after its ECO rounds, so the signed layout keeps the spot (see the Top Hot Spot record). The lane's spots beside its SRAMs (0.10%) were not worked on.
 - The sign-off's antenna check and the kit's antenna deck pass the top. A stricter copy of the kit's deck, in which a diode counts for a layer only where the metal up to that layer joins it, run by hand on E6's GDS, marks two nets at cumulative ratios of 200.27 and 206.19 against 200. One is a repair buffer's input in the east region; the other reaches a gate inside the northern lane at its east edge, which no check at the top sees, since the lane's abstract has no antenna values. Neither was repaired (see the Top Closure record).
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing. Each chain's lane, output, clock and length are checked on the database by the floorplan check, which fails if a scan flop is on no chain or two chains of one clock differ by more than one flop.
 - At the top, the register file and BIST controller are placed 350 to 650 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
@@ -67,6 +70,7 @@ Run names refer to the run table in `runs/`. Placed figures of the top rest on t
 | `make lane` | the lane through global placement, with its LEF and Liberty views |
 | `make top` | the top through global placement |
 | `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, two ECO rounds and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
+| `make bethel_dfe-grid-study` | sign-off's IR check on a copy of the top's final database with the grid column that the channel leaves out (run H1), not part of the final database |
 | `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), neither of them part of the final database |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (`scripts/signoff.sh`) |
 | `make handoff` | the top's hand-off views in `build/handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, with the SDC's port slacks compared with the project's constraints |

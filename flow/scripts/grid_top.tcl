@@ -1,13 +1,6 @@
 # Bethel-DFE top grid columns for hot spots
-#
-# A strap column whose planned place falls in a channel is left out by the
-# grid stage, since no TopMetal1 lies beneath it. In run S8 the VDD column at
-# x = 2020 um fell in the channel east of the lanes, and the clock buffers at
-# the east region's west edge, 84 um from the next VDD column, gave the top's
-# worst VDD drop (6.8 mV against about 5.5 mV around them). Such a column is
-# added here half a pitch into the region beside it, as a copy of the net's
-# nearest column in that region. On a routed database the copy crosses the
-# signal wires, so it serves the IR study only.
+
+# Read the database
 read_db $::env(GRID_INPUT)
 
 set block [ord::get_db_block]
@@ -85,7 +78,11 @@ proc copy_column {net centre shift} {
     return [llength $shapes]
 }
 
-# Place each missing column half a pitch into a region, clear of both nets
+# Place each missing column half a pitch into a region, clear of both nets.
+# The grid stage leaves out a column that falls in a channel, since no
+# TopMetal1 lies beneath it, and in run S8 the missing VDD column at 2020 um
+# gave the top's worst VDD drop. On a routed database the copy crosses the
+# signal wires, so it serves the IR study only.
 foreach net {VDD VSS} other {VSS VDD} {
     set own [strap_centres $net]
     set others [strap_centres $other]

@@ -427,7 +427,7 @@ Lanes route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 stra
 
 The block is fed only from the south edge, where the chip's core ring runs, through five taps per rail on TopMetal2. The top's TopMetal2 straps run north-south over every lane TopMetal1 strap of the same net, joined to it by TopVia2 along its whole length, and continue over the channels and the top's own regions, where TopMetal1 straps lie under them. They cover at least 5% of the width for each net. Two TopMetal2 buses along the south edge, one per rail, take the taps.
 
-The static drop limit is 2% at 1.25 times the power-virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins.
+The power-virus workload is full-amplitude random 32APSK with adaptation at its largest step, every SRAM port busy in each cycle and the clock gates open wherever the function allows. The testbench's ``workload`` run is that workload, and sign-off averages its power over the steady stream. The static drop limit is 2% at 1.25 times the power-virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins.
 
 Size
 ----

@@ -139,5 +139,13 @@ reason = "BIST status bits, each through its own two-flop synchronizer; they cha
 [power]
 mode = "func"
 workload = "test=workload"
+# Average over the steady stream alone, so that reset, register setup,
+# pipeline fill and drain stay out. The window runs between falling clock
+# edges, from the one before the first cycle in which every history SRAM port
+# and every gate that the stream holds open is active to the one before the
+# last such cycle, so that their enables stay high throughout
+# (scripts/power_virus.py)
+from_ns = 1524.495
+to_ns = 20214.243
 sources.VDD = [["TopMetal2", 288.672, 25.78], ["TopMetal2", 856.416, 25.78], ["TopMetal2", 1424.16, 25.78], ["TopMetal2", 1991.904, 25.78], ["TopMetal2", 2559.648, 25.78]]
 sources.VSS = [["TopMetal2", 288.672, 9.78], ["TopMetal2", 856.416, 9.78], ["TopMetal2", 1424.16, 9.78], ["TopMetal2", 1991.904, 9.78], ["TopMetal2", 2559.648, 9.78]]

@@ -76,3 +76,11 @@ reason = "bits 6 and 7 carry the sign of symbol 4c+k+3, which only tap 6 reads; 
 [power]
 mode = "func"
 workload = "test=workload"
+# Average over the steady stream alone, so that reset, register setup,
+# pipeline fill and drain stay out. The window runs between falling clock
+# edges, from the one before the first cycle in which every history SRAM port
+# and every gate that the stream holds open is active to the one before the
+# last such cycle, so that their enables stay high throughout
+# (scripts/power_virus.py)
+from_ns = 1524.495
+to_ns = 20214.243

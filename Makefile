@@ -307,12 +307,30 @@ $(HANDOFF)/bethel_dfe.sdc: $(TOP)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constra
 	@$(call run,$(call level_env,bethel_dfe) HANDOFF_DIR=$(HANDOFF) CORNERS="slow typ fast" HANDOFF_SDC_STEP=check $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_check.log)
 	@grep -A20 "^slow" $(HANDOFF)/logs/sdc_check.log
 
-handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(HANDOFF)/bethel_dfe.sdc $(LANE)/6_final.gds
+# Hand-off views of the lane, for reuse elsewhere: the views that the top
+# reads, its GDS, netlist, SPEF and mode SDCs. The lane has nominal
+# parasitics only, so its shared SDC is written and checked at the typical
+# corner.
+LANE_HANDOFF := $(HANDOFF)/dfe_lane
+
+$(LANE_HANDOFF)/dfe_lane.sdc: $(LANE)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constraints/dfe_lane.sdc constraints/dfe_lane_func.sdc
+	@mkdir -p $(LANE_HANDOFF)/logs
+	cp constraints/dfe_lane_func.sdc constraints/dfe_lane_bist.sdc constraints/dfe_lane_shift.sdc $(LANE_HANDOFF)/
+	@echo "hand-off SDC: dfe_lane"
+	@$(call run,$(call level_env,dfe_lane) HANDOFF_DIR=$(LANE_HANDOFF) CORNERS=typ HANDOFF_SDC_STEP=write $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl,$(LANE_HANDOFF)/logs/sdc_write.log)
+	@$(call run,$(call level_env,dfe_lane) HANDOFF_DIR=$(LANE_HANDOFF) CORNERS=typ HANDOFF_SDC_STEP=check $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl,$(LANE_HANDOFF)/logs/sdc_check.log)
+	@grep -A6 "^typ" $(LANE_HANDOFF)/logs/sdc_check.log
+
+handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(HANDOFF)/bethel_dfe.sdc $(LANE)/6_final.gds lane-views $(LANE_HANDOFF)/dfe_lane.sdc
 	cp $(TOP)/6_final.gds $(HANDOFF)/bethel_dfe.gds
 	cat $(LANE)/6_final.v $(TOP)/6_final.v > $(HANDOFF)/bethel_dfe.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/bethel_dfe.spef
 	cp $(LANE)/6_final.spef $(HANDOFF)/dfe_lane.spef
-	@ls -l $(HANDOFF)
+	cp $(LANE)/6_final.gds $(LANE_HANDOFF)/dfe_lane.gds
+	cp $(LANE)/6_final.v $(LANE_HANDOFF)/dfe_lane.v
+	cp $(LANE)/6_final.spef $(LANE_HANDOFF)/dfe_lane.spef
+	cp $(LANE)/dfe_lane.lef $(LANE)/dfe_lane_slow.lib $(LANE)/dfe_lane_typ.lib $(LANE)/dfe_lane_fast.lib $(LANE_HANDOFF)/
+	@ls -l $(HANDOFF) $(LANE_HANDOFF)
 
 # Model checks, then the design, testbench and mutants through signoff
 test:

@@ -1,4 +1,4 @@
-# Bethel-DFE top hand-off constraints
+# Bethel-DFE hand-off constraints
 source $::env(FLOW_DIR)/scripts/load.tcl
 set out $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_SDC_STEP)
@@ -64,11 +64,11 @@ if {$step eq "write"} {
     set file [open $shared]
     set text [read $file]
     close $file
-    set header "# Port budgets count from the register nearest the mean clock arrival at\n"
-    append header "# every corner of the routed block, on propagated clocks\n"
+    set header "# Port budgets count from the register nearest the mean clock arrival of\n"
+    append header "# the routed block at the corners $::env(CORNERS), on propagated clocks\n"
     append header "set_propagated_clock \[all_clocks\]"
-    if {[regsub {# Port budgets[^\n]*\nsource [^\n]*signoff/sdc\.tcl\n} $text "$header\n" text] != 1} {
-        error "handoff: expected the sign-off SDC library's source line under its comment in $shared"
+    if {[regsub {(# Port budgets[^\n]*\n)?source [^\n]*signoff/sdc\.tcl\n} $text "$header\n" text] != 1} {
+        error "handoff: expected one source line of the sign-off SDC library in $shared"
     }
     set calls [regexp -all {\[at_mean_arrival \w+\]} $text]
     if {$calls != [dict size $references]} {

@@ -1,50 +1,132 @@
 Bethel-DFE Integration Notes
 ============================
 
-These notes tell you how to place Bethel-DFE in the demodulator chip: clocks, resets, pins, supply, views and the checks that stand behind them. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
+Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Clocks
-------
+Every figure belongs to the final databases, E6 for the top with the lane of run L5, and names the run that measured it. Run names refer to the table of the Bethel-DFE Runs. The top's sign-off run on E6 (S8) passed 29 checks, among them setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas. Its verdict was SIGNOFF OPEN on one item, the size of the top's own logic, which does not affect integration. The lane's own sign-off run (L7) gave SIGNOFF PASS.
 
-Drive ``clk`` from the sample clock divided by eight, so that the sample bus, the symbol bus and ``clk`` share one phase. Every data port is timed to ``clk`` at the pins, with the budgets below counted from the mean clock arrival at the block's registers. ``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other.
+Ports in use
+------------
+
+In normal operation you present eight complex samples in every ``clk`` cycle on the west edge and take four equalized symbols in every cycle from the east edge. A control processor sets the block up over APB, and the memory test is started over APB or JTAG.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
-     - budget outside the block
-   * - ``sample_valid``, ``sample_data``
+     - clock
+     - connect to
+   * - ``sample_valid``, ``sample_data[127:0]``
      - west
-     - input delay up to 3.0 ns
-   * - ``symbol_valid``, ``symbol_iq``, ``symbol_point``
+     - ``clk``
+     - timing recovery, eight T/2 samples per cycle
+   * - ``symbol_valid``, ``symbol_iq[95:0]``, ``symbol_point[19:0]``
      - east
-     - output delay up to 3.8 ns, 20 fF load
-   * - APB, JTAG, scan
+     - ``clk``
+     - LDPC decoder, four symbols and labels per cycle
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
      - north
-     - 45% of the clock period, input and output
+     - ``pclk``
+     - control processor (AMBA 3 APB)
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - north
+     - ``tck``
+     - chip test controller or tester
+   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - north
+     - ``clk``, chain 8 ``pclk``
+     - tester (hold ``scan_en`` and ``test_mode`` at 0 in functional use)
+   * - ``clk``, ``pclk``, ``tck``, ``rst_n``, ``presetn``, ``trst_n``
+     - north
+     -
+     - clock sources and resets
 
-All ports are modelled with an ``sg13g2_buf_2`` driver and a 10 fF load unless stated.
+The latency is fixed at 8 cycles for all four symbols, whatever the traffic, and ``symbol_iq`` and ``symbol_point`` hold their last values while ``symbol_valid`` is low. The testbench's workload run in S8 measured 8 cycles and 532.06 MBd, and every testbench run also passes on E6's final netlist (S8). ``paddr[1:0]`` and ``pwdata[31:20]`` are not read by the block, so you can tie them.
 
-Resets
-------
+Clocks and modes
+----------------
 
-Hold each reset low for at least 200 ns with all three clocks running, and hold ``tms`` at 1 while ``trst_n`` rises. The resets may come in any order. The block accepts samples from the third ``clk`` edge after ``rst_n`` rises. An APB access that starts less than three ``pclk`` cycles after ``rst_n`` rises ends with ``pslverr``.
+Drive ``clk`` from the sample clock divided by eight, so that the sample bus, the symbol bus and ``clk`` share one phase. ``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other. Each clock is timed with 0.23 ns of setup and 0.05 ns of hold uncertainty, and your clock source's jitter must fit within them.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-Scan is inserted by the block's own flow. There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``. Shift at 25 MHz with ``test_mode`` and ``scan_en`` at 1. The TAP is not scanned. Memory BIST is started over APB or JTAG and runs at the core clock in about 5,140 cycles.
+   * - clock
+     - period in ``func`` and ``bist``
+     - period in ``shift``
+     - mean arrival at the registers, slow / typical / fast (S8)
+     - insertion delay in the slow timing view (``make handoff`` on E6)
+   * - ``clk``
+     - 7.518 ns (133 MHz)
+     - 40 ns (25 MHz)
+     - 3.126 / 1.966 / 1.321 ns
+     - 1.648 to 2.836 ns
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.542 / 0.343 / 0.225 ns
+     - 0.270 to 0.280 ns
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - 50 ns (20 MHz)
+     - 0.808 / 0.510 / 0.341 ns
+     - 0.497 to 0.684 ns
 
-Supply
-------
+The arrivals of S8 include the driver that the constraints put on every input (``sg13g2_buf_2``). The timing views have no driver, so their insertion delays are shorter. ``clk`` presents 187.5 fF at its pin in the slow view, and its net inside the block is 976 um long.
 
-The block is fed only from the south edge. Connect the chip's core ring to the two TopMetal2 buses along the south edge at five taps per rail. The static drop limit inside the block is 1.6% of the supply at the power-virus workload's power (2% at 1.25 times that power), shared as 1.0% for the top and 0.6% for each lane.
+The block has three timing modes, told apart by case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST run register (``bist_enable_q``)
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - equalizing
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - memory BIST at 133 MHz
+   * - ``shift``
+     - 1
+     - 1
+     -
+     - scan shift at 25 MHz
+
+Timing is signed off at three corners with 5% early and late derates on cells and wires. The wire capacitance of the extraction is scaled per corner as the sign-off command does it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times nominal
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit's only fast SRAM view)
+     - 0.88 times nominal
 
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south, ``u_lane0`` at the north, all in R0. The west strip holds the ingress, and the east region holds the rest of the top's logic, with the register file, BIST controller and TAP meant for its north end. The sizes follow from the trial synthesis (commit 69ef5de, runs L4 and T4):
+The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south, ``u_lane0`` at the north, all in R0. A west strip holds the ingress, and an east region holds the rest of the top's logic. The lanes use Metal1 to Metal5 for signals and TopMetal1 for their supply straps. The top routes signals up to Metal5 (TopMetal1 carries no signal wire in E6) and keeps TopMetal2 for power. The sizes follow from the trial synthesis (commit 69ef5de, runs L4 and T4), and E6 keeps them:
 
 .. list-table::
    :header-rows: 1
@@ -75,16 +157,492 @@ The die is a 1.6:1 rectangle with the long side east-west. The four lanes are st
      - the ingress registers and the window fan-out, with the strip's placement density capped at 35%
    * - east region
      - 812 um
-     - what remains; 823,924 um2 of top cells fill it to 57.6% before placement and 62.7% after repair
+     - what remains. The top's cells fill it to 59.2% by the floorplan stage's estimate and to 73.9% of its rows in E6 (floorplan check)
 
-Inside a lane, the two SRAMs sit side by side against the north edge in the east half (at x = 1051.2 and 1491.4 um), pins facing south, with a 20 um halo. The window enters on the west edge and every other lane port is on the east edge, ``clk`` at its middle.
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (um)
+     - orientation
+   * - ``u_lane0``
+     - 80.16, 1334.34
+     - R0
+   * - ``u_lane1``
+     - 80.16, 903.42
+     - R0
+   * - ``u_lane2``
+     - 80.16, 472.50
+     - R0
+   * - ``u_lane3``
+     - 80.16, 41.58
+     - R0
+
+Inside a lane, the two SRAMs sit side by side against the north edge in the east half (at x = 1051.2 and 1491.4 um in the lane), pins facing south, with a 20 um halo. The window enters on the lane's west edge and every other lane port is on its east edge, ``clk`` at its middle. In E6 the register file's flip-flops lie 416 to 525 um and the BIST controller's 242 to 582 um below the north edge, not at the east region's north end under their pins, because a fence for them made global placement diverge (run T3).
+
+Pins
+----
+
+Every signal pin lies on the die edge. The table gives each edge as read from E6's database. The exact rectangles are in the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer and size
+     - extent
+   * - west
+     - 129: ``sample_data``, ``sample_valid``
+     - Metal3, 0.40 x 0.40 um
+     - y = 122.64 to 1661.52 um
+   * - east
+     - 117: ``symbol_valid``, ``symbol_iq``, ``symbol_point``
+     - Metal3, 0.72 x 0.20 um, 0.84 um pitch
+     - y = 841.68 to 939.12 um, around the middle of the edge
+   * - north
+     - 111: clocks, resets, APB, JTAG, scan
+     - Metal2, 0.20 x 0.72 um, 0.96 um pitch
+     - x = 2037.12 to 2128.32 um and 2830.08 to 2843.52 um, over the east region
+   * - south
+     - ``VDD``, ``VSS``
+     - TopMetal2 buses
+     - see Supply and IR drop
+
+The samples are spread down the west edge in the order of the lanes that read them, so that each group of 16 bits sits beside its lane. Within a group bit 15 is northmost, at a pitch of 3.36 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west pins
+     - y (um)
+     - beside
+   * - sample 0, ``sample_data[15:0]``
+     - 1611.12 to 1661.52
+     - ``u_lane0``
+   * - sample 1, ``sample_data[31:16]``
+     - 1398.60 to 1449.00
+     - ``u_lane0``
+   * - sample 2, ``sample_data[47:32]``
+     - 1185.66 to 1236.06
+     - ``u_lane1``
+   * - sample 3, ``sample_data[63:48]``
+     - 973.14 to 1023.54
+     - ``u_lane1``
+   * - ``sample_valid``
+     - 893.76
+     - middle of the lane column
+   * - sample 4, ``sample_data[79:64]``
+     - 760.62 to 811.02
+     - ``u_lane2``
+   * - sample 5, ``sample_data[95:80]``
+     - 548.10 to 598.50
+     - ``u_lane2``
+   * - sample 6, ``sample_data[111:96]``
+     - 335.16 to 385.56
+     - ``u_lane3``
+   * - sample 7, ``sample_data[127:112]``
+     - 122.64 to 173.04
+     - ``u_lane3``
+
+The pin placer set the order on the east and north edges. The east pins are not in bit order. The north pins run west to east in these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - north pins, west to east
+     - x (um)
+   * - ``prdata[5:0]`` and ``prdata[31:10]``, mixed
+     - 2037.12 to 2063.04
+   * - ``penable``, ``pclk``
+     - 2064.00, 2064.96
+   * - ``paddr[9:2]``, ``paddr[11:10]``
+     - 2065.92 to 2074.56
+   * - ``clk``
+     - 2075.52
+   * - ``prdata[9:7]``, ``pready``, ``presetn``, ``psel``, ``pslverr``
+     - 2076.48 to 2082.24
+   * - ``pwdata[19:0]``, mixed, and ``pwrite``
+     - 2083.20 to 2102.40
+   * - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[8:0]``
+     - 2103.36 to 2120.64
+   * - ``tck``, ``tdi``, ``tdo``, ``tdo_en``, ``test_mode``, ``tms``, ``trst_n``, ``prdata[6]``
+     - 2121.60 to 2128.32
+   * - ``scan_in[8]``, ``pwdata[31:20]``, ``paddr[1:0]``
+     - 2830.08 to 2843.52, at the north-east corner
+
+Port timing
+-----------
+
+Every synchronous port is timed against one clock, with the budget below left to the chip outside the block. A budget counts from the mean clock arrival at the block's registers, not from the clock pin. Balance your clock tree so that the registers that drive and capture these ports see the clock at that moment, using the insertion delays of the timing views. Every minimum delay is 0 ns. Every input is timed as driven by an ``sg13g2_buf_2``, and every port carries 10 fF, the symbol outputs 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block, ``func`` and ``bist``
+     - budget in ``shift``
+   * - ``sample_valid``, ``sample_data``
+     - ``clk``
+     - input delay 3.0 ns
+     - input delay 3.0 ns
+   * - ``symbol_valid``, ``symbol_iq``, ``symbol_point``
+     - ``clk``
+     - output delay 3.8 ns
+     - output delay 3.8 ns
+   * - APB inputs and outputs
+     - ``pclk``
+     - 9.0 ns (45% of the period)
+     - 18.0 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 22.5 ns
+     - 22.5 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 3.383 ns
+     - 18.0 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 9.0 ns
+     - 18.0 ns
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held by case analysis
+     - held by case analysis
+   * - ``rst_n``, ``presetn``, ``trst_n``
+     - none
+     - at most 7.518 ns from the pin to each reset synchronizer, no hold check
+     - at most 40 ns
+
+``tdo`` and ``tdo_en`` leave on the falling edge of ``tck``, so of the 25 ns from that edge to the next rising edge the block keeps 2.5 ns and leaves you 22.5 ns. The worst slack of each interface in S8 (``func``, equal in ``bist``) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input setup, slow
+     - input hold, fast
+     - output setup, slow
+     - output hold, fast
+   * - samples
+     - 0.973 ns (``sample_valid``)
+     - 0.549 ns
+     -
+     -
+   * - symbols
+     -
+     -
+     - 2.098 ns (``symbol_valid``)
+     - 0.174 ns
+   * - APB
+     - 7.930 ns
+     - 0.148 ns
+     - 9.965 ns
+     - 0.155 ns
+   * - JTAG
+     - 25.868 ns
+     - 0.080 ns (``tms``)
+     - 1.706 ns (``tdo_en``)
+     - 25.117 ns
+   * - scan chains 0 to 7
+     - 1.466 ns
+     - 0.357 ns
+     - 1.751 ns
+     - 0.152 ns
+   * - scan chain 8
+     - 9.693 ns
+     - 0.227 ns
+     - 9.924 ns
+     - 0.228 ns
+
+The port skew is the spread of clock arrival over the registers at the ports, measured from the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - slow (S8)
+     - typical (S8)
+     - fast (S8)
+     - limit
+   * - ``clk``
+     - 270
+     - 0.475 ns
+     - 0.307 ns
+     - 0.207 ns
+     - 0.5 ns, 1.2 ns in ``shift``
+   * - ``pclk``
+     - 67
+     - 0.007 ns
+     - 0.007 ns
+     - 0.007 ns
+     - 0.6 ns, 1.2 ns in ``shift``
+   * - ``tck``
+     - 22
+     - 0.092 ns
+     - 0.058 ns
+     - 0.037 ns
+     - 1.5 ns
+
+Inside the block, S8 gives setup +0.027 ns at the slow corner in ``func`` and ``bist`` and hold +0.022 ns at the fast corner in every mode.
+
+Resets
+------
+
+The three resets are asynchronous and active low. Each is released through a synchronizer of its own clock, except the TAP controller, which ``trst_n`` resets directly. They may come in any order and alone, and a reset of one domain neither replays nor invents a transfer in another. Hold each reset low for at least 200 ns with all three clocks running, because the minimum also clears the far ends' synchronizers. Hold ``tms`` at 1 while ``trst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low
+     - after release
+   * - ``rst_n``
+     - data path, registers, taps, tables, BIST controller, lanes
+     - 200 ns
+     - The synchronizer releases at the second ``clk`` edge after ``rst_n`` rises, and samples are taken from the third edge as group 0. An APB access that starts less than three ``pclk`` cycles after ``rst_n`` rises ends with ``pslverr`` and no effect.
+   * - ``presetn``
+     - APB slave
+     - 200 ns
+     - An access that starts while the slave's synchronizer still holds it waits with ``pready`` low and then completes.
+   * - ``trst_n``
+     - TAP controller and its data registers
+     - 200 ns
+     - The TAP acts on the first rising ``tck`` edge and selects ``IDCODE``.
+
+While ``rst_n`` is low, samples are dropped, every APB access ends with ``pslverr`` and the TAP reads the core as busy. The Bethel-DFE Interface, section Where requests meet, gives the outcome of each access that meets a reset.
+
+Supply and IR drop
+------------------
+
+The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are two TopMetal2 buses along the south edge, VSS the outer one. Connect your ring to each bus at the five tap points of its rail. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The grid below was read from E6's database and its grid stage log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layer and width
+     - place
+   * - ``VSS`` bus (supply pin)
+     - TopMetal2, 12 um
+     - y = 3.78 to 15.78 um, x = 4.80 to 2843.52 um
+   * - ``VDD`` bus (supply pin)
+     - TopMetal2, 12 um
+     - y = 19.78 to 31.78 um, x = 4.80 to 2843.52 um
+   * - taps, five per rail
+     - on the buses
+     - x = 288.672, 856.416, 1424.16, 1991.904 and 2559.648 um (the middle of each fifth of the core), VDD at y = 25.78 um, VSS at y = 9.78 um
+   * - ``VDD`` straps, 28
+     - TopMetal2, 16 um
+     - x = 20 + 100k um from the VDD bus to y = 1776.60 um, the column at 2020 um left out in the channel
+   * - ``VSS`` straps, 29
+     - TopMetal2, 16 um
+     - x = 45 + 100k um and 2795 um, from y = 35.78 um to 1776.60 um, reaching the VSS bus on TopMetal1 under the VDD bus
+   * - straps beneath
+     - TopMetal1, 6 um
+     - the lanes' supply pins over the lanes, and the top's own straps over the channels, the margins and its regions
+   * - vias
+     - TopVia2 arrays of 3 x 4 cuts
+     - along every strap where TopMetal1 of its net lies beneath, 5,487 on VDD and 5,656 on VSS
+
+The straps cover 15.7% of the die width on VDD and 16.3% on VSS. On the power-virus workload the block draws 183.1 mW at the typical corner (S8), of which the four lanes take 121.1 mW. That is 152.6 mA in each rail at 1.2 V.
+
+The static drop limit is 2% of the supply at 1.25 times the virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins. The drops of the two levels add. The sign-off's IR check holds each tap of a rail at the supply voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit at the measured power
+     - ``VDD``
+     - ``VSS``
+     - at 1.25 times the power
+     - run
+   * - top
+     - 1.0%
+     - 0.566% (6.795 mV) at (2037, 1157) um
+     - 0.685% (8.219 mV) at (2838, 1546) um
+     - 0.708% and 0.856%
+     - S8
+   * - lane
+     - 0.6%
+     - 0.101% (1.216 mV)
+     - 0.079% (0.942 mV)
+     - 0.13% and 0.10%
+     - L7
+   * - both levels added
+     - 1.6%
+     - 0.668%
+     - 0.763%
+     - 0.83% and 0.95% (limit 2%)
+     - S8 and L7
+
+The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.17% on VDD and 1.05% on VSS of the block's 2%. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
+
+Test access
+-----------
+
+Scan
+~~~~
+
+Scan is inserted by the block's flow. Every core and APB flip-flop is on one of nine chains, ``scan_in[k]`` to ``scan_out[k]``. The TAP is not on a chain, because it is the test access path, and no chain passes through an SRAM. Shift at 25 MHz on ``clk`` and ``pclk`` with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` held high, since ``test_mode`` takes each reset pin straight to the flip-flops. ``tck`` stays at 20 MHz. Clock gates open on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - passes through
+     - lane flops
+     - top flops
+     - length
+   * - 0
+     - ``clk``
+     - ``u_lane0`` chain 0
+     - 761
+     - 734
+     - 1,495
+   * - 1
+     - ``clk``
+     - ``u_lane0`` chain 1
+     - 761
+     - 733
+     - 1,494
+   * - 2
+     - ``clk``
+     - ``u_lane1`` chain 0
+     - 761
+     - 734
+     - 1,495
+   * - 3
+     - ``clk``
+     - ``u_lane1`` chain 1
+     - 761
+     - 733
+     - 1,494
+   * - 4
+     - ``clk``
+     - ``u_lane2`` chain 0
+     - 761
+     - 733
+     - 1,494
+   * - 5
+     - ``clk``
+     - ``u_lane2`` chain 1
+     - 761
+     - 734
+     - 1,495
+   * - 6
+     - ``clk``
+     - ``u_lane3`` chain 0
+     - 761
+     - 733
+     - 1,494
+   * - 7
+     - ``clk``
+     - ``u_lane3`` chain 1
+     - 761
+     - 733
+     - 1,494
+   * - 8
+     - ``pclk``
+     - no lane (APB flip-flops)
+     - 0
+     - 76
+     - 76
+
+The lengths come from the flow's chain report for E6, and the floorplan check and the scan shift check confirm them on E6 (5,943 scan flops in the top and 1,522 in each lane). One load of the longest chain takes 59.8 us at 25 MHz. In ``shift`` mode S8 gives setup +19.331 ns into the scan inputs and +19.616 ns to the scan outputs at the slow corner, and hold +0.022 ns at the fast corner.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all eight SRAMs in parallel, port A and then port B, at 133 MHz in the ``bist`` mode. Start it by writing 1 to ``BIST_CTRL.START`` (0x030) over APB or with the JTAG instruction ``BIST_START``. A start while a run is active is refused. An APB start then ends with ``pslverr``, and a JTAG start sets ``REFUSED``. When both arrive in the same core cycle, the APB start runs.
+
+A run holds the equalizer for 5,136 core cycles (38.6 us). ``symbol_valid`` stays low for 5,144 cycles, since the pipeline refills after the hold (testbench run ``registers`` in S8). Samples presented during the run are dropped. Group counting restarts at 0 after it, while taps and settings are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - APB ``BIST_STATUS`` (0x034)
+     - JTAG ``BIST_STATUS`` register
+   * - ``BUSY``, a run active (over JTAG also a start in flight or the core in reset)
+     - bit 0
+     - bit 0
+   * - ``DONE``, set at the end of a run and cleared at the next start
+     - bit 1
+     - bit 1
+   * - ``PASS``, done with no fail bit
+     - bit 2
+     - bit 2
+   * - ``REFUSED``, a JTAG start refused, cleared by the capture that reads it
+     -
+     - bit 3
+   * - ``FAIL[7:0]``, bit ``2k`` the even-phase and ``2k+1`` the odd-phase SRAM of lane ``k``
+     - bits 15:8
+     - bits 11:4
+
+JTAG
+~~~~
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register, which captures ``0001``. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR, so use it as the enable of your ``tdo`` driver. The TAP has no boundary-scan instructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, ``0x1BDFE001``, selected after reset
+   * - ``BIST_START``
+     - 0100
+     - 1 bit, Update-DR with 1 requests a run
+   * - ``BIST_STATUS``
+     - 0101
+     - 12 bits, captured in Capture-DR
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+What the block assumes of its surroundings
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - the block assumes
+   * - ``clk`` source
+     - The sample clock divided by eight, in phase with both data buses, with its jitter inside the 0.23 ns setup and 0.05 ns hold uncertainty, driven at least as strongly as an ``sg13g2_buf_2`` into 187.5 fF.
+   * - ``pclk`` and ``tck`` sources
+     - At most 50 MHz and 20 MHz, asynchronous to ``clk``, and running during every reset.
+   * - sample driver
+     - Registers on ``clk`` whose data reaches the pins within 3.0 ns of the mean clock arrival at the block's registers, each pin driven like an ``sg13g2_buf_2``.
+   * - symbol load
+     - The decoder captures within 3.8 ns, with a hold requirement at the pins of at most 0 ns and at most 20 fF on each pin.
+   * - APB master
+     - AMBA 3 APB on ``pclk`` within 45% of the period, waiting on ``pready`` and taking ``pslverr``. Every access takes at least seven ``pclk`` cycles.
+   * - JTAG
+     - A test controller that holds ``tms`` at 1 while ``trst_n`` rises and uses ``tdo_en`` to enable ``tdo``.
+   * - tester
+     - Nine chains shifted at 25 MHz with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` held high. The SRAMs are tested by memory BIST, not by scan.
+   * - supply ring
+     - A ring along the south edge at 1.2 V that meets each bus at the five taps of its rail, with the same voltage at every tap of a rail. A VDD tap must pass under the outer VSS bus on TopMetal1 and rise to the VDD bus by TopVia2.
+   * - resets
+     - Asynchronous, active low, each held low for at least 200 ns with all three clocks running.
 
 Views
 -----
 
-The lane is built to GDS. From the routed and extracted lane the flow writes its LEF abstract and its Liberty views at the slow, typical and fast corners, one corner per session, which the top reads, together with the lane's final netlist, SPEF and GDS. The top is built to GDS as well. After its detailed route, an ECO on the extracted wires sizes cells, adds hold buffers and reroutes its longest clock branches at double width and spacing (``make bethel_dfe-final``). Its final database, GDS, netlist and SPEF are ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder.
+The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane. The top's final stage (``make bethel_dfe-final``) repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing. It writes ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder.
 
-``make handoff`` collects the views of the finished block in ``build/handoff``:
+``make handoff`` collects the views of the finished block in ``build/handoff``. It reads the final databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +650,84 @@ The lane is built to GDS. From the routed and extracted lane the flow writes its
    * - file
      - contents
    * - ``bethel_dfe.gds``
-     - the top's layout with the four lanes merged in
+     - the top's layout with the four lanes, their SRAMs and the kit's cells merged in, and filler cells in the rows
    * - ``bethel_dfe.lef``
-     - abstract of the top, with the supply pins on TopMetal2 along the south edge and every routing layer blocked over the block
+     - abstract of the top, with the signal pins of the Pins section, the supply pins on the two TopMetal2 buses, and every layer from Metal1 to TopMetal2 blocked over the block
    * - ``bethel_dfe_slow.lib``, ``bethel_dfe_typ.lib``, ``bethel_dfe_fast.lib``
-     - timing views, each written in a session that loads only its corner
+     - timing models of the ``func`` mode with propagated clocks on the routed wires at sign-off's capacitance scale for the corner
    * - ``bethel_dfe.v``
-     - the lane's and the top's final netlists in one file
+     - the lane's final netlist followed by the top's, in one file, instantiating the kit's cells and SRAM
    * - ``bethel_dfe.spef``, ``dfe_lane.spef``
-     - the extracted wires of each level, at the kit's nominal rules
-   * - ``bethel_dfe.sdc`` and ``bethel_dfe_func.sdc``, ``bethel_dfe_bist.sdc``, ``bethel_dfe_shift.sdc``
-     - the constraints shared by every mode, with fixed reference registers for the port budgets, and those of each mode
+     - the extracted wires of each level at nominal capacitance
+   * - ``bethel_dfe.sdc``
+     - the constraints shared by every mode, with fixed reference registers for the port budgets
+   * - ``bethel_dfe_func.sdc``, ``bethel_dfe_bist.sdc``, ``bethel_dfe_shift.sdc``
+     - the constraints of each mode, each reading ``bethel_dfe.sdc`` beside it
+   * - ``logs/``
+     - the log of each step and the port slacks of the SDC check
+   * - ``dfe_lane/``
+     - the lane's own LEF, Liberty views, GDS, netlist, SPEF and SDC, for reuse of the lane elsewhere (its shared SDC is checked at the typical corner only)
 
-The timing views carry the clocks and the functional case of ``bethel_dfe_func.sdc``, with propagated clocks on the routed wires at sign-off's capacitance scale for each corner. Port delays, drivers, loads, uncertainty and derating are left out, so apply your own. The arcs count from the clock pins, and each view gives the clock tree's insertion delay (1.65 to 2.84 ns for ``clk`` in the slow view of run E6). In the project's constraints, the port budgets count from the mean clock arrival at the block's registers through ``at_mean_arrival``, a procedure of the sign-off command's SDC library. The hand-off copy of the shared SDC needs no such library. Each call is replaced by the register that the procedure picks on the routed block with all three corners loaded (``u_table.product_words[207]`` for ``clk`` in run E6), given as the ``-reference_pin`` of the port delays, and the clocks are set propagated. ``make handoff`` then times the functional mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in run S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals.
- The top's placed timing figures are estimates that rest on the lane's views and an ideal clock at the top; its routed figures come from the sign-off command on the final layout. The README's table names the run behind each figure and says what is not yet signed off.
+The timing views carry the clocks and the functional case and nothing else. Port delays, drivers, loads, uncertainty and derating are left out, so apply your own. The arcs count from the clock pins, and each view gives the clock tree's insertion delay. A reset pin appears with setup and hold arcs to the clocks of its synchronizers, so constrain the resets as asynchronous, as the block's own constraints do. For ``bist`` and ``shift`` timing at chip level, use the netlist, the SPEF files and the mode SDCs. The SPEF files are at nominal capacitance, so scale them by 1.12 at the slow corner and 0.88 at the fast corner to match sign-off.
+
+In the project's constraints, the port budgets count from the mean clock arrival at the block's registers through ``at_mean_arrival``, a procedure of the sign-off command's SDC library. The hand-off copy of the shared SDC needs no such library. Each call is replaced by the register that the procedure picks on the routed block with all three corners loaded, given as the ``-reference_pin`` of the port delays, and the clocks are set propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register in the hand-off SDC (E6)
+   * - ``clk``
+     - ``u_table.product_words[207]/CLK``
+   * - ``pclk``
+     - ``u_apb.u_slave.request_addr[7]/CLK``
+   * - ``tck``
+     - ``u_jtag.u_tap.u_link.g_fail_sync[1].u_fail_sync.stage_q[0]/CLK``
+
+``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On E6 all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9736 ns at slow). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The files above were read from the hand-off made on E6. The lane's folder was not part of that hand-off and is described from the ``handoff`` target.
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness
+     - figure and run
+     - what it means for you
+   * - Thin setup margin on the decision-feedback loop (``u_feedback.z_magnitude`` to the slicers' label copies)
+     - +0.027 ns at slow (S8). A layout of the top with one more strap column missed setup by 0.099 ns after its repair (E8)
+     - The views hold for E6 alone. Any new layout of the block comes with new views and figures.
+   * - Thin hold margin
+     - +0.022 ns at fast (S8), on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, and +0.004 ns in flat timing of both levels (E6). The thinnest port hold is ``tms`` at +0.080 ns (S8)
+     - A faster corner, larger derates or more hold uncertainty than those under Clocks and modes can break hold inside the block.
+   * - Port skew of ``clk`` near its limit
+     - 0.475 ns against 0.5 ns at slow (S8)
+     - Balance to the mean arrival, not to the earliest or latest port register.
+   * - Antenna ratio at two gates over 200 with a stricter deck
+     - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired
+     - Neither the lane's abstract nor the hand-off LEF carries antenna values, so your router and antenna check see no gate area at the block's pins. Run the antenna deck on the merged chip GDS.
+   * - Local VDD spot at the east region's west edge
+     - 0.566% at (2037, 1157) um (S8), where the VDD strap column at 2020 um falls in the channel and is left out. With the column moved 50 um east, the drop is 0.463% on a copy of E6 (H1, estimate)
+     - It is inside the top's 1.0% share. Keep your ring's drop to the taps small, since it adds to it.
+   * - Supply abstract
+     - The LEF blocks every layer over the block from 3.15 um above the south edge, and the VDD bus lies behind the VSS bus
+     - Your router cannot reach the VDD bus from the abstract. Draw the ten tap connections against the GDS and check them with DRC and LVS on the merged layout.
+   * - No metal fill, density not checked
+     - S8's DRC ran 862 rules without density
+     - Add fill over the block and check density at chip level.
+   * - Only static drop analysed
+     - No decap cells, because they break Metal1 spacing in the kit's rules. Current density is not judged, and the largest segment current in S8's grids is 18.9 mA
+     - Dynamic drop and electromigration of the block's grid are not covered by its sign-off.
+   * - Long ``clk`` entry
+     - 187.5 fF at the pin (slow view) on a net 976 um long, and 0.63 ns of slew at the pin behind an ``sg13g2_buf_2`` at slow (S8)
+     - Any other driver moves every clock arrival, and the port budgets move with them. Time the ports again with your driver.
+   * - Capture not timed, no test patterns
+     - The scan shift check simulates the chains in two states and without delays (E6), and shift timing rests on the ``shift`` mode of S8. Capture and changes of ``scan_en`` and ``test_mode`` are in no timing mode. No test patterns are delivered
+     - Time capture and the ``scan_en`` change in your own test setup and generate the patterns.
+   * - BIST fault detection not simulated on a faulty SRAM
+     - The testbench cannot inject an SRAM fault, so a stuck compare of an odd-phase SRAM, a March without reads and a fail register loaded every cycle survive as mutants (S8)
+     - A failing memory has not been seen to raise ``FAIL`` in simulation. Confirm it on the tester.
+   * - Fast SRAM view at another temperature
+     - The kit has only a -55 C fast view of the SRAM, against -40 C for the cells
+     - The fast-corner hold figures mix two temperatures.

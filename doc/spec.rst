@@ -293,7 +293,7 @@ Each lane has two ``RM_IHPSG13_2P_256x16_c2_bm_bist`` macros behind the wrapper 
 
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-first on port A and then on port B, never on both ports in one cycle. Data is all zeros or all ones. The controller is in the top and broadcasts the address, controls and expected value. Each lane compares the read data of each macro in the cycle after the read and keeps one sticky fail bit per macro. A run takes about 5,200 cycles.
+first on port A and then on port B, never on both ports in one cycle. Data is all zeros or all ones. The controller is in the top and broadcasts the address, controls and expected value. Each lane compares the read data of each macro in the cycle after the read and keeps one sticky fail bit per macro. A run takes 5,136 cycles.
 
 A run is started by ``BIST_CTRL.START`` over APB or by the JTAG instruction ``BIST_START``. A start while a run is active is refused: an APB start then ends with ``pslverr``, and a JTAG start sets the ``REFUSED`` bit of the JTAG status. If an APB start and a JTAG start reach the controller in the same cycle, the APB start runs and the JTAG start is refused.
 
@@ -423,7 +423,7 @@ The main sizes are derived from the first synthesis in the Bethel-DFE Integratio
 Layers and power
 ----------------
 
-Lanes route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps east-west (crossing the SRAMs' Metal4 supply pins) and TopMetal1 straps north-south across the whole lane height, at least 6 um wide, which are the lane's supply pins. The lane uses TopMetal1 for nothing else. The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
+Lanes route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps east-west (crossing the SRAMs' Metal4 supply pins) and TopMetal1 straps north-south across the whole lane height, at least 6 um wide, which are the lane's supply pins. The lane uses TopMetal1 for nothing else. The top routes signals on Metal2 to Metal5 as well. Its TopMetal1 carries only the grid under its TopMetal2 straps, and TopMetal2 carries only power.
 
 The block is fed only from the south edge, where the chip's core ring runs, through five taps per rail on TopMetal2. The top's TopMetal2 straps run north-south over every lane TopMetal1 strap of the same net, joined to it by TopVia2 along its whole length, and continue over the channels and the top's own regions, where TopMetal1 straps lie under them. They cover at least 5% of the width for each net. Two TopMetal2 buses along the south edge, one per rail, take the taps.
 

@@ -89,7 +89,7 @@
       "+test=reset_all",
       "+test=registers",
       "+test=jtag",
-      "+test=bist_traffic",
+      "+test=bist_traffic +sram_fault=lane0.odd.a.3.1@2,lane2.even.b.12.0@3",
       "+test=config_change",
       "+test=reset_crossing"
     ]

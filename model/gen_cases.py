@@ -348,6 +348,20 @@ def run_bist_traffic(ffe_taps):
     run.traffic(900)
     run.bist(bm.OP_BIST_APB)
     run.traffic(1300)
+
+    # Faulty SRAM runs
+    #
+    # The run's +sram_fault plusarg breaks lane 0's odd macro in the second BIST run and lane 2's
+    # even macro in the third. WAIT_BIST carries the expected FAIL bits in its address field,
+    # because the model has no SRAM. The last run is clean, so the closing BIST_STATUS read passes.
+    for op, fail in ((bm.OP_BIST_APB, 0x02), (bm.OP_BIST_JTAG, 0x10), (bm.OP_BIST_APB, 0x00)):
+        run.until_quiet()
+        run.op_with_samples(op)
+        for _ in range(40):
+            run.word(valid=True)
+        run.word(bm.OP_WAIT_BIST, addr=fail, arg=16)
+        run.last_apb = run.model.cycle
+        run.traffic(300)
     run.epilogue()
     return run
 

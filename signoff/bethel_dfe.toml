@@ -32,6 +32,9 @@ sdc = ["constraints/bethel_dfe_shift.sdc"]
 # Memories and the hardened lane
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+# The kit's core behind a wrapper that can hold a read bit during BIST, for the
+# faulty-SRAM part of the bist_traffic run
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/history_sram_model.sv"]
 
 [[macro]]
 name = "dfe_lane"

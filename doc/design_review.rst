@@ -1,7 +1,7 @@
 Bethel-DFE Design Review
 ========================
 
-The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Rows R11 to R14 come from a second review of the plan.
+The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Rows R11 to R14 come from a second review of the plan. Rows R15 to R17 come from a review of the floorplan and grid changes for the top's closure and hot spots, made on the signed layout E6 before those changes were built.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,18 @@ The plan was reviewed against the statement of work by working concrete cases th
      - medium
      - The TAP controller is reset directly by ``trst_n`` and ``tms`` must be 1 at the release.
      - bench run ``jtag``, which moves to Shift-DR straight after the release
+   * - R15
+     - The decision-feedback loop is spread over 1,100 um of the east region. On E6's placement the slicer logic of symbol 0 lies at (2100, 1100) um, and its path from ``u_feedback.z_magnitude[76]`` runs 650 um east and 600 um south to the label copy at (2367, 253) um, so the slicer stage carries about 2.2 ns of wire and any layout change can break its margin (the grid column of run E8 lost 0.13 ns).
+     - medium
+     - The product table's 128 entry clocks are left out of global placement, so that the lookups, which read the table bit by bit, decide where its registers lie, and the tree builder buffers those nets afterwards. A fence for the whole loop was rejected: the placer diverged in it and the loop lost 3.5 ns (run P1).
+     - the loop's stage slacks at placement (runs P0 and P2) and at global route, and the top's sign-off slack
+   * - R16
+     - The grid's strap columns follow the lanes' pins at a 100 um pitch, and a column that falls in the 20 um channel between the lanes and the east region has no TopMetal1 to stand on. The VDD column at 2020 um was left out, and the clock buffers on the east region's first sites drew their current from a column 84 um away (the top's worst VDD drop in run S8).
+     - medium
+     - A column that falls in a channel is moved half a pitch into the rows beside it, clear of the other net's columns, and the largest tree buffers are spread by padding when the tree is legalized.
+     - the grid stage's log, the IR check of the top
+   * - R17
+     - The top's wires reach gates inside a lane, but the lane's abstract has no antenna values, so neither the top's repair nor its check sees the charge. A stricter reading of the kit's rule found a net into the northern lane at a ratio of 206 against 200 on E6.
+     - medium
+     - Each lane input gets a diode inside the lane, and the lane's abstract gives the antenna gate and diffusion areas of its pins, so that the top's repair counts them.
+     - the antenna checks of both levels

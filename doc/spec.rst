@@ -414,7 +414,7 @@ The RTL is frozen at commit 8641b6d, with 99.6% of lines and 98.9% of branches c
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south as long slabs, ``u_lane0`` at the north, all in orientation R0, so the samples flow west to east through every lane and no bus crosses a lane. A top strip along the west edge holds the ingress and the window fan-out. A top region along the east edge holds the feedback section and the slicers over most of its height, the tap accumulators beside them, the output registers against the east edge, and the register file, BIST controller and TAP at its north end under their pins. Channels between lanes, and between a lane and the top's regions, are 20 um rounded up to whole rows (at most 30 um). Margins along the north and south edges carry the north pin escapes and the south supply buses.
+The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south as long slabs, ``u_lane0`` at the north, all in orientation R0, so the samples flow west to east through every lane and no bus crosses a lane. A top strip along the west edge holds the ingress and the window fan-out. A top region along the east edge holds the feedback section and the slicers over most of its height, the tap accumulators beside them, the output registers against the east edge, and the register file, BIST controller and TAP at its north end under their pins. The decision-feedback loop, which is the sums, the slicers and label copies, the product words and the lookups between them, is placed as one compact block in the south of the east region, with the rest of the top's logic around it. The product table's gated clock nets do not steer placement, since the clock tree buffers them afterwards. Channels between lanes, and between a lane and the top's regions, are 20 um rounded up to whole rows (at most 30 um). Margins along the north and south edges carry the north pin escapes and the south supply buses.
 
 Inside a lane, the two SRAMs sit side by side against the lane's north edge in its east half, pins facing south into the logic, with a 20 um halo. The window enters on the west edge, and everything else leaves on the east edge, so the gradient logic sits under the SRAMs near the east edge. No signal crosses an SRAM below Metal5.
 
@@ -425,7 +425,7 @@ Layers and power
 
 Lanes route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps east-west (crossing the SRAMs' Metal4 supply pins) and TopMetal1 straps north-south across the whole lane height, at least 6 um wide, which are the lane's supply pins. The lane uses TopMetal1 for nothing else. The top routes signals on Metal2 to Metal5 as well. Its TopMetal1 carries only the grid under its TopMetal2 straps, and TopMetal2 carries only power.
 
-The block is fed only from the south edge, where the chip's core ring runs, through five taps per rail on TopMetal2. The top's TopMetal2 straps run north-south over every lane TopMetal1 strap of the same net, joined to it by TopVia2 along its whole length, and continue over the channels and the top's own regions, where TopMetal1 straps lie under them. They cover at least 5% of the width for each net. Two TopMetal2 buses along the south edge, one per rail, take the taps.
+The block is fed only from the south edge, where the chip's core ring runs, through five taps per rail on TopMetal2. The top's TopMetal2 straps run north-south over every lane TopMetal1 strap of the same net, joined to it by TopVia2 along its whole length, and continue over the channels and the top's own regions, where TopMetal1 straps lie under them. They cover at least 5% of the width for each net. Two TopMetal2 buses along the south edge, one per rail, take the taps. A strap column that would fall in a channel, with no TopMetal1 beneath it, is moved half a pitch into the rows beside it.
 
 The power-virus workload is full-amplitude random 32APSK with adaptation at its largest step, every SRAM port busy in each cycle and the clock gates open wherever the function allows. The testbench's ``workload`` run is that workload, and sign-off averages its power over the steady stream. The static drop limit is 2% at 1.25 times the power-virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins.
 

@@ -616,5 +616,45 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0
      - 2848.32 x 1780.38
+   * - P0
+     - top, E6's placement again with the loop's stages reported before repair
+     - 31b9cc5
+     - placement, stopped in timing repair
+     - -0.874 (after the slew repair; slicer stage -0.724 and lookup stage -1.349 before it)
+     - -263.5
+     - not read
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - P1
+     - top, the decision-feedback loop fenced in the south of the east region
+     - 31b9cc5
+     - global placement, diverged in the fence
+     - slicer stage -4.224, lookup stage -3.807 (before repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - P2
+     - top, gated clock nets left out of global placement
+     - 31b9cc5
+     - placement, stopped in timing repair
+     - -0.683 (after the slew repair; slicer stage -0.377 and lookup stage -1.117 before it)
+     - -197.3
+     - not read
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - T9
+     - top, P2 with the moved grid column, on the lane of L7
+     - 31b9cc5 with the placement and grid changes that follow it
+     - placement with repair
+     - +0.233
+     - 0.000
+     - +0.228
+     - not run
+     - not run
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild and Top Hot Spot. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot and Top Loop Placement. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

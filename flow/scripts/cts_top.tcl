@@ -122,6 +122,18 @@ proc split_fanout {limit} {
 }
 split_fanout 8
 global_connect
+
+# Spread the largest tree buffers. Legalization stacks the trunk's buffers
+# on the first sites of the east region, beside the lane column, and in run
+# S8 three of them stood on the top's worst VDD spot.
+set large_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+        lappend large_buffers [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $large_buffers] -left 4 -right 4
+puts "cts: [llength $large_buffers] tree buffers of size 16 padded by 4 sites each side"
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree

@@ -107,6 +107,58 @@ foreach net {VDD VSS} other {VSS VDD} {
     }
 }
 
+# Move each column that falls in a channel half a pitch into the rows beside
+# it, if it stays a pair's spacing from the other net's columns. Nothing in
+# a channel can carry its vias, and in run S8 the VDD column left out at
+# 2020 um gave the top's worst VDD drop, among the clock buffers at the east
+# region's west edge.
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_spans [list [$box xMin] [$box xMax]]
+}
+foreach inst $lanes {
+    set box [$inst getBBox]
+    lappend row_spans [list [$box xMin] [$box xMax]]
+}
+set row_spans [lsort -unique -integer -index 0 $row_spans]
+proc in_rows {x0 x1 reach} {
+    global row_spans
+    set centre [expr {($x0 + $x1) / 2}]
+    foreach span $row_spans {
+        if {$centre - $reach >= [lindex $span 0] && $centre + $reach <= [lindex $span 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved [dict create VDD {} VSS {}]
+foreach net {VDD VSS} other {VSS VDD} {
+    foreach column [dict get $columns $net] {
+        lassign $column x0 x1
+        if {[in_rows $x0 $x1 0]} {
+            continue
+        }
+        foreach step [list $half [expr {-$half}]] {
+            set new_x0 [expr {$x0 + $step}]
+            set new_x1 [expr {$x1 + $step}]
+            set clear [in_rows $new_x0 $new_x1 $margin]
+            foreach taken [concat [dict get $columns $other] [dict get $extra $other] [dict get $extra $net]] {
+                if {abs(([lindex $taken 0] + [lindex $taken 1]) / 2 - ($new_x0 + $new_x1) / 2) < $pair} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                dict lappend extra $net [list $new_x0 $new_x1]
+                dict lappend moved $net $column
+                puts [format "grid: %s column at %.2f um falls in a channel, moved to %.2f um" $net \
+                    [expr {double($x0 + $x1) / 2 / $dbu}] [expr {double($new_x0 + $new_x1) / 2 / $dbu}]]
+                break
+            }
+        }
+    }
+}
+
 # Metal1 rails and TopMetal1 straps under the columns of each net. pdngen
 # leaves out the whole lane column, channels included.
 define_pdn_grid -name core -voltage_domains CORE
@@ -124,7 +176,13 @@ foreach net {VDD VSS} {
     }
 }
 foreach net {VDD VSS} {
-    dict set columns $net [lsort -index 0 -integer [concat [dict get $columns $net] [dict get $extra $net]]]
+    set kept {}
+    foreach column [dict get $columns $net] {
+        if {$column ni [dict get $moved $net]} {
+            lappend kept $column
+        }
+    }
+    dict set columns $net [lsort -index 0 -integer [concat $kept [dict get $extra $net]]]
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen

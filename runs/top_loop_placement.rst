@@ -1,0 +1,96 @@
+Top Loop Placement
+==================
+
+The top met setup at sign-off by 0.027 ns (run S8 on E6), and only after the final stage's two ECO rounds. Its worst paths all lie in the decision-feedback loop, whose two stages are each one clock cycle long: the lookup stage, from the label registers through the product lookups and the feedback sums to ``u_feedback.z_data`` and ``z_magnitude``, and the slicer stage, from those registers through the four slicers to the decision registers and the label copies. A unit timing of the slicer alone gives 4.6 ns, but at global route (run G6) the slicer stage took 6.8 ns of logic and wire and missed by 0.457 ns. The one layout change tried after E6, a grid column in the east region (runs G7 to E8), lost 0.13 ns of it and missed setup.
+
+Where the loop lies
+-------------------
+
+``scripts/loop_map.py`` finds the loop in a database: the registers of ``u_feedback``, of the four slicers (decisions and label copies) and the product words ``u_table.product_words`` that the lookups read, and every cell that lies on a path from one of them to another without passing a register. On E6 this is 3,022 registers and 36,213 cells, about 0.49 mm2 of cell area, half of the top's own logic.
+
+.. image:: bethel_dfe_loop_e6.png
+   :width: 450
+
+On E6 the loop fills the east region from its south edge to about 1,150 um at the west side and 870 um at the east, and the product words lie in rings and strips between the lookups. The sum registers stand in six groups up to 700 um apart, and the slicers and label copies in three. The worst path at placement shows what that costs. From ``u_feedback.z_magnitude[76]`` the slicer logic of symbol 0 runs at the east region's west edge near (2100, 1100) um, then jumps 650 um east to (2706, 850) um and 600 um south to the label copy ``g_slicer[0].u_slicer.g_copy[2]`` at (2367, 253) um.
+
+The nets that join the loop to the rest of the top were summed by half-perimeter on E6's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets into or out of the loop
+     - nets
+     - total half-perimeter
+   * - gated clocks of the product table's entries (``u_table.g_tap[].g_label[].u_gate``)
+     - 128
+     - 68.5 mm
+   * - filter outputs of lanes 3, 1 and 2
+     - 73
+     - 175.6 mm
+   * - decision symbols to the error signs and the output stage
+     - 96
+     - 29.6 mm
+   * - slicer thresholds from the tap update
+     - 18
+     - 6.4 mm
+
+The filter outputs come from the four lanes stacked over the die's height and enter the lookup stage at its start, so they pull the sums west and north but have the whole stage to arrive. The product table's entry clocks are different. Each of the 128 clock gates drives the 18 registers of one table entry, and the global placer takes its gated clock net as an ordinary net, so it pulls each entry's registers together. The lookups read the table the other way, bit by bit across all 32 entries of a tap, so the two pulls cross. The clock-tree stage buffers these nets later in any case, so their pull buys nothing.
+
+Attempts
+--------
+
+Each attempt was judged at placement by the loop's two stages before repair, reported after global placement, scan stitching and port buffering (the same placement script, at the slow corner with sign-off's wire capacitance scale). All runs start from E6's power-grid database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - slicer stage
+     - lookup stage
+     - worst slack after the slew repair
+   * - P0
+     - E6's placement script
+     - -0.724 ns
+     - -1.349 ns
+     - -0.874 ns, TNS -263.5 ns
+   * - P1
+     - the loop fenced in the south of the east region, 806.9 x 802.4 um at 70% of its 453,219 um2, the fence released after global placement
+     - -4.224 ns
+     - -3.807 ns
+     - not run
+   * - P2
+     - the 195 gated clock nets left out of global placement
+     - -0.377 ns
+     - -1.117 ns
+     - -0.683 ns, TNS -197.3 ns
+
+The fence (P1) failed. The placer placed the fenced region and the rest as two problems (``GPL-0324 Divergence detected between reported values``, with 35% more wire length in the fence), and the loop came out 3.5 ns worse than without it. A fence also keeps out the clock and repair buffers that the loop needs, so it would have to be released before legalization in any case.
+
+Leaving the gated clock nets out of global placement (P2) gained 0.35 ns on the slicer stage and 0.23 ns on the lookup stage before any repair, and 0.19 ns on the worst slack after the slew repair. The lookup stage's worst path now starts at a product word, which the slew repair then buffers. The change is in ``flow/scripts/place_top.tcl``: the placement script gives each gated clock net a supply-like signal type for global placement, which the placer skips, and sets it back to a signal net right after.
+
+Run T9 is the top's placement stage with this change and the grid change of the Top Hot Spot record, on the lane of L7, to the end of its repair. The repaired placement meets the placement margin everywhere, as E6's did (T8), with 1,579 um2 less cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst setup slack after repair
+     - endpoint
+     - cell area
+     - slew violations
+   * - T8 (E6's placement)
+     - +0.208 ns
+     - ``u_table.result_im[21]`` (table refresh)
+     - 943,392 um2
+     - 1
+   * - T9
+     - +0.233 ns
+     - ``g_slicer[0].u_slicer.g_copy[2]...label[25]`` (slicer stage)
+     - 941,813 um2
+     - 4
+
+.. image:: bethel_dfe_loop_t9.png
+   :width: 450
+
+In T9 the loop fills one block in the south of the east region, up to about 1,000 um at the west side and 960 um at the east, and no other logic lies inside it. The product words now gather along the block's south and west edges and in rings around the lookups. Because the entry clocks no longer hold each entry's registers together, the clock tree needs more buffers for them: the tree stage of T9 built 1,708 clock buffers against E6's 1,600, and the registers' mean clock arrival rose from 3.146 to 3.303 ns. T9's tree stage was stopped there, since the lane was being built again, and the top's next build runs from its floorplan on the new lane.

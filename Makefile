@@ -219,9 +219,10 @@ $(TOP)/6_detour.gds: $(TOP)/6_detour.odb $(SCRIPTS)/stream.py
 	@echo "stream: bethel_dfe"
 	@$(call run,$(call level_env,bethel_dfe) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP)/6_detour.def $@,$(TOP)/logs/6_detour_stream.log)
 
-# Grid study of the top's hot spot (run H1): the final database with the grid
-# column that the channel leaves out, copied across the signal wires, and the
-# sign-off command's IR check on that copy. It is not part of the final database.
+# Grid study of the top (runs H1 and H4): the final database with the grid
+# column that a channel leaves out copied into the east region and the
+# TopMetal2 grid drawn again as the grid stage draws it, and the sign-off
+# command's IR check on that copy. It is not part of the final database.
 GRID_STUDY := $(BUILD)/grid_study
 
 bethel_dfe-grid-study: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl

@@ -1,4 +1,4 @@
-# Bethel-DFE top grid columns for hot spots
+# Bethel-DFE top grid study
 
 # Read the database
 read_db $::env(GRID_INPUT)
@@ -78,11 +78,11 @@ proc copy_column {net centre shift} {
     return [llength $shapes]
 }
 
-# Place each missing column half a pitch into a region, clear of both nets.
-# The grid stage leaves out a column that falls in a channel, since no
-# TopMetal1 lies beneath it, and in run S8 the missing VDD column at 2020 um
-# gave the top's worst VDD drop. On a routed database the copy crosses the
-# signal wires, so it serves the IR study only.
+# Place each missing column half a pitch into a region, clear of both nets,
+# as the grid stage now does. E6's grid stage left out a column that falls
+# in a channel, since no TopMetal1 lies beneath it, and in run S8 the missing
+# VDD column at 2020 um gave the top's worst VDD drop. On a routed database
+# the copy crosses the signal wires, so it serves the IR study only.
 foreach net {VDD VSS} other {VSS VDD} {
     set own [strap_centres $net]
     set others [strap_centres $other]
@@ -129,6 +129,215 @@ foreach net {VDD VSS} other {VSS VDD} {
             break
         }
     }
+}
+
+# Redraw the TopMetal2 grid as the grid stage now draws it: straps 20 um
+# wide, 29 um where the nearest strap is 50 um or more away, every strap
+# stopping 4 um short of the VDD bus and joined to its bus by a TopMetal1
+# bridge filled with TopVia2. The bridges cross the routed cells below the
+# buses, so this too serves the IR study only.
+set metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set cut [[ord::get_db_tech] findLayer TopVia2]
+set core [$block getCoreArea]
+
+# Strap centres, then remove TopMetal2, TopVia2 and the bus pins
+set columns [dict create VDD [lsort -integer [lsearch -all -inline -index 0 -subindices [strap_centres VDD] *]] \
+    VSS [lsort -integer [lsearch -all -inline -index 0 -subindices [strap_centres VSS] *]]]
+foreach net {VDD VSS} {
+    set db_net [$block findNet $net]
+    foreach swire [$db_net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && $via ne "" && [$via getTopLayer] eq $top_metal2} {
+                    odb::dbSBox_destroy $box
+                }
+            } elseif {[$box getTechLayer] eq $top_metal2} {
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+    foreach bterm [$db_net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+
+# Lanes and their TopMetal1 pins
+set lanes {}
+set lane_pins [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dfe_lane"} {
+        continue
+    }
+    lappend lanes $inst
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mterm [[$inst getMaster] getMTerms] {
+        set net [$mterm getName]
+        if {![dict exists $lane_pins $net]} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq $metal1} {
+                    dict lappend lane_pins $net [list [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
+                        [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]]
+                }
+            }
+        }
+    }
+}
+set lane_box [[lindex $lanes 0] getBBox]
+set lane_bottom [$lane_box yMin]
+foreach inst $lanes {
+    set lane_bottom [expr {min($lane_bottom, [[$inst getBBox] yMin])}]
+}
+
+# TopMetal1 beneath a column
+proc metal1_cover {net x0 x1} {
+    global metal1 lane_pins block
+    set spans {}
+    foreach rect [dict get $lane_pins $net] {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$rx0 <= $x0 && $rx1 >= $x1} {
+            lappend spans [list $ry0 $ry1]
+        }
+    }
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+                lappend spans [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    return [lsort -unique -integer -index 0 $spans]
+}
+
+# TopVia2 arrays by columns and rows of cuts
+proc topvia2 {columns rows} {
+    global block metal1 top_metal2 cut
+    set name topvia2_${columns}x$rows
+    set via [$block findVia $name]
+    if {$via ne "NULL" && $via ne ""} {
+        return $via
+    }
+    set via [odb::dbVia_create $block $name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer $metal1
+    $params setCutLayer $cut
+    $params setTopLayer $top_metal2
+    $params setXCutSize 900
+    $params setYCutSize 900
+    $params setXCutSpacing 1060
+    $params setYCutSpacing 1060
+    $params setXBottomEnclosure 500
+    $params setYBottomEnclosure 500
+    $params setXTopEnclosure 500
+    $params setYTopEnclosure 500
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
+    return $via
+}
+proc cuts_within {length} {
+    return [expr {($length - 1000 + 1060) / 1960}]
+}
+
+# Fill a box with arrays of at most five by five cuts
+proc fill_topvia2 {swire x0 y0 x1 y1} {
+    set across [cuts_within [expr {$x1 - $x0}]]
+    set along [cuts_within [expr {$y1 - $y0}]]
+    if {$across < 1 || $along < 1} {
+        return 0
+    }
+    set steps_x [expr {($across + 4) / 5}]
+    set steps_y [expr {($along + 4) / 5}]
+    set width [expr {($x1 - $x0) / $steps_x}]
+    set height [expr {($y1 - $y0) / $steps_y}]
+    set columns [expr {min(5, [cuts_within $width])}]
+    set rows [expr {min(5, [cuts_within $height])}]
+    set via [topvia2 $columns $rows]
+    for {set i 0} {$i < $steps_x} {incr i} {
+        for {set j 0} {$j < $steps_y} {incr j} {
+            odb::dbSBox_create $swire $via [expr {$x0 + $i * $width + $width / 2}] \
+                [expr {$y0 + $j * $height + $height / 2}] STRIPE
+        }
+    }
+    return [expr {$steps_x * $steps_y * $columns * $rows}]
+}
+
+# Strap edges, widened on the side of a farther neighbour
+set strap [expr {round(20.0 * $dbu)}]
+set extra [expr {round(9.0 * $dbu)}]
+set clear [expr {round(50.0 * $dbu)}]
+set centres [lsort -integer [concat [dict get $columns VDD] [dict get $columns VSS]]]
+proc strap_edges {centre} {
+    global centres strap extra clear core
+    set left [expr {$centre - $strap / 2}]
+    set right [expr {$centre + $strap / 2}]
+    set index [lsearch -integer -sorted $centres $centre]
+    set west [expr {$index > 0 ? $centre - [lindex $centres $index-1] : 0}]
+    set east [expr {$index < [llength $centres] - 1 ? [lindex $centres $index+1] - $centre : 0}]
+    if {$west >= $clear && $west >= $east && $left - $extra >= [$core xMin]} {
+        set left [expr {$left - $extra}]
+    } elseif {$east >= $clear && $east > $west && $right + $extra <= [$core xMax]} {
+        set right [expr {$right + $extra}]
+    }
+    return [list $left $right]
+}
+
+# Buses, straps, bridges and vias
+set bus [expr {round($::env(SOUTH_BUS_WIDTH) * $dbu)}]
+set gap [expr {round(4.0 * $dbu)}]
+set vss_bus [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $bus}]]
+set vdd_bus [list [$core xMin] [expr {[lindex $vss_bus 3] + $gap}] [$core xMax] [expr {[lindex $vss_bus 3] + $gap + $bus}]]
+set buses [dict create VDD $vdd_bus VSS $vss_bus]
+set rows 4
+set array [topvia2 3 $rows]
+set via_height [expr {$rows * 900 + ($rows - 1) * 1060 + 1000}]
+set via_pitch [expr {$via_height + 1060}]
+set bridge_half [expr {round(10.0 * $dbu)}]
+set reach [expr {round(16.0 * $dbu)}]
+set bottom [expr {[lindex $vdd_bus 3] + $gap}]
+set top [$core yMax]
+foreach net {VDD VSS} {
+    set db_net [$block findNet $net]
+    set swire [odb::dbSWire_create $db_net ROUTED]
+    lassign [dict get $buses $net] bx0 by0 bx1 by1
+    odb::dbSBox_create $swire $top_metal2 $bx0 $by0 $bx1 $by1 STRIPE
+    set cuts 0
+    foreach center [dict get $columns $net] {
+        set x0 [expr {$center - round(3.0 * $dbu)}]
+        set x1 [expr {$center + round(3.0 * $dbu)}]
+        set spans [metal1_cover $net $x0 $x1]
+        lassign [strap_edges $center] left right
+        odb::dbSBox_create $swire $top_metal2 $left $bottom $right $top STRIPE
+
+        set bridge_top [expr {$bottom + $reach}]
+        if {$x1 > [$lane_box xMin] && $x0 < [$lane_box xMax]} {
+            set bridge_top [expr {min($bridge_top, $lane_bottom - round(2.0 * $dbu))}]
+        }
+        set bridge_x0 [expr {$center - $bridge_half}]
+        set bridge_x1 [expr {$center + $bridge_half}]
+        odb::dbSBox_create $swire $metal1 $bridge_x0 $by0 $bridge_x1 $bridge_top STRIPE
+        incr cuts [fill_topvia2 $swire $bridge_x0 $by0 $bridge_x1 $by1]
+        incr cuts [fill_topvia2 $swire $bridge_x0 $bottom $bridge_x1 $bridge_top]
+
+        foreach span $spans {
+            lassign $span y0 y1
+            set y0 [expr {max($y0, $bridge_top + 1060)}]
+            for {set y [expr {$y0 + $via_height / 2}]} {$y + $via_height / 2 <= $y1} {incr y $via_pitch} {
+                odb::dbSBox_create $swire $array $center $y STRIPE
+                incr cuts [expr {3 * $rows}]
+            }
+        }
+    }
+    puts "grid: $net has [llength [dict get $columns $net]] TopMetal2 straps redrawn and $cuts TopVia2 cuts"
+
+    set bpin [odb::dbBPin_create [lindex [$db_net getBTerms] 0]]
+    odb::dbBox_create $bpin $top_metal2 $bx0 $by0 $bx1 $by1
+    $bpin setPlacementStatus FIRM
 }
 
 write_db $::env(GRID_OUTPUT)

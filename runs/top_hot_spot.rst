@@ -69,9 +69,65 @@ The clock tree came out equal to E6's (the same summary, setup +0.037 ns at the 
 
 The attempt missed setup. Its worst path runs from the label copy ``g_slicer[2].u_slicer.g_copy[3].g_register.u_label.label[25]`` to ``u_feedback.z_magnitude[11]``, the decision-feedback loop that limits every run of the top. Both ECO rounds met timing on their own estimates and lost 0.22 and 0.16 ns when the changed nets were routed again and extracted, where E6's line had lost 0.13 and 0.07 ns, and E1, E2 and K1 more (see the Top Closure record). The grid change is therefore not in the flow, and the final database stays E6, with the spot. No sign-off run was made on E8.
 
+Grid for every clock gate open
+------------------------------
+
+Sign-off's power run now averages the workload over its steady 2,486 cycles (the Power-virus workload section of the test vectors' notes), and the top measures 192.4 mW there, with VDD 7.54 mV (0.628%) and VSS 9.44 mV (0.787%) on E6. With every event-driven clock gate running every cycle (``scripts/open_gates_ir.py``), the top's power is 294.2 mW, and its drop scaled to that power is VDD 0.960% and VSS 1.202%, which misses the top's 1.0% share. So the grid had to carry about a quarter more current per millivolt.
+
+The drop of E6 was split by part with the solver's own grid deck, solved again in ngspice (within 1 uV of the sign-off voltages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - VSS (worst 9.44 mV at (2838, 1546) um)
+     - VDD (worst 7.54 mV at (2043, 1097) um)
+   * - south bus, from the tap to the strap's foot
+     - 2.94 mV (31%)
+     - 1.94 mV (26%)
+   * - crossing to the bus: for VSS one 12-cut TopVia2 array and 30 um of 6 um TopMetal1 under the VDD bus
+     - 1.77 mV (19%)
+     - 1.43 mV (19%), see below
+   * - TopMetal2 strap, south end to the worst row
+     - 3.90 mV (41%)
+     - 2.40 mV (32%)
+   * - via stack and Metal1 rails to the pin
+     - 0.83 mV (9%)
+     - 1.77 mV (23%), the channel spot
+
+The study also found a fault in how the IR solver models a TopMetal2 strap that meets its bus on the same layer. The solver merges the two shapes and links their nodes by nearest neighbour, which gave every VDD strap on E6 a false link of 1.585 ohm from its north end to the bus and joined the nine straps outside the lane column to the bus only through TopMetal1. The VDD figures of E6 are therefore not exact, and the reading of H2 above, that the wide shape was not merged with the narrow one, is probably wrong. The new grid has no such junction.
+
+The grid stage now draws the TopMetal2 straps 20 um wide, which leaves the 5 um that wide TopMetal2 needs (TM2.bR) between a VDD and a VSS strap 25 um apart, and widens a strap by 9 um more on the side of a neighbour 50 um or more away (29 um stays under the 35 um at which TopMetal2 needs slits). Every strap, VDD as well as VSS, stops 4 um short of the VDD bus and reaches its own bus over a TopMetal1 bridge 20 um wide, with TopVia2 arrays of at most 5 x 5 cuts in both overlaps. The bridges carry no via stack down to the signal layers, so the routing resources stay as they were. The kit's DRC tables for TopMetal1, TopVia2 and TopMetal2 gave no marker on the new grid drawn alone. The kit deck's TM2.bR rule never fires, even on a test layout that breaks it, so the 5 um spacing rests on the grid script's arithmetic and a region check of its own. The 4 um gap between the two buses, which is unchanged, is below that recommended spacing.
+
+Run H4 is the grid study (``make bethel_dfe-grid-study``, ``flow/scripts/grid_top.tcl``) on E6 with the moved column and the new TopMetal2 grid, measured by sign-off's IR check at the same power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of E6
+     - VDD at 192.4 mW
+     - VSS at 192.4 mW
+     - VDD at 294.2 mW
+     - VSS at 294.2 mW
+   * - none (power window, before the change)
+     - 7.54 mV (0.628%)
+     - 9.44 mV (0.787%)
+     - 0.960%
+     - 1.202%
+   * - moved VDD column (H1 again)
+     - 6.37 mV (0.531%)
+     - 9.44 mV (0.787%)
+     - 0.811%
+     - 1.202%
+   * - moved column and new grid (H4)
+     - 5.58 mV (0.465%)
+     - 5.92 mV (0.493%)
+     - 0.711%
+     - 0.754%
+
+The figures at 294.2 mW scale the drop with power, which assumes that the added current is spread like the rest. After the change the south buses carry about half of the worst drop on each net.
+
 What was not done
 -----------------
 
-The VDD spot is not cleared in the signed layout. The next attempt can keep E6's routed database and add the column as an ECO on it, with only the nets that cross the column's vias routed again, which would leave the loop's nets as they are unless they cross the column. The clock buffers at the spot were not spread, because H1 clears the spot without it.
-
-The lane's map (run L7) has its worst points beside the SRAMs' halo (VDD 1.216 mV at (1016, 246) um, VSS 0.942 mV at (1217, 234) um), one sixth of the lane's 0.6% share. No hot-spot work was done on the lane, since any change to it means building the lane and then the whole top again.
+The changes above (the moved column, the new TopMetal2 grid, the padded tree buffers) are in the flow, but the top has not yet been built to GDS and signed off with them: E6 remains the signed layout, with the spot. The clock buffers were spread by padding in the tree stage, but their effect on the map is only measured once the top is built again.

@@ -14,6 +14,71 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Put a diode beside every input pin that reaches a gate. The top's wires
+# end on these pins, and the top's router and antenna check see only the
+# lane's abstract, so the charge they bring is taken here, inside the lane.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    set name [string map {[ _ ] {}} [$bterm getName]]_diode
+    set inst [odb::dbInst_create $block $diode $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+puts "groute: $diodes diodes beside the input pins"
+
+# Drive each SRAM output whose loads lie more than 100 um off from a buffer
+# below the halo. Two read data nets of about 300 um, which the global
+# route estimated at 40 fF, came out over the SRAM's 64 fF limit once
+# routed and extracted at sign-off's slow wire load.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(100.0 * $dbu)}]
+set buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [$box yMin]
+        set far 0
+        foreach load [$net getITerms] {
+            set load_box [$load getBBox]
+            if {$load ne $iterm && abs([$load_box xMin] - $pin_x) + abs([$load_box yMin] - $pin_y) > $reach} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set name [string map {. _ [ _ ] {}} [$inst getName]_[[$iterm getMTerm] getName]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - $::env(MACRO_HALO) - 5.0}]] \
+            -buffer_name ${name}_buffer -net_name ${name}_net
+        incr buffers
+    }
+}
+puts "groute: $buffers SRAM outputs buffered below the halo"
+global_connect
+detailed_placement
+
 # Route
 set start [clock seconds]
 pin_access

@@ -616,6 +616,96 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0
      - 2848.32 x 1780.38
+   * - L8
+     - lane sign-off run on L7's database, under the new locked limits
+     - 6aa3e90 (a checkout of it, databases of M1)
+     - whole sign-off run: SIGNOFF PASS
+     - +0.085
+     - 0
+     - +0.004 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+   * - S9
+     - top sign-off run on E6 after L8, under the new locked limits, then every own check
+     - 6aa3e90 (a checkout of it, databases of M1)
+     - whole sign-off run: SIGNOFF PASS, 30 passed; own checks passed
+     - +0.027
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
+   * - V1
+     - lane power and IR on L7's database over the power-virus window
+     - 6e837a4
+     - ``--only power,ir``: 37.42 mW, VDD 0.108%, VSS 0.082%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1936.32 x 408.24
+   * - V2
+     - top power and IR on E6 over the power-virus window
+     - 6e837a4
+     - ``--only power,ir``: 192.4 mW, VDD 0.628%, VSS 0.787%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
+   * - V3
+     - V1 and V2 with every event-driven clock gate open (``scripts/open_gates_ir.py``)
+     - 6e837a4
+     - estimate: top 294.2 mW, VDD 0.960%, VSS 1.202%; lane 42.8 mW, VDD 0.124%, VSS 0.094%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
+   * - H4
+     - copy of E6 with the moved column and the new TopMetal2 grid (``make bethel_dfe-grid-study``)
+     - b9eb5d0
+     - ``--only ir``: 192.4 mW, VDD 0.465%, VSS 0.493%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
+   * - L9
+     - lane with joined rails, Metal5 straps under the SRAMs and a diode at every input
+     - 21868fb without the SRAM output buffers
+     - routed, GDS, sign-off run: FAIL on two SRAM read data nets (77.42 and 70.26 fF against 64 fF)
+     - +0.111 (global route)
+     - 0
+     - +0.055 (fast, global route)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+   * - L10
+     - L9 with a buffer below the halo on each SRAM output with far loads
+     - 21868fb
+     - routed, GDS, sign-off run: every check passed but the record of the power, which the new window moved
+     - +0.114
+     - 0
+     - +0.012 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+   * - L11
+     - lane sign-off run on L10's database (``--record``)
+     - 21868fb
+     - whole sign-off run: SIGNOFF PASS, 28 passed
+     - +0.114
+     - 0
+     - +0.012 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
    * - P0
      - top, E6's placement again with the loop's stages reported before repair
      - 31b9cc5
@@ -657,4 +747,4 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot and Top Loop Placement. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

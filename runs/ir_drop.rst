@@ -1,0 +1,126 @@
+IR Drop Before and After the Hot-Spot Work
+==========================================
+
+Every figure here is sign-off's static drop (``signoff run ... --only power,ir`` or a whole run), worst point of each net, at the power that the same run measured. The figures at 1.25 times the power scale the drop with the current (``scripts/ir_map.py``), and so do the figures with every clock gate open. The limits are 1.0% of the 1.2 V supply for the top, from its taps to its cells and the lanes' pins, and 0.6% for a lane, from its TopMetal1 pins.
+
+Before
+------
+
+The signed layout is the top's E6 on the lane of L7, judged by runs S9 and L8 over the whole workload run, as sign-off then averaged it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - power
+     - VDD worst drop
+     - VSS worst drop
+     - at 1.25 times the power
+   * - top, S9 on E6
+     - 183.1 mW
+     - 6.795 mV (0.566%) at (2037, 1157) um
+     - 8.219 mV (0.685%) at (2838, 1546) um
+     - 0.708% and 0.856%
+   * - lane, L8 on L7's database
+     - 30.3 mW
+     - 1.216 mV (0.101%) at (1016, 246) um
+     - 0.942 mV (0.079%) at (1217, 234) um
+     - 0.127% and 0.098%
+
+.. image:: bethel_dfe_ir_before.png
+   :width: 480
+
+.. image:: dfe_lane_ir_before.png
+   :width: 480
+
+The power-virus window
+----------------------
+
+Sign-off now averages the ``workload`` run over its 2,486 steady cycles, in which all 16 SRAM ports and the 7 gates that the stream holds open are enabled throughout (``scripts/power_virus.py``; see the notes on the test vectors). Over that window the same databases give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - power
+     - VDD worst drop
+     - VSS worst drop
+   * - top, V2 on E6 (the lanes counted at L8's 30.3 mW)
+     - 192.4 mW
+     - 7.54 mV (0.628%)
+     - 9.44 mV (0.787%)
+   * - lane, V1 on L7's database
+     - 37.4 mW
+     - 1.300 mV (0.108%)
+     - 0.984 mV (0.082%)
+
+The other 220 clock gates load a register only on a block event, one table entry, tap word or gradient word a cycle, so no workload can hold them open while the design works. ``scripts/open_gates_ir.py`` sets every pin of each event gate's branch to the full clock rate on the final netlist and parasitics, adds the power, and scales each level's drop with it (run V3). The lane comes to 42.8 mW and 0.124% and 0.094%. The top, with its lanes at that power, comes to 294.2 mW, and its drop to 0.960% on VDD and 1.202% on VSS, which misses the top's 1.0% share. Most of the added power is in the 1,034 size-16 buffers of the gated branches (34.8 mW) and in 3,899 registers (20.8 mW).
+
+Hot spots and their fixes
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - spot
+     - cause
+     - fix
+     - before
+     - after
+   * - top VDD, (2037, 1157) um, the east region's west edge
+     - the VDD column at 2020 um falls in the channel and was left out, so the size-16 tree buffers on the east region's first sites drew their current from a column 84 um away
+     - the grid stage moves such a column half a pitch into the east region (to 2070 um); the tree's size-16 buffers are padded by four sites each side when the tree is legalized
+     - 6.795 mV (S9)
+     - the spot is gone on a copy of E6 with the column (H1, 5.561 mV worst, at (2676, 1368) um); not yet on a built top
+   * - top VSS, north-east corner, (2838, 1546) um
+     - not a local spot: the drop rises from the south buses to the far corner, 31% on the bus, 19% in the crossing under the VDD bus, 41% in the TopMetal2 strap (Top Hot Spot record)
+     - TopMetal2 straps 20 um wide, 29 um where the neighbour is far, and every strap joined to its own bus over a TopMetal1 bridge with TopVia2 arrays
+     - 9.44 mV (V2), 1.202% with every gate open (V3)
+     - 5.92 mV on a copy of E6 with the new grid (H4), 0.754% with every gate open (estimate); not yet on a built top
+   * - lane VDD, (1016, 246) um, beside the SRAM halo
+     - the rows stop at the halo, but the VDD strap at 1039.84 um runs on inside it, so 21 VDD rails were fed from one end, 91 um away, with a size-16 tree buffer at the dead end
+     - the grid stage joins every rail that the halo cuts to the strap of its net inside the halo, with the via stack copied onto the join
+     - 1.300 mV (V1)
+     - 0.289 mV at the same place (L11); worst VDD 1.176 mV at (998, 193) um
+   * - lane VSS, (1217, 234) um, below the SRAMs
+     - the row below the halo holds the SRAMs' clock buffers and the tree buffers that drive them, halfway between two VSS straps
+     - a 2 um Metal5 strap over each rail of that row, from the last strap before the SRAMs to the first after them, tied to the rail every 25 um
+     - 0.984 mV (V1)
+     - 0.380 mV at the same place (L11); worst VSS 0.860 mV at (1620, 151) um
+
+After
+-----
+
+The lane is built again with these changes (run L10) and signed off (run L11, SIGNOFF PASS at commit 21868fb). Every mode meets setup and hold at both corners, setup +0.114 ns and hold +0.012 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - power
+     - VDD worst drop
+     - VSS worst drop
+     - at 1.25 times the power
+     - every gate open
+   * - lane, L11
+     - 37.4 mW
+     - 1.176 mV (0.098%) at (998, 193) um
+     - 0.860 mV (0.072%) at (1620, 151) um
+     - 0.123% and 0.090%
+     - about 0.112% and 0.082% (V3's scale of 42.8 over 37.4 mW)
+   * - top, copy of E6 with the new grid (H4, estimate)
+     - 192.4 mW
+     - 5.58 mV (0.465%) at (2843, 1459) um
+     - 5.92 mV (0.493%) at (2829, 1546) um
+     - 0.582% and 0.617%
+     - 0.711% and 0.754%
+
+.. image:: dfe_lane_ir_after.png
+   :width: 480
+
+.. image:: bethel_dfe_ir_h4.png
+   :width: 480
+
+The lane's remaining worst points lie at clusters of clock buffers (six size-16 buffers within 40 um at the clock root, and the row of ``clkbuf_leaf_83`` and ``clkbuf_leaf_85``), and the VSS rails west of the halo still end 66 um from their strap. They were not worked on, as they stand at a sixth of the lane's share.
+
+The top has not yet been built to GDS with the new grid, the moved column and the padded tree buffers, so its final map, its sign-off figures and the statement that every mode of the top still meets setup and hold at both corners are still to come. Until then the signed top is E6, with the spot.

@@ -127,12 +127,12 @@ global_connect
 # on the first sites of the east region, beside the lane column, and in run
 # S8 three of them stood on the top's worst VDD spot.
 set large_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
-        lappend large_buffers [$inst getName]
+foreach cell [get_cells clkbuf*] {
+    if {[get_property $cell ref_name] eq "sg13g2_buf_16"} {
+        lappend large_buffers $cell
     }
 }
-set_placement_padding -instances [get_cells $large_buffers] -left 4 -right 4
+set_placement_padding -instances $large_buffers -left 4 -right 4
 puts "cts: [llength $large_buffers] tree buffers of size 16 padded by 4 sites each side"
 detailed_placement
 

@@ -746,5 +746,35 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - not run
      - 2848.32 x 1780.38
+   * - T10
+     - top on the lane of L10, with every change of T9 and the new TopMetal2 grid
+     - b9eb5d0 with the lane of 21868fb
+     - placement with repair
+     - -0.018 (slicer stage -0.603 and lookup stage -0.769 before repair)
+     - -0.026
+     - +0.228
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - C12
+     - top clock tree on T10
+     - b9eb5d0 with the lane of 21868fb
+     - clock tree with repair and diodes; failed the stage's constraint check (padding step)
+     - -0.165 (input paths into the ingress)
+     - -3.672
+     - +0.088 (slow), +0.038 (fast)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - C13
+     - C12 again with the padding step fixed
+     - c3616bc
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

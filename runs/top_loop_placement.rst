@@ -93,4 +93,13 @@ Run T9 is the top's placement stage with this change and the grid change of the 
 .. image:: bethel_dfe_loop_t9.png
    :width: 450
 
-In T9 the loop fills one block in the south of the east region, up to about 1,000 um at the west side and 960 um at the east, and no other logic lies inside it. The product words now gather along the block's south and west edges and in rings around the lookups. Because the entry clocks no longer hold each entry's registers together, the clock tree needs more buffers for them: the tree stage of T9 built 1,708 clock buffers against E6's 1,600, and the registers' mean clock arrival rose from 3.146 to 3.303 ns. T9's tree stage was stopped there, since the lane was being built again, and the top's next build runs from its floorplan on the new lane.
+In T9 the loop fills one block in the south of the east region, up to about 1,000 um at the west side and 960 um at the east, and no other logic lies inside it. The product words now gather along the block's south and west edges and in rings around the lookups. Because the entry clocks no longer hold each entry's registers together, the clock tree needs more buffers for them: the tree stage of T9 built 1,708 clock buffers against E6's 1,600, and the registers' mean clock arrival rose from 3.146 to 3.303 ns. T9's tree stage was stopped there, since the lane was being built again.
+
+On the new lane
+---------------
+
+Run T10 is the same placement on the lane of L10, whose views differ from L7's only inside the lane, with the new TopMetal2 grid. Placement is not repeatable across such a change: before repair the slicer stage read -0.603 ns and the lookup stage -0.769 ns (P2: -0.377 and -1.117 ns), and the repair met the placement margin only to -0.018 ns, at the same label copy as T9, with 946,048 um2 of cells.
+
+Its tree stage (C12) read -0.165 ns and TNS -3.672 ns at the slow corner, with 184 slew violations. The worst paths there are not in the loop. They run from the input port ``sample_valid`` into the ingress counters (``u_ingress.group_count[9]``, ``u_ingress.block_sel[1]``). The port budgets count from the register nearest the registers' mean clock arrival, and the larger trees of the product table's gated branches moved that mean from 3.146 ns (E6) to 3.347 ns, while the ingress in the west strip kept its clock. Right after the tree the stage read -2.691 ns (E6: -0.530 ns), and the useful-skew step brought it to -0.124 ns before the hold repair.
+
+C12 also failed the stage's check for constraints that match nothing. Its step that pads the size-16 tree buffers named them through ``get_cells``, and the names of the gated branches' buffers, which hold escaped brackets, matched nothing (1,001 warnings ``STA-0349``), so only the buffers of the ungated branches were padded. The step now takes the timing objects directly, and the stage runs again as C13.

@@ -706,6 +706,16 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 1936.32 x 408.24
+   * - Q1
+     - top gate-level simulation on E6's netlist with the faulty-SRAM BIST runs
+     - f62bd91
+     - ``--only gatesim``: 24 of 24 passed, ``bist_traffic`` with both faults placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
    * - P0
      - top, E6's placement again with the loop's stages reported before repair
      - 31b9cc5

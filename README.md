@@ -14,6 +14,8 @@ The work since then changes both levels, and its results are not yet a signed-of
 - The lane is built again with local straps beside its SRAMs, a diode at every input and antenna values in its abstract (runs L9 and L10) and signed off: run L11 gives SIGNOFF PASS at commit 21868fb, with setup +0.114 ns and hold +0.012 ns, its two spots cleared (see the IR Drop Before and After the Hot-Spot Work record) and the antenna values that the top's check reads.
 - The top's placement keeps the product table's gated clock nets out of global placement, which gathers the decision-feedback loop into one block (runs P0 to P2), its grid moves the strap column that the channel left out into the east region, and the tree's largest buffers are spread. The top is being built again on the new lane with all of these. Its placement met the placement margin to -0.018 ns (run T10), and its first tree stage (C12) read -0.165 ns, on input paths from `sample_valid` into the ingress rather than on the loop, because the larger gated branches moved the registers' mean clock arrival, from which the port budgets count, from 3.146 to 3.347 ns (see the Top Loop Placement record). Its global route decides whether it goes on to detailed routing.
 
+The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in run S9 on E6's netlist, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. From commit f62bd91 on, `bist_traffic` also runs BIST with a read bit held on one macro over APB and over JTAG and expects that macro's fail bit. It passed gate-level simulation on E6's netlist (run Q1) and on the lane's final netlist in L11. `scripts/scan_shift.sh` shifted every bit through the nine top chains of E6 (1,495, 1,494 and 76 flops long) and the two chains of the lane in the own checks of S9, and through the two chains of L10's lane (761 flops each).
+
 Release 1.0 has not been made: it needs the rebuilt top, its sign-off and a `make signoff` from a clean checkout that gives SIGNOFF PASS at both levels.
 
 ## Targets and measured results

@@ -586,6 +586,8 @@ A run holds the equalizer for 5,136 core cycles (38.6 us). ``symbol_valid`` stay
      - bits 15:8
      - bits 11:4
 
+These functions are shown on the final netlists by sign-off's gate-level simulation, which runs every testbench run on the synthesized and the final netlist from three random starts and from all ones. On E6's netlist (run S9) the run ``jtag`` starts BIST over JTAG in mid-traffic and reads ``IDCODE`` after ``trst_n`` and the BIST status over JTAG, ``bist_traffic`` starts BIST over APB in mid-traffic, and ``registers`` reads ``BIST_STATUS`` among its register checks. The run ``bist_traffic`` also runs BIST with one read bit of one macro held during the run, over APB and over JTAG, and expects exactly that macro's fail bit (run Q1 on E6's netlist, and the lane's own run L11). The scan shift check (``scripts/scan_shift.sh``) shifts every bit through the nine chains of E6 and its lanes in the own checks of S9.
+
 JTAG
 ~~~~
 
@@ -725,9 +727,9 @@ Known weaknesses
    * - Capture not timed, no test patterns
      - The scan shift check simulates the chains in two states and without delays (E6), and shift timing rests on the ``shift`` mode of S8. Capture and changes of ``scan_en`` and ``test_mode`` are in no timing mode. No test patterns are delivered
      - Time capture and the ``scan_en`` change in your own test setup and generate the patterns.
-   * - BIST fault detection not simulated on a faulty SRAM
-     - The testbench cannot inject an SRAM fault, so a stuck compare of an odd-phase SRAM, a March without reads and a fail register loaded every cycle survive as mutants (S8)
-     - A failing memory has not been seen to raise ``FAIL`` in simulation. Confirm it on the tester.
+   * - BIST fault detection simulated only for stuck read bits
+     - The run ``bist_traffic`` holds one read bit of two of the eight macros during BIST and sees the matching fail bit (Q1, L11). Faults inside the array, such as coupling or address decoding, are not modeled
+     - Confirm the March coverage of array faults on the tester.
    * - Fast SRAM view at another temperature
      - The kit has only a -55 C fast view of the SRAM, against -40 C for the cells
      - The fast-corner hold figures mix two temperatures.

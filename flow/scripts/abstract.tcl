@@ -77,8 +77,9 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEFS)] {
 }
 
 # Sum what each port reaches inside the lane. A pin of unknown area, or an
-# input that reaches gates without the diode of the global route stage,
-# would hide charge from the top's antenna check, so either stops the view.
+# input of the routed lane that reaches gates without the diode of the
+# global route stage, would hide charge from the top's antenna check, so
+# either stops the view. The placed lane has no diodes yet.
 set block [ord::get_db_block]
 set values [dict create]
 foreach bterm [$block getBTerms] {
@@ -100,7 +101,7 @@ foreach bterm [$block getBTerms] {
             error "abstract: no antenna area for $key on port [$bterm getName]"
         }
     }
-    if {[$bterm getIoType] eq "INPUT" && $gate > 0 && $diff == 0} {
+    if {$stage eq "6_final" && [$bterm getIoType] eq "INPUT" && $gate > 0 && $diff == 0} {
         error "abstract: input [$bterm getName] reaches gates inside the lane but no diode"
     }
     if {$gate > 0 || $diff > 0} {

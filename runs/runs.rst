@@ -777,14 +777,34 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - 2848.32 x 1780.38
    * - C13
-     - C12 again with the padding step fixed
+     - C12 again with the padding step fixed (every size-16 tree buffer padded)
      - c3616bc
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
+     - clock tree with repair and diodes
+     - -0.324 (lookup stage, ``u_feedback.older_label[12]`` to ``z_data[66]``)
+     - -13.651
+     - +0.067 (slow), +0.048 (fast)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - G9
+     - top global route of C13
+     - c3616bc
+     - global route with repair and antennas; detailed route stopped
+     - -0.788 (slicer stage, ``z_magnitude[87]`` to a label copy)
+     - -151.664
+     - +0.161 (slow), +0.040 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - C14
+     - C13 with only the 124 size-16 tree buffers within 100 um of the east region's west edge padded
+     - c3616bc with that step
+     - clock tree with repair and diodes
+     - -0.307
+     - -6.941
+     - +0.078 (slow), +0.050 (fast)
+     - not run
+     - not run
      - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

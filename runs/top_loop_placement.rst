@@ -103,3 +103,7 @@ Run T10 is the same placement on the lane of L10, whose views differ from L7's o
 Its tree stage (C12) read -0.165 ns and TNS -3.672 ns at the slow corner, with 184 slew violations. The worst paths there are not in the loop. They run from the input port ``sample_valid`` into the ingress counters (``u_ingress.group_count[9]``, ``u_ingress.block_sel[1]``). The port budgets count from the register nearest the registers' mean clock arrival, and the larger trees of the product table's gated branches moved that mean from 3.146 ns (E6) to 3.347 ns, while the ingress in the west strip kept its clock. Right after the tree the stage read -2.691 ns (E6: -0.530 ns), and the useful-skew step brought it to -0.124 ns before the hold repair.
 
 C12 also failed the stage's check for constraints that match nothing. Its step that pads the size-16 tree buffers named them through ``get_cells``, and the names of the gated branches' buffers, which hold escaped brackets, matched nothing (1,001 warnings ``STA-0349``), so only the buffers of the ungated branches were padded. The step now takes the timing objects directly, and the stage runs again as C13.
+
+C13, with every size-16 tree buffer padded, read -0.324 ns and TNS -13.651 ns, now on the loop's lookup stage (``u_feedback.older_label[12]`` to ``z_data[66]``), and global route (G9) read -0.788 ns and TNS -151.664 ns on the slicer stage (``u_feedback.z_magnitude[87]`` to a label copy of slicer 0), against E6's -0.457 ns and -49.287 ns in G6. That is not near enough to start detailed routing, so the build was stopped there. Padding only the 124 size-16 tree buffers within 100 um of the east region's west edge, which are the ones that crowd the hot spot, gave -0.307 ns in the tree stage (C14), so the padding is not the cause.
+
+Two effects of the placement change showed up after the tree. The product table's clock gates and entries no longer lie together, so their branches are larger: 1,712 size-16 tree buffers, the registers' mean arrival 0.2 ns later, and 184 to 189 slew violations on the gates' test enables ``SCE`` (3.2 to 3.9 ns against 2.51 ns), where E6 had none. And the loop's gain at placement did not survive the tree and the global route on the new lane. Leaving the gated clock nets out of global placement is therefore the second attempt at a top with the hot-spot changes that missed, after the grid column of runs G7 to E8. The third starts from E6's way of placing, with the new grid and the padding at the edge (see the run table).

@@ -85,8 +85,8 @@ The plan was reviewed against the statement of work by working concrete cases th
    * - R15
      - The decision-feedback loop is spread over 1,100 um of the east region. On E6's placement the slicer logic of symbol 0 lies at (2100, 1100) um, and its path from ``u_feedback.z_magnitude[76]`` runs 650 um east and 600 um south to the label copy at (2367, 253) um, so the slicer stage carries about 2.2 ns of wire and any layout change can break its margin (the grid column of run E8 lost 0.13 ns).
      - medium
-     - The product table's 128 entry clocks are left out of global placement, so that the lookups, which read the table bit by bit, decide where its registers lie, and the tree builder buffers those nets afterwards. A fence for the whole loop was rejected: the placer diverged in it and the loop lost 3.5 ns (run P1).
-     - the loop's stage slacks at placement (runs P0 and P2) and at global route, and the top's sign-off slack
+     - Open. Leaving the product table's 128 entry clocks out of global placement, so that the lookups decide where the table's registers lie, gathered the loop and gained 0.35 ns at placement on the lane of L7 (runs P0 and P2), but on the new lane the top reached only -0.788 ns at global route (G9, E6: -0.457 ns), with larger gated branches. A fence for the whole loop was rejected: the placer diverged in it and the loop lost 3.5 ns (run P1).
+     - the loop's stage slacks at placement and global route (runs P0 to P2, T10, C13, G9), and the top's sign-off slack
    * - R16
      - The grid's strap columns follow the lanes' pins at a 100 um pitch, and a column that falls in the 20 um channel between the lanes and the east region has no TopMetal1 to stand on. The VDD column at 2020 um was left out, and the clock buffers on the east region's first sites drew their current from a column 84 um away (the top's worst VDD drop in run S8).
      - medium

@@ -414,7 +414,7 @@ The RTL is frozen at commit 8641b6d, with 99.6% of lines and 98.9% of branches c
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south as long slabs, ``u_lane0`` at the north, all in orientation R0, so the samples flow west to east through every lane and no bus crosses a lane. A top strip along the west edge holds the ingress and the window fan-out. A top region along the east edge holds the feedback section and the slicers over most of its height, the tap accumulators beside them, the output registers against the east edge, and the register file, BIST controller and TAP at its north end under their pins. The decision-feedback loop, which is the sums, the slicers and label copies, the product words and the lookups between them, is placed as one compact block in the south of the east region, with the rest of the top's logic around it. The product table's gated clock nets do not steer placement, since the clock tree buffers them afterwards. Channels between lanes, and between a lane and the top's regions, are 20 um rounded up to whole rows (at most 30 um). Margins along the north and south edges carry the north pin escapes and the south supply buses.
+The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south as long slabs, ``u_lane0`` at the north, all in orientation R0, so the samples flow west to east through every lane and no bus crosses a lane. A top strip along the west edge holds the ingress and the window fan-out. A top region along the east edge holds the feedback section and the slicers over most of its height, the tap accumulators beside them, the output registers against the east edge, and the register file, BIST controller and TAP at its north end under their pins. The decision-feedback loop, which is the sums, the slicers and label copies, the product words and the lookups between them, should lie as one compact block in the east region, with the rest of the top's logic around it. Channels between lanes, and between a lane and the top's regions, are 20 um rounded up to whole rows (at most 30 um). Margins along the north and south edges carry the north pin escapes and the south supply buses.
 
 Inside a lane, the two SRAMs sit side by side against the lane's north edge in its east half, pins facing south into the logic, with a 20 um halo. The window enters on the west edge, and everything else leaves on the east edge, so the gradient logic sits under the SRAMs near the east edge. No signal crosses an SRAM below Metal5.
 

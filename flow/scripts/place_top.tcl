@@ -35,29 +35,10 @@ foreach row [$block getRows] {
 }
 set density [expr {max($::env(PLACE_DENSITY), $cell_area / $free_area + 0.08)}]
 puts [format "place: cells %.0f um2 in rows of %.0f um2, density %.2f" $cell_area $free_area $density]
-# Leave the gated clock nets out of global placement. The tree builds them
-# later, and as plain nets the product table's 128 entry clocks pulled each
-# entry's registers together, across the lookups that read the entries bit
-# by bit, and spread the decision-feedback loop over 1,100 um (run P0).
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            $net setSigType RESET
-            lappend gated_nets $net
-        }
-    }
-}
-puts "place: [llength $gated_nets] gated clock nets left out of global placement"
-
 set start [clock seconds]
 global_placement -timing_driven -density $density \
     -timing_driven_net_weight_max $net_weight_max -timing_driven_nets_percentage $nets_percentage
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
-foreach net $gated_nets {
-    $net setSigType SIGNAL
-}
 
 # Stitch the scan chains by location
 source $::env(CHAINS_TCL)

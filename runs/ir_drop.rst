@@ -123,4 +123,4 @@ The lane is built again with these changes (run L10) and signed off (run L11, SI
 
 The lane's remaining worst points lie at clusters of clock buffers (six size-16 buffers within 40 um at the clock root, and the row of ``clkbuf_leaf_83`` and ``clkbuf_leaf_85``), and the VSS rails west of the halo still end 66 um from their strap. They were not worked on, as they stand at a sixth of the lane's share.
 
-The top has not yet been built to GDS with the new grid, the moved column and the padded tree buffers, so its final map, its sign-off figures and the statement that every mode of the top still meets setup and hold at both corners are still to come. Until then the signed top is E6, with the spot.
+No top with the new grid, the moved column and the padded tree buffers has been signed off. Three rebuilds with those changes missed setup on the decision-feedback loop (E8, G9 and G10, see the Top Loop Placement record), so the top's figures after the work are the estimates of the copies H1 and H4, no statement can be made that the top still meets setup and hold in every mode after the work, and the signed top is E6, with the spot.

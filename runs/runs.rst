@@ -806,5 +806,35 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - not run
      - 2848.32 x 1780.38
+   * - T11
+     - top on the lane of L10, placed as E6 was (gated clock nets in global placement), with the new grid
+     - 9c56da9
+     - placement with repair
+     - +0.153 (slicer stage -0.782 and lookup stage -1.588 before repair)
+     - 0.000
+     - +0.228
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - C15
+     - top clock tree on T11, the 177 size-16 tree buffers at the east region's west edge padded
+     - 9c56da9 (its tree script then differed only in a comment)
+     - clock tree with repair and diodes
+     - -0.066 (input paths into the ingress)
+     - -0.134
+     - +0.124 (slow), +0.051 (fast)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - G10
+     - top global route of C15
+     - 9c56da9 (its tree script then differed only in a comment)
+     - global route with repair and antennas; not routed further
+     - -1.527 (slicer stage, ``z_magnitude[81]`` to ``g_slicer[0].u_slicer.decision[2]``)
+     - -166.246
+     - +0.210 (slow), +0.050 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -106,4 +106,28 @@ C12 also failed the stage's check for constraints that match nothing. Its step t
 
 C13, with every size-16 tree buffer padded, read -0.324 ns and TNS -13.651 ns, now on the loop's lookup stage (``u_feedback.older_label[12]`` to ``z_data[66]``), and global route (G9) read -0.788 ns and TNS -151.664 ns on the slicer stage (``u_feedback.z_magnitude[87]`` to a label copy of slicer 0), against E6's -0.457 ns and -49.287 ns in G6. That is not near enough to start detailed routing, so the build was stopped there. Padding only the 124 size-16 tree buffers within 100 um of the east region's west edge, which are the ones that crowd the hot spot, gave -0.307 ns in the tree stage (C14), so the padding is not the cause.
 
-Two effects of the placement change showed up after the tree. The product table's clock gates and entries no longer lie together, so their branches are larger: 1,712 size-16 tree buffers, the registers' mean arrival 0.2 ns later, and 184 to 189 slew violations on the gates' test enables ``SCE`` (3.2 to 3.9 ns against 2.51 ns), where E6 had none. And the loop's gain at placement did not survive the tree and the global route on the new lane. Leaving the gated clock nets out of global placement is therefore the second attempt at a top with the hot-spot changes that missed, after the grid column of runs G7 to E8. The third starts from E6's way of placing, with the new grid and the padding at the edge (see the run table).
+Two effects of the placement change showed up after the tree. The product table's clock gates and entries no longer lie together, so their branches are larger: 1,712 size-16 tree buffers, the registers' mean arrival 0.2 ns later, and 184 to 189 slew violations on the gates' test enables ``SCE`` (3.2 to 3.9 ns against 2.51 ns), where E6 had none. And the loop's gain at placement did not survive the tree and the global route on the new lane. Leaving the gated clock nets out of global placement is therefore the second attempt at a top with the hot-spot changes that missed, after the grid column of runs G7 to E8. The third attempt placed the top as E6 was placed, with the gated clock nets in global placement, on the lane of L10 with the new grid, and padded only the tree buffers at the east region's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - E6's line on the lane of L7 (T8, C10, G6)
+     - gated nets left out, new lane (T10, C13, G9)
+     - E6's way of placing, new lane (T11, C15, G10)
+   * - placement, after repair
+     - +0.208 ns
+     - -0.018 ns
+     - +0.153 ns
+   * - clock tree, after repair
+     - +0.037 ns
+     - -0.324 ns, 189 slew violations
+     - -0.066 ns (input paths into the ingress), 0 slew violations
+   * - global route, after repair
+     - -0.457 ns, TNS -49.3 ns
+     - -0.788 ns, TNS -151.7 ns
+     - -1.527 ns, TNS -166.2 ns
+
+G10's tree stage was the best of the three rebuilt trees, and its global route had no overflow and 5.62 m of wire, as E6's had. Yet its repair at global route (1,012 s) left the slicer stage of symbol 0 at -1.527 ns: from ``u_feedback.z_magnitude[81]`` the path runs through 40 cells to ``g_slicer[0].u_slicer.decision[2]``, with several small gates on long wires (an ``sg13g2_xnor2_1`` driving 50 fF with a slew of 0.68 ns), and the error stage behind the decisions (``g_slicer[2].u_slicer.decision[0]`` to ``u_errors.rotated[43]``) missed by 1.062 ns as well. The same flow on two lanes that differ only inside the lane and on two placements gives global-route figures from -0.46 to -1.53 ns, so E6's margin came from its placement, and the loop's slicer stage has too little slack to survive an ordinary change of placement.
+
+Three attempts at a top with the hot-spot changes have now missed setup (G7 to E8, G9, G10), each for the loop's slicer stage. The top's hot-spot work therefore stays open with its best figure, E8's -0.099 ns after both ECO rounds, and E6 stays the signed layout. What limits it is the slicer stage itself: 4.6 ns of logic in a 7.5 ns cycle, in a loop that cannot be pipelined. The next step is a change of the slicer's logic depth or of the loop's arrangement, which needs its own design review.

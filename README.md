@@ -12,11 +12,11 @@ The work since then changes both levels, and its results are not yet a signed-of
 
 - Sign-off now averages the power-virus workload over its steady stream (commit 6e837a4). On E6 this gives 192.4 mW and an IR drop of 0.628% on VDD and 0.787% on VSS (run V2). With every event-driven clock gate forced open, the top would draw 294.2 mW and drop 1.202% on VSS against its 1.0% share (run V3), which is listed in `signoff/pending`. The grid stage now draws a stronger TopMetal2 grid, which brings that figure to 0.754% on a copy of E6 (run H4).
 - The lane is built again with local straps beside its SRAMs, a diode at every input and antenna values in its abstract (runs L9 and L10) and signed off: run L11 gives SIGNOFF PASS at commit 21868fb, with setup +0.114 ns and hold +0.012 ns, its two spots cleared (see the IR Drop Before and After the Hot-Spot Work record) and the antenna values that the top's check reads.
-- The top's placement keeps the product table's gated clock nets out of global placement, which gathers the decision-feedback loop into one block (runs P0 to P2), its grid moves the strap column that the channel left out into the east region, and the tree's largest buffers are spread. The top is being built again on the new lane with all of these. Its placement met the placement margin to -0.018 ns (run T10), and its first tree stage (C12) read -0.165 ns, on input paths from `sample_valid` into the ingress rather than on the loop, because the larger gated branches moved the registers' mean clock arrival, from which the port budgets count, from 3.146 to 3.347 ns (see the Top Loop Placement record). Its global route decides whether it goes on to detailed routing.
+- The top's grid now moves the strap column that the channel left out into the east region, and the tree stage spreads the large tree buffers at the east region's edge. Three rebuilds of the top with the hot-spot changes missed setup on the decision-feedback loop's slicer stage: E6's placement with the column (-0.099 ns after both ECO rounds, run E8), a placement that leaves the gated clock nets out (-0.788 ns at global route, G9) and E6's way of placing on the new lane (-1.527 ns at global route, G10). The slicer's 4.6 ns of logic in a 7.5 ns loop cycle leaves too little for an ordinary change of placement (see the Top Loop Placement record), so E6 stays the signed layout and the top's hot-spot work is listed in `signoff/pending`.
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in run S9 on E6's netlist, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. From commit f62bd91 on, `bist_traffic` also runs BIST with a read bit held on one macro over APB and over JTAG and expects that macro's fail bit. It passed gate-level simulation on E6's netlist (run Q1) and on the lane's final netlist in L11. `scripts/scan_shift.sh` shifted every bit through the nine top chains of E6 (1,495, 1,494 and 76 flops long) and the two chains of the lane in the own checks of S9, and through the two chains of L10's lane (761 flops each).
 
-Release 1.0 has not been made: it needs the rebuilt top, its sign-off and a `make signoff` from a clean checkout that gives SIGNOFF PASS at both levels.
+Release 1.0 has not been made. The flow at the head of the repository builds the new lane and a top on it that misses setup at global route, so `make signoff` from a clean checkout of the head would not give SIGNOFF PASS at the top; the signed pair E6 and L7's lane is what commit 6aa3e90 builds.
 
 ## Targets and measured results
 
@@ -42,7 +42,7 @@ Release 1.0 has not been made: it needs the rebuilt top, its sign-off and a `mak
 | static IR drop, lane | 0.6% at the measured power | VDD 0.10%, VSS 0.08% at 30.3 mW over the whole run (L8); VDD 0.108%, VSS 0.082% at 37.4 mW over the power window (V1) | met | 6aa3e90, run L8; 6e837a4, run V1 |
 | static IR drop, top | 1.0% at the measured power | VDD 0.57%, VSS 0.68% at 183.1 mW over the whole run (S9); VDD 0.628%, VSS 0.787% at 192.4 mW over the power window (V2) | met | 6aa3e90, run S9; 6e837a4, run V2 |
 | static IR drop with every clock gate open | 1.0% (top), 0.6% (lane) | top VSS 1.202%, VDD 0.960% at 294.2 mW on E6 (V3); 0.754% and 0.711% with the new grid on a copy of E6 (H4, estimate); lane 0.124% and 0.094% | open | 6e837a4, run V3; b9eb5d0, run H4 |
-| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | top: VDD 0.463% with the column on a copy of E6 (H1, estimate), not yet built; lane: the spots fall from 1.300 and 0.984 mV to 0.289 and 0.380 mV (L11) | open (lane cleared) | 48fcf9e, run H1; 21868fb, run L11 |
+| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | lane: the spots fall from 1.300 and 0.984 mV to 0.289 and 0.380 mV, setup and hold met (L11); top: VDD 0.463% with the column on a copy of E6 (H1, estimate), but the best rebuild with it missed setup by 0.099 ns (E8), and the two on the new lane by 0.788 and 1.527 ns at global route (G9, G10) | open at the top, three attempts | 21868fb, run L11; 48fcf9e, runs H1 and E8; 9c56da9, run G10 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 6aa3e90, run L8 |
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | 6aa3e90, run S9 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast); BIST enable 19.2 ns inside its guard | met | 6aa3e90, E6, `scripts/flat_timing.sh` in the run of S9 |
@@ -57,9 +57,9 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 
 ## Known weaknesses
 
-- The top meets setup with 0.027 ns to spare on E6 (run S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns, because E6 spreads the loop over 1,100 um (see the Top Loop Placement record). The new placement gathers the loop, but the first top placed with it on the new lane met the placement margin only to -0.018 ns, and its routed result is not known yet.
+- The top meets setup with 0.027 ns to spare on E6 (run S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns. The same flow on other placements gives -0.46 to -1.53 ns at global route (G6, G9, G10), so E6's margin came from its placement, and any layout change of the top, such as the hot-spot changes, can lose it (see the Top Loop Placement record).
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off on E6 (S9) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views. The port skew of `clk` at the slow corner is 0.475 ns against 0.5 ns.
-- The signed layout E6 keeps the VDD spot at the east region's west edge (0.566% in S9), where the grid column fell in the channel, and the lane of L7 keeps its spots beside the SRAMs. Both are fixed in the flow, but not yet in a signed layout.
+- The signed layout E6 keeps the VDD spot at the east region's west edge (0.566% in S9), where the grid column fell in the channel, and the lane of L7 under it keeps its spots beside the SRAMs. The lane's spots are cleared in the signed lane of L11, but no top has been signed off on that lane.
 - With every event-driven clock gate forced open the top's VSS drop on E6 would be 1.202% against 1.0% (run V3). The new grid's figure, 0.754%, comes from a copy of E6 and a scaling with power, not from a sign-off run at that power. The 220 event gates open only on block events, one table entry or tap word a cycle, so the workload cannot hold them open.
 - The IR solver of the sign-off command chains the nodes of a TopMetal2 strap that meets its bus on the same layer wrongly (see the Top Hot Spot record). The VDD figures of E6 carry that fault. The new grid joins every strap to its bus over a TopMetal1 bridge, which avoids it.
 - On E6 a stricter copy of the kit's antenna deck marks two nets at ratios of 200.27 and 206.19 against 200, one of them into the northern lane, which the lane's abstract of L7 did not describe. The new lane puts a diode at every input and gives its pins' antenna areas, and the top's repair keeps a 30% margin, but the stricter deck has not been run on a layout built with them.

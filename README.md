@@ -16,7 +16,7 @@ The work since then changes both levels, and its results are not yet a signed-of
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in run S9 on E6's netlist, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. From commit f62bd91 on, `bist_traffic` also runs BIST with a read bit held on one macro over APB and over JTAG and expects that macro's fail bit. It passed gate-level simulation on E6's netlist (run Q1) and on the lane's final netlist in L11. `scripts/scan_shift.sh` shifted every bit through the nine top chains of E6 (1,495, 1,494 and 76 flops long) and the two chains of the lane in the own checks of S9, and through the two chains of L10's lane (761 flops each).
 
-Release 1.0 has not been made. The flow at the head of the repository builds the new lane and a top on it that misses setup at global route, so `make signoff` from a clean checkout of the head would not give SIGNOFF PASS at the top; the signed pair E6 and L7's lane is what commit 6aa3e90 builds.
+Release 1.0 has not been made. The flow at the head of the repository builds the new lane and a top on it that missed setup by 1.527 ns at global route (G10) and was not routed, so `make signoff` from a clean checkout of the head is not expected to give SIGNOFF PASS at the top. The signed pair, E6 on L7's lane, is what commit 6aa3e90 builds.
 
 ## Targets and measured results
 

@@ -836,5 +836,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - not run
      - 2848.32 x 1780.38
+   * - G11
+     - G10 with a second repair round after the first incremental route
+     - a41986d with that round
+     - stopped by the global router (``GRT-0228``, edge usage 65535) at the start of the second round
+     - -1.527 (before the second round)
+     - -166.2
+     - 
+     - 
+     - not run
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -12,7 +12,7 @@ The work since then changes both levels, and its results are not yet a signed-of
 
 - Sign-off now averages the power-virus workload over its steady stream (commit 6e837a4). On E6 this gives 192.4 mW and an IR drop of 0.628% on VDD and 0.787% on VSS (run V2). With every event-driven clock gate forced open, the top would draw 294.2 mW and drop 1.202% on VSS against its 1.0% share (run V3), which is listed in `signoff/pending`. The grid stage now draws a stronger TopMetal2 grid, which brings that figure to 0.754% on a copy of E6 (run H4).
 - The lane is built again with local straps beside its SRAMs, a diode at every input and antenna values in its abstract (runs L9 and L10) and signed off: run L11 gives SIGNOFF PASS at commit 21868fb, with setup +0.114 ns and hold +0.012 ns, its two spots cleared (see the IR Drop Before and After the Hot-Spot Work record) and the antenna values that the top's check reads.
-- The top's grid now moves the strap column that the channel left out into the east region, and the tree stage spreads the large tree buffers at the east region's edge. Three rebuilds of the top with the hot-spot changes missed setup on the decision-feedback loop's slicer stage: E6's placement with the column (-0.099 ns after both ECO rounds, run E8), a placement that leaves the gated clock nets out (-0.788 ns at global route, G9) and E6's way of placing on the new lane (-1.527 ns at global route, G10). The slicer's 4.6 ns of logic in a 7.5 ns loop cycle leaves too little for an ordinary change of placement (see the Top Loop Placement record), so E6 stays the signed layout and the top's hot-spot work is listed in `signoff/pending`.
+- The top's grid now moves the strap column that the channel left out into the east region, and the tree stage spreads the large tree buffers at the east region's edge. Three rebuilds of the top with the hot-spot changes missed setup on the decision-feedback loop's slicer stage: E6's placement with the column (-0.099 ns after both ECO rounds, run E8), a placement that leaves the gated clock nets out (-0.788 ns at global route, G9) and E6's way of placing on the new lane (-1.527 ns at global route, G10). The slicer's 4.6 ns of logic in a 7.5 ns loop cycle leaves too little for an ordinary change of placement, and in G10 most of the loss came from the legalization after the repair at global route, which moved cells by up to 128 um and took the stage from -0.526 to -1.527 ns (see the Top Loop Placement record). E6 stays the signed layout, and the top's hot-spot work is listed in `signoff/pending`.
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in run S9 on E6's netlist, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. From commit f62bd91 on, `bist_traffic` also runs BIST with a read bit held on one macro over APB and over JTAG and expects that macro's fail bit. It passed gate-level simulation on E6's netlist (run Q1) and on the lane's final netlist in L11. `scripts/scan_shift.sh` shifted every bit through the nine top chains of E6 (1,495, 1,494 and 76 flops long) and the two chains of the lane in the own checks of S9, and through the two chains of L10's lane (761 flops each).
 

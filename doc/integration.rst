@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the final databases, E6 for the top with the lane of run L5, and names the run that measured it. Run names refer to the table of the Bethel-DFE Runs. The top's sign-off run on E6 (S8) passed 29 checks, among them setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas. Its verdict was SIGNOFF OPEN on one item, the size of the top's own logic, which does not affect integration. The lane's own sign-off run (L7) gave SIGNOFF PASS.
+Every figure belongs to the final databases, E6 for the top with the lane of run L5, and names the run that measured it. Run names refer to the table of the Bethel-DFE Runs. The top's sign-off run on E6 (S8) passed 29 checks, among them setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas, and was open only on the size of the top's own logic against a limit that has since been corrected. Under the corrected limits the same databases give SIGNOFF PASS at both levels (runs L8 and S9), with the figures of S8 and L7.
 
 Ports in use
 ------------

@@ -846,5 +846,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 
      - not run
      - 2848.32 x 1780.38
+   * - G12
+     - G10 with the legalization after the repair bounded to 40 um across and 20 um up or down
+     - fffdc52 with that bound
+     - stopped: ``DPL-0036``, 87 cells could not be placed within the bound
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

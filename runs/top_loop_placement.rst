@@ -130,6 +130,6 @@ Two effects of the placement change showed up after the tree. The product table'
 
 G10's tree stage was the best of the three rebuilt trees, and its global route had no overflow and 5.62 m of wire, as E6's had. Its repair at global route reached -0.526 ns by its own estimate (E6: -0.415 ns), but the legalization after the repair moved cells by up to 128.2 um and 56,689 um in all (E6: 39.2 um and 17,520 um), and the stage then read -1.527 ns (E6: -0.457 ns; G9: -0.619 ns before the legalization and -0.788 ns after it). The slicer stage of symbol 0 is the worst: from ``u_feedback.z_magnitude[81]`` the path runs through 40 cells to ``g_slicer[0].u_slicer.decision[2]``, with several small gates on long wires (an ``sg13g2_xnor2_1`` driving 50 fF with a slew of 0.68 ns), and the error stage behind the decisions (``g_slicer[2].u_slicer.decision[0]`` to ``u_errors.rotated[43]``) missed by 1.062 ns as well. The same flow on two lanes that differ only inside the lane and on two placements gives global-route figures from -0.46 to -1.53 ns, most of the spread coming from the legalization after the repair, so E6's margin came from its placement, and the loop's slicer stage has too little slack to survive an ordinary change of placement.
 
-Run G11 tried a second repair round at global route, after the first incremental route, on G10's tree. It started from the same -1.527 ns and stopped in the global router (``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (6, 182) usage=65535 limit=3400``) before it repaired anything, so it decided nothing.
+Run G11 tried a second repair round at global route, after the first incremental route, on G10's tree. It started from the same -1.527 ns and stopped in the global router (``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (6, 182) usage=65535 limit=3400``) before it repaired anything, so it decided nothing. Run G12 bounded the legalization after G10's repair to 40 um across and 20 um (five rows) up or down. It stopped with ``[ERROR DPL-0036] Detailed placement failed`` on 87 cells that found no site within the bound, most of them the output stage's registers and the output buffers at the east edge (``u_output.symbol_iq[94]``, ``output29670``) and point-table words (``u_table.point_words[404]``), so the east region is too full there for the repair's new cells to stay near their places.
 
 Three attempts at a top with the hot-spot changes have now missed setup (G7 to E8, G9, G10), each for the loop's slicer stage. The top's hot-spot work therefore stays open with its best figure, E8's -0.099 ns after both ECO rounds, and E6 stays the signed layout. What limits it is the slicer stage itself, 4.6 ns of logic in a 7.5 ns cycle in a loop that cannot be pipelined, together with the legalization after the repair at global route, which moved the repaired cells of G10 three times as far as E6's. The next steps are a repair at global route that keeps the loop's cells where they are (a bound on the legalizer's displacement, or a second round once the router's fault is avoided) and a change of the slicer's logic depth or of the loop's arrangement, which needs its own design review.

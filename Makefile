@@ -3,9 +3,25 @@
 include flow/settings.mk
 include flow/eco.mk
 
-BUILD := build
 FLOW_DIR := flow
 SCRIPTS := $(FLOW_DIR)/scripts
+
+# Flow variant. The default builds the signed layout of release 1.0.
+# VARIANT=hotspot builds both levels with the hot-spot changes of
+# flow/hotspot (the lane's local straps, input diodes and antenna values; the
+# top's moved grid column, TopMetal2 grid at the grid stage and padded tree
+# buffers) into build/hotspot. Its lane passed sign-off (run L11), and every
+# top built with it so far missed setup (see signoff/pending).
+VARIANT ?=
+ifeq ($(VARIANT),hotspot)
+BUILD := build/hotspot
+VARIANT_SCRIPTS := $(FLOW_DIR)/hotspot
+else ifeq ($(VARIANT),)
+BUILD := build
+VARIANT_SCRIPTS := $(SCRIPTS)
+else
+$(error VARIANT must be empty or hotspot)
+endif
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 YOSYS := yosys -c
 
@@ -30,11 +46,11 @@ dfe_lane_MACRO_LIBS_TYP := $(SRAM_LIB_TYP)
 dfe_lane_MACRO_LIBS_FAST := $(SRAM_LIB_FAST)
 dfe_lane_MACRO_GDS := $(SRAM_GDS)
 dfe_lane_FLOORPLAN := $(SCRIPTS)/floorplan_lane.tcl
-dfe_lane_PDN := $(SCRIPTS)/pdn_lane.tcl
+dfe_lane_PDN := $(VARIANT_SCRIPTS)/pdn_lane.tcl
 dfe_lane_CHAINS := $(SCRIPTS)/chains_lane.tcl
 dfe_lane_PLACE := $(SCRIPTS)/place.tcl
 dfe_lane_CTS := $(SCRIPTS)/cts.tcl
-dfe_lane_GROUTE := $(SCRIPTS)/groute.tcl
+dfe_lane_GROUTE := $(VARIANT_SCRIPTS)/groute.tcl
 dfe_lane_FINAL := $(SCRIPTS)/final.tcl
 
 bethel_dfe_BLACKBOXES := dfe_lane
@@ -45,15 +61,25 @@ bethel_dfe_MACRO_LIBS_TYP := $(LANE)/dfe_lane_typ.lib
 bethel_dfe_MACRO_LIBS_FAST := $(LANE)/dfe_lane_fast.lib
 bethel_dfe_MACRO_GDS := $(LANE)/6_final.gds
 bethel_dfe_FLOORPLAN := $(SCRIPTS)/floorplan_top.tcl
-bethel_dfe_PDN := $(SCRIPTS)/pdn_top.tcl
+bethel_dfe_PDN := $(VARIANT_SCRIPTS)/pdn_top.tcl
 bethel_dfe_CHAINS := $(SCRIPTS)/chains_top.tcl
-bethel_dfe_PLACE := $(SCRIPTS)/place_top.tcl
-bethel_dfe_CTS := $(SCRIPTS)/cts_top.tcl
+bethel_dfe_PLACE := $(VARIANT_SCRIPTS)/place_top.tcl
+bethel_dfe_CTS := $(VARIANT_SCRIPTS)/cts_top.tcl
 bethel_dfe_CTS_INPUTS := $(SCRIPTS)/useful_skew.tcl flow/eco.mk
-bethel_dfe_GROUTE := $(SCRIPTS)/groute_top.tcl
+bethel_dfe_GROUTE := $(VARIANT_SCRIPTS)/groute_top.tcl
 bethel_dfe_FINAL := $(SCRIPTS)/final_top.tcl
 bethel_dfe_ECO_ROUND := $(SCRIPTS)/eco_round_top.tcl
 bethel_dfe_FINAL_INPUTS := $(SCRIPTS)/eco_round_top.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/useful_skew.tcl flow/eco.mk
+
+# The signed layout's grid stage keeps the TopMetal2 grid that its placement
+# and routing were made on, and the final stage redraws that grid after the
+# ECO rounds, as the hot-spot variant's grid stage draws it: wider straps,
+# each joined to its bus over a TopMetal1 bridge. TopMetal1 and TopMetal2
+# carry no signal wire, so the cells and signal wires stay those of E6.
+ifeq ($(VARIANT),)
+bethel_dfe_FINAL_GRID := $(SCRIPTS)/grid_top.tcl
+bethel_dfe_FINAL_INPUTS += $(SCRIPTS)/grid_top.tcl
+endif
 
 # The top's wire estimates take sign-off's capacitance scale at each corner
 # (flow/scripts/rc_top.tcl); the lane keeps the kit's values
@@ -80,7 +106,7 @@ stamp = mkdir -p $(dir $(1)); \
 	{ sha1sum $(2); echo '$(3)'; } > $(1).new; \
 	cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
-.PHONY: all lane lane-views top test cases signoff flat-timing handoff bethel_dfe-grid-study signoff-bench clean-lane clean-top FORCE
+.PHONY: all lane lane-views top test cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault signoff-bench clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -187,6 +213,10 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp | $(BUILD)/%/7_route.odb
 	@echo "final: $*"
 	@$(call run,$(call level_env,$*) $(OPENROAD) $($*_FINAL),$(BUILD)/$*/logs/6_final.log)
 	@$(if $($*_ECO_ROUND),$(call run,$(call level_env,$*) $(OPENROAD) $($*_ECO_ROUND),$(BUILD)/$*/logs/6_eco_round.log),true)
+	@$(if $($*_FINAL_GRID),cp $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_eco2.odb && \
+		$(call run,$(call level_env,$*) GRID_MOVE_COLUMNS=0 GRID_INPUT=$(BUILD)/$*/6_eco2.odb GRID_OUTPUT=$(BUILD)/$*/6_final.odb \
+		GRID_DEF=$(BUILD)/$*/6_final.def $(OPENROAD) $($*_FINAL_GRID),$(BUILD)/$*/logs/6_final_grid.log) && \
+		grep "^grid:" $(BUILD)/$*/logs/6_final_grid.log,true)
 	@cat $(BUILD)/$*/reports/6_final_summary.txt
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py
@@ -219,17 +249,34 @@ $(TOP)/6_detour.gds: $(TOP)/6_detour.odb $(SCRIPTS)/stream.py
 	@echo "stream: bethel_dfe"
 	@$(call run,$(call level_env,bethel_dfe) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP)/6_detour.def $@,$(TOP)/logs/6_detour_stream.log)
 
-# Grid study of the top (runs H1 and H4): the final database with the grid
-# column that a channel leaves out copied into the east region and the
-# TopMetal2 grid drawn again as the grid stage draws it, and the sign-off
-# command's IR check on that copy. It is not part of the final database.
+# The redraw's bridge check, shown failing: a copy of the top with a VDD
+# TopMetal1 box inside TopMetal1's spacing of a VSS bridge must stop the
+# redraw with its error
+GRID_FAULT := $(BUILD)/grid_fault
+
+bethel_dfe-grid-fault: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/grid_fault.tcl
+	@rm -rf $(GRID_FAULT) && mkdir -p $(GRID_FAULT)
+	@$(call run,$(call level_env,bethel_dfe) GRID_INPUT=$(firstword $(wildcard $(TOP)/6_eco2.odb) $(TOP)/6_final.odb) GRID_OUTPUT=$(GRID_FAULT)/bad.odb $(OPENROAD) $(SCRIPTS)/grid_fault.tcl,$(GRID_FAULT)/fault.log)
+	@grep "^grid fault:" $(GRID_FAULT)/fault.log
+	@if $(call level_env,bethel_dfe) GRID_MOVE_COLUMNS=0 GRID_INPUT=$(GRID_FAULT)/bad.odb GRID_OUTPUT=$(GRID_FAULT)/out.odb \
+		$(OPENROAD) $(SCRIPTS)/grid_top.tcl > $(GRID_FAULT)/grid.log 2>&1; then \
+		echo "grid fault: the redraw passed a bridge beside the other net"; false; \
+	elif grep -q "too near the other net" $(GRID_FAULT)/grid.log; then \
+		grep "^grid:" $(GRID_FAULT)/grid.log | tail -n 3; echo "grid fault: the redraw stopped on the bad copy, as it must"; \
+	else \
+		tail -n 20 $(GRID_FAULT)/grid.log; echo "grid fault: the redraw failed for another reason"; false; fi
+
+# Grid study of the top (runs H1 and H4): the last ECO round's database
+# with the grid column that a channel leaves out copied into the east region
+# and the TopMetal2 grid drawn again, and the sign-off command's IR check on
+# that copy. It is not part of the final database.
 GRID_STUDY := $(BUILD)/grid_study
 
 bethel_dfe-grid-study: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl
 	@rm -rf $(GRID_STUDY) && mkdir -p $(GRID_STUDY)/logs
 	@for file in $(TOP)/*; do case "$${file##*/}" in 6_final.odb|logs) ;; *) ln -s "$$(realpath $$file)" $(GRID_STUDY)/ ;; esac; done
 	@echo "grid study: bethel_dfe"
-	@$(call run,$(call level_env,bethel_dfe) GRID_INPUT=$(TOP)/6_final.odb GRID_OUTPUT=$(GRID_STUDY)/6_final.odb $(OPENROAD) $(SCRIPTS)/grid_top.tcl,$(GRID_STUDY)/logs/grid.log)
+	@$(call run,$(call level_env,bethel_dfe) GRID_MOVE_COLUMNS=1 GRID_INPUT=$(firstword $(wildcard $(TOP)/6_eco2.odb) $(TOP)/6_final.odb) GRID_OUTPUT=$(GRID_STUDY)/6_final.odb $(OPENROAD) $(SCRIPTS)/grid_top.tcl,$(GRID_STUDY)/logs/grid.log)
 	@grep "^grid:" $(GRID_STUDY)/logs/grid.log
 	signoff run signoff/bethel_dfe.toml --only ir -D build=$(GRID_STUDY) --out $(BUILD)/signoff_grid_study
 
@@ -238,18 +285,18 @@ bethel_dfe-grid-study: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl
 LANE_VIEW_STAGE = $(if $(wildcard $(LANE)/6_final.odb),6_final,4_place)
 
 $(LANE)/abstract.stamp: FORCE | $(LANE)/4_place.odb
-	@$(call stamp,$@,$(LANE)/$(LANE_VIEW_STAGE).odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/load.tcl)
+	@$(call stamp,$@,$(LANE)/$(LANE_VIEW_STAGE).odb $(VARIANT_SCRIPTS)/abstract.tcl $(SCRIPTS)/load.tcl)
 
 $(LANE)/dfe_lane.lef: $(LANE)/abstract.stamp
-	@$(call run,$(call level_env,dfe_lane) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=slow $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(LANE)/logs/abstract_slow.log)
+	@$(call run,$(call level_env,dfe_lane) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=slow $(OPENROAD) $(VARIANT_SCRIPTS)/abstract.tcl,$(LANE)/logs/abstract_slow.log)
 
 $(LANE)/dfe_lane_slow.lib: $(LANE)/dfe_lane.lef
 
 $(LANE)/dfe_lane_typ.lib: $(LANE)/abstract.stamp
-	@$(call run,$(call level_env,dfe_lane) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=typ $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(LANE)/logs/abstract_typ.log)
+	@$(call run,$(call level_env,dfe_lane) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=typ $(OPENROAD) $(VARIANT_SCRIPTS)/abstract.tcl,$(LANE)/logs/abstract_typ.log)
 
 $(LANE)/dfe_lane_fast.lib: $(LANE)/abstract.stamp
-	@$(call run,$(call level_env,dfe_lane) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=fast $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(LANE)/logs/abstract_fast.log)
+	@$(call run,$(call level_env,dfe_lane) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=fast $(OPENROAD) $(VARIANT_SCRIPTS)/abstract.tcl,$(LANE)/logs/abstract_fast.log)
 
 lane-views: $(LANE)/dfe_lane.lef $(LANE)/dfe_lane_slow.lib $(LANE)/dfe_lane_typ.lib $(LANE)/dfe_lane_fast.lib
 
@@ -282,11 +329,12 @@ dfe_lane-final:
 signoff:
 	@$(MAKE) --no-print-directory dfe_lane-final
 	@$(MAKE) --no-print-directory bethel_dfe-final
-	PYTHON_EXE=$(PYTHON_EXE) scripts/signoff.sh
+	PYTHON_EXE=$(PYTHON_EXE) SIGNOFF_BUILD=$(BUILD) scripts/signoff.sh
 
 # Flat timing of the top over its four lanes, from both levels' final views
 flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
-	scripts/flat_timing.sh --out $(BUILD)/flat
+	scripts/flat_timing.sh --top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef \
+		--lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef --out $(BUILD)/flat
 
 # Hand-off views of the top: GDS, LEF, Liberty at each corner (one corner a
 # session), both levels' netlists in one file, SPEF and the mode SDCs

@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=${SIGNOFF_OUT:-build/signoff}
+build=${SIGNOFF_BUILD:-build}
+out=${SIGNOFF_OUT:-$build/signoff}
 python=${PYTHON_EXE:-python3}
 mkdir -p "$out"
 failed=()
@@ -24,7 +25,7 @@ check() {
 # Pass a sign-off run only on its verdict SIGNOFF PASS
 signoff_level() {
     local level=$1
-    signoff run "signoff/$level.toml" --out "$out/$level" | tee "$out/$level.verdict"
+    signoff run "signoff/$level.toml" -D "build=$build/$level" -D "lane=$build/dfe_lane" --out "$out/$level" | tee "$out/$level.verdict"
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 
@@ -33,14 +34,15 @@ check lane-signoff signoff_level dfe_lane
 check top-signoff signoff_level bethel_dfe
 
 # Floorplan, scan chains and reset
-check lane-floorplan openroad -python -exit scripts/check_floorplan.py build/dfe_lane/6_final.odb
-check top-floorplan openroad -python -exit scripts/check_floorplan.py build/bethel_dfe/6_final.odb
-check lane-scan scripts/scan_shift.sh lane build/dfe_lane/6_final.v
-check top-scan scripts/scan_shift.sh top build/bethel_dfe/6_final.v build/dfe_lane/6_final.v
+check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane/6_final.odb"
+check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe/6_final.odb"
+check lane-scan scripts/scan_shift.sh lane "$build/dfe_lane/6_final.v"
+check top-scan scripts/scan_shift.sh top "$build/bethel_dfe/6_final.v" "$build/dfe_lane/6_final.v"
 check reset-x scripts/reset_x_check.sh
 
 # Flat timing across both levels
-check flat-timing scripts/flat_timing.sh
+check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe/6_final.v" --top-spef "$build/bethel_dfe/6_final.spef" \
+    --lane-netlist "$build/dfe_lane/6_final.v" --lane-spef "$build/dfe_lane/6_final.spef" --out "$build/flat"
 
 # IR drop maps of both levels
 check lane-ir "$python" scripts/ir_map.py "$out/dfe_lane" --out "$out/dfe_lane_ir.png"

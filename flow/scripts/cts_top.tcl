@@ -122,27 +122,6 @@ proc split_fanout {limit} {
 }
 split_fanout 8
 global_connect
-
-# Spread the large tree buffers at the east region's west edge. Legalization
-# stacks the trunk's buffers on the region's first sites, beside the lane
-# column, and in run S8 three of them stood on the top's worst VDD spot. The
-# other size-16 buffers are left as they are (all 1,712 were padded in C13).
-set east_edge 1e12
-foreach row [$block getRows] {
-    if {[string match *_east [$row getName]]} {
-        set east_edge [expr {min($east_edge, [[$row getBBox] xMin])}]
-    }
-}
-set reach [expr {$east_edge + round(100.0 * [$block getDbUnitsPerMicron])}]
-set edge_buffers {}
-foreach cell [get_cells clkbuf*] {
-    set x [lindex [[sta::sta_to_db_inst $cell] getLocation] 0]
-    if {[get_property $cell ref_name] eq "sg13g2_buf_16" && $x >= $east_edge && $x < $reach} {
-        lappend edge_buffers $cell
-    }
-}
-set_placement_padding -instances $edge_buffers -left 4 -right 4
-puts "cts: [llength $edge_buffers] tree buffers of size 16 within 100 um of the east region's west edge padded by 4 sites each side"
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree

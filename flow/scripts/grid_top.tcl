@@ -1,4 +1,12 @@
-# Bethel-DFE top grid study
+# Bethel-DFE top TopMetal grid on a routed database
+#
+# Two uses. The final stage of the top (GRID_MOVE_COLUMNS=0) redraws the
+# TopMetal2 grid and its TopMetal1 bridges on the database of the last ECO
+# round. The routing ends at Metal5 and the bridges get no via stack, so
+# the redraw touches no cell and no signal wire. The grid study
+# (GRID_MOVE_COLUMNS=1, runs H1 and H4) also copies the grid column that a
+# channel leaves out into the east region, across the signal wires, so its
+# database serves the IR check only.
 
 # Read the database
 read_db $::env(GRID_INPUT)
@@ -83,59 +91,62 @@ proc copy_column {net centre shift} {
 # in a channel, since no TopMetal1 lies beneath it, and in run S8 the missing
 # VDD column at 2020 um gave the top's worst VDD drop. On a routed database
 # the copy crosses the signal wires, so it serves the IR study only.
-foreach net {VDD VSS} other {VSS VDD} {
-    set own [strap_centres $net]
-    set others [strap_centres $other]
-    set first [lindex $own 0 0]
-    set last [lindex $own end 0]
-    for {set planned $first} {$planned <= $last} {incr planned $pitch} {
-        if {[lsearch -integer -index 0 -sorted $own $planned] >= 0} {
-            continue
-        }
-        foreach step [list [expr {$pitch / 2}] [expr {-$pitch / 2}]] {
-            set centre [expr {$planned + $step}]
-            set half [lindex $own 0 1]
-            set span [row_span_of $centre $half]
-            if {$span eq ""} {
+if {$::env(GRID_MOVE_COLUMNS)} {
+    foreach net {VDD VSS} other {VSS VDD} {
+        set own [strap_centres $net]
+        set others [strap_centres $other]
+        set first [lindex $own 0 0]
+        set last [lindex $own end 0]
+        for {set planned $first} {$planned <= $last} {incr planned $pitch} {
+            if {[lsearch -integer -index 0 -sorted $own $planned] >= 0} {
                 continue
             }
-            set clear 1
-            foreach column [concat $own $others] {
-                if {abs([lindex $column 0] - $centre) < $pair} {
-                    set clear 0
-                }
-            }
-            if {!$clear} {
-                continue
-            }
-
-            # Copy the net's nearest column within the same rows
-            set source ""
-            foreach column $own {
-                set x [lindex $column 0]
-                if {[row_span_of $x [lindex $column 1]] ne $span} {
+            foreach step [list [expr {$pitch / 2}] [expr {-$pitch / 2}]] {
+                set centre [expr {$planned + $step}]
+                set half [lindex $own 0 1]
+                set span [row_span_of $centre $half]
+                if {$span eq ""} {
                     continue
                 }
-                if {$source eq "" || abs($x - $centre) < abs($source - $centre)} {
-                    set source $x
+                set clear 1
+                foreach column [concat $own $others] {
+                    if {abs([lindex $column 0] - $centre) < $pair} {
+                        set clear 0
+                    }
                 }
+                if {!$clear} {
+                    continue
+                }
+
+                # Copy the net's nearest column within the same rows
+                set source ""
+                foreach column $own {
+                    set x [lindex $column 0]
+                    if {[row_span_of $x [lindex $column 1]] ne $span} {
+                        continue
+                    }
+                    if {$source eq "" || abs($x - $centre) < abs($source - $centre)} {
+                        set source $x
+                    }
+                }
+                if {$source eq ""} {
+                    continue
+                }
+                set count [copy_column $net $source [expr {$centre - $source}]]
+                puts [format "grid: %s column at %.2f um left out, %d shapes of the column at %.2f um copied to %.2f um" \
+                    $net [expr {double($planned) / $dbu}] $count [expr {double($source) / $dbu}] [expr {double($centre) / $dbu}]]
+                break
             }
-            if {$source eq ""} {
-                continue
-            }
-            set count [copy_column $net $source [expr {$centre - $source}]]
-            puts [format "grid: %s column at %.2f um left out, %d shapes of the column at %.2f um copied to %.2f um" \
-                $net [expr {double($planned) / $dbu}] $count [expr {double($source) / $dbu}] [expr {double($centre) / $dbu}]]
-            break
         }
     }
 }
 
-# Redraw the TopMetal2 grid as the grid stage now draws it: straps 20 um
+# Redraw the TopMetal2 grid as the hot-spot variant's grid stage draws it: straps 20 um
 # wide, 29 um where the nearest strap is 50 um or more away, every strap
 # stopping 4 um short of the VDD bus and joined to its bus by a TopMetal1
-# bridge filled with TopVia2. The bridges cross the routed cells below the
-# buses, so this too serves the IR study only.
+# bridge filled with TopVia2. TopMetal1 and TopMetal2 carry no signal wire,
+# and the bridges get no via stack, so the cells and signal wires below stay
+# as they are.
 set metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set cut [[ord::get_db_tech] findLayer TopVia2]
 set core [$block getCoreArea]
@@ -160,6 +171,14 @@ foreach net {VDD VSS} {
     foreach bterm [$db_net getBTerms] {
         foreach bpin [$bterm getBPins] {
             odb::dbBPin_destroy $bpin
+        }
+    }
+
+    # A special wire left empty would be written to the DEF as a bare
+    # ROUTED statement, which the GDS stream cannot read
+    foreach swire [$db_net getSWires] {
+        if {[llength [$swire getWires]] == 0} {
+            odb::dbSWire_destroy $swire
         }
     }
 }
@@ -301,6 +320,7 @@ set bridge_half [expr {round(10.0 * $dbu)}]
 set reach [expr {round(16.0 * $dbu)}]
 set bottom [expr {[lindex $vdd_bus 3] + $gap}]
 set top [$core yMax]
+set bridges {}
 foreach net {VDD VSS} {
     set db_net [$block findNet $net]
     set swire [odb::dbSWire_create $db_net ROUTED]
@@ -321,6 +341,7 @@ foreach net {VDD VSS} {
         set bridge_x0 [expr {$center - $bridge_half}]
         set bridge_x1 [expr {$center + $bridge_half}]
         odb::dbSBox_create $swire $metal1 $bridge_x0 $by0 $bridge_x1 $bridge_top STRIPE
+        lappend bridges [list $net $bridge_x0 $by0 $bridge_x1 $bridge_top]
         incr cuts [fill_topvia2 $swire $bridge_x0 $by0 $bridge_x1 $by1]
         incr cuts [fill_topvia2 $swire $bridge_x0 $bottom $bridge_x1 $bridge_top]
 
@@ -340,5 +361,48 @@ foreach net {VDD VSS} {
     $bpin setPlacementStatus FIRM
 }
 
+# Each bridge must keep TopMetal1's spacing (TM1.b, 1.64 um) from the other
+# net's TopMetal1, the lanes' supply pins included. Stop on the first that
+# does not.
+set tm1_space [expr {round(1.64 * $dbu)}]
+set others [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal1} {
+                dict lappend others $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach rect [dict get $lane_pins $net] {
+        dict lappend others $net $rect
+    }
+}
+set near 0
+foreach bridge $bridges {
+    lassign $bridge net x0 y0 x1 y1
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    foreach rect [dict get $others $other] {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$rx0 < $x1 + $tm1_space && $rx1 > $x0 - $tm1_space && $ry0 < $y1 + $tm1_space && $ry1 > $y0 - $tm1_space} {
+            puts [format "grid: %s bridge at %.2f um lies within TM1.b of %s TopMetal1 at (%.2f %.2f %.2f %.2f) um" \
+                $net [expr {double($x0 + $x1) / 2 / $dbu}] $other [expr {double($rx0) / $dbu}] [expr {double($ry0) / $dbu}] \
+                [expr {double($rx1) / $dbu}] [expr {double($ry1) / $dbu}]]
+            incr near
+        }
+    }
+}
+puts "grid: [llength $bridges] TopMetal1 bridges, $near within TM1.b of the other net"
+if {$near > 0} {
+    error "grid: a bridge lies too near the other net's TopMetal1"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $::env(GRID_OUTPUT)
 puts "wrote $::env(GRID_OUTPUT)"
+if {[info exists ::env(GRID_DEF)]} {
+    write_def $::env(GRID_DEF)
+    puts "wrote $::env(GRID_DEF)"
+}

@@ -33,13 +33,10 @@ puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 write_timing_summary 6_groute
 
-# Repair antennas on the top's own nets, with a margin of 30 %. The diodes
-# beside the lanes' pins were placed with the clock tree. At a margin of
-# 20 % a repair buffer's input in the east region ended at a ratio of 200.27
-# in a stricter reading of the kit's rule, which counts a diode on a layer
-# only where the metal below joins it.
+# Repair antennas on the top's own nets. The diodes beside the lanes' pins
+# were placed with the clock tree.
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $reports/6_groute_antenna.txt
 puts "groute: antenna repair took [expr {[clock seconds] - $start}] s"

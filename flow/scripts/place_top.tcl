@@ -61,17 +61,6 @@ foreach port {scan_en test_mode mbist_bist_en} {
 }
 buffer_ports -inputs -outputs
 
-# Report the loop's two stages before repair
-foreach {stage pins} {
-    slicer {g_slicer*.u_slicer.g_copy*.g_register.u_label.label*/D g_slicer*.u_slicer.decision*/D}
-    lookup {u_feedback.z_magnitude*/D u_feedback.z_data*/D}
-} {
-    estimate_parasitics -placement
-    set path [find_timing_paths -path_delay max -to [get_pins $pins] -group_path_count 1]
-    puts [format "place: loop stage %s %.3f ns before repair, from %s" $stage [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]]]
-}
-
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

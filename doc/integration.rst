@@ -419,7 +419,7 @@ While ``rst_n`` is low, samples are dropped, every APB access ends with ``pslver
 Supply and IR drop
 ------------------
 
-The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are two TopMetal2 buses along the south edge, VSS the outer one. Connect your ring to each bus at the five tap points of its rail. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The grid below was read from E6's database and its grid stage log.
+The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are two TopMetal2 buses along the south edge, VSS the outer one. Connect your ring to each bus at the five tap points of its rail. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The final stage redraws the TopMetal2 straps on the routed database, each joined to its bus over a TopMetal1 bridge. The grid below was read from the final database of release 1.0 and its grid log.
 
 .. list-table::
    :header-rows: 1
@@ -437,17 +437,22 @@ The block has one supply, 1.2 V nominal, and is fed only from the south edge, wh
      - on the buses
      - x = 288.672, 856.416, 1424.16, 1991.904 and 2559.648 um (the middle of each fifth of the core), VDD at y = 25.78 um, VSS at y = 9.78 um
    * - ``VDD`` straps, 28
-     - TopMetal2, 16 um
-     - x = 20 + 100k um from the VDD bus to y = 1776.60 um, the column at 2020 um left out in the channel
+     - TopMetal2, 29 um (26 straps) and 20 um (at 20 and 2820 um)
+     - centred on x = 20 + 100k um and 2820 um, the column at 2020 um left out in the channel; a 29 um strap runs from 19 um west of its centre to 10 um east, from y = 35.78 um to 1776.60 um
    * - ``VSS`` straps, 29
-     - TopMetal2, 16 um
-     - x = 45 + 100k um and 2795 um, from y = 35.78 um to 1776.60 um, reaching the VSS bus on TopMetal1 under the VDD bus
+     - TopMetal2, 29 um
+     - centred on x = 45 + 100k um and 2795 um, from 10 um west of the centre to 19 um east (19 um west and 10 um east at 2045 and 2795 um), from y = 35.78 um to 1776.60 um
+   * - bridges, one per strap
+     - TopMetal1, 20 um
+     - centred under each strap, from the south edge of its own bus to y = 51.78 um, or to 2 um short of the lanes; a ``VSS`` bridge passes under the ``VDD`` bus
    * - straps beneath
      - TopMetal1, 6 um
      - the lanes' supply pins over the lanes, and the top's own straps over the channels, the margins and its regions
    * - vias
-     - TopVia2 arrays of 3 x 4 cuts
-     - along every strap where TopMetal1 of its net lies beneath, 5,487 on VDD and 5,656 on VSS
+     - TopVia2 arrays of at most 5 x 5 cuts
+     - along every strap where TopMetal1 of its net lies beneath, and in both overlaps of each bridge: 67,654 cuts on VDD and 70,014 on VSS
+
+Where a VDD and a VSS strap are centred 25 um apart, their edges stand 5 um apart, the spacing that TopMetal2 lines of this width need. The bridges carry no via below TopMetal1.
 
 The straps cover 15.7% of the die width on VDD and 16.3% on VSS. On the power-virus workload the block draws 183.1 mW at the typical corner (S8), of which the four lanes take 121.1 mW. That is 152.6 mA in each rail at 1.2 V.
 

@@ -9,22 +9,22 @@ bethel_dfe,exceptions,22
 bethel_dfe,hold_slack_ns,0.021628
 bethel_dfe,max_delays_ns,117.518
 bethel_dfe,period_ns,7.518
-bethel_dfe,power_mw,183.136
+bethel_dfe,power_mw,221.041
 bethel_dfe,setup_slack_ns,0.027025
 bethel_dfe,synth_cells,65545
 bethel_dfe,timed_endpoints,56591
 bethel_dfe,wire_length_um,4.27894e+06
 dfe_lane,bench_latency_cycles,8
 dfe_lane,bench_symbol_rate_mbd,532.06
-dfe_lane,cell_area_um2,308297
+dfe_lane,cell_area_um2,307394
 dfe_lane,core_area_um2,757432
 dfe_lane,die_area_um2,790483
 dfe_lane,excepted_endpoints,0
 dfe_lane,exceptions,8
-dfe_lane,hold_slack_ns,0.012403
+dfe_lane,hold_slack_ns,0.004072
 dfe_lane,period_ns,7.518
-dfe_lane,power_mw,37.4396
-dfe_lane,setup_slack_ns,0.114302
+dfe_lane,power_mw,37.4194
+dfe_lane,setup_slack_ns,0.084622
 dfe_lane,synth_cells,20930
 dfe_lane,timed_endpoints,14424
-dfe_lane,wire_length_um,856777
+dfe_lane,wire_length_um,853307

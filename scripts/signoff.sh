@@ -25,7 +25,11 @@ check() {
 # Pass a sign-off run only on its verdict SIGNOFF PASS
 signoff_level() {
     local level=$1
-    signoff run "signoff/$level.toml" -D "build=$build/$level" -D "lane=$build/dfe_lane" --out "$out/$level" | tee "$out/$level.verdict"
+    local vars=(-D "build=$build/$level")
+    if [ "$level" = bethel_dfe ]; then
+        vars+=(-D "lane=$build/dfe_lane")
+    fi
+    signoff run "signoff/$level.toml" "${vars[@]}" --out "$out/$level" | tee "$out/$level.verdict"
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 

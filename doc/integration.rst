@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the final databases, E6 for the top with the lane of run L5, and names the run that measured it. Run names refer to the table of the Bethel-DFE Runs. The top's sign-off run on E6 (S8) passed 29 checks, among them setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas, and was open only on the size of the top's own logic against a limit that has since been corrected. Under the corrected limits the same databases give SIGNOFF PASS at both levels (runs L8 and S9), with the figures of S8 and L7.
+Every figure belongs to the final databases of release 1.0 and names the run that measured it: the top's E6 (placement, clock tree, routing and ECO rounds) with its TopMetal2 grid redrawn by the final stage, on the lane of run L7. Run names refer to the table of the Bethel-DFE Runs. The release's sign-off run S11, ``make signoff`` from a fresh clone of commit cd0cbf5, gives SIGNOFF PASS at both levels, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas. The redraw changed no cell and no signal wire, so the timing figures of the earlier sign-off runs on E6 (S8, S9) are those of S11 but for the coupling of the new TopMetal1 bridges, which S11's own extraction sees: setup +0.023 ns against +0.027 ns, hold +0.022 ns in both. The hand-off SPEF was extracted before the redraw and leaves that coupling out.
 
 Ports in use
 ------------
@@ -126,7 +126,7 @@ Timing is signed off at three corners with 5% early and late derates on cells an
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south, ``u_lane0`` at the north, all in R0. A west strip holds the ingress, and an east region holds the rest of the top's logic. The lanes use Metal1 to Metal5 for signals and TopMetal1 for their supply straps. The top routes signals up to Metal5 (TopMetal1 carries no signal wire in E6) and keeps TopMetal2 for power. The sizes follow from the trial synthesis (commit 69ef5de, runs L4 and T4), and E6 keeps them:
+The die is a 1.6:1 rectangle with the long side east-west. The four lanes are stacked north to south, ``u_lane0`` at the north, all in R0. A west strip holds the ingress, and an east region holds the rest of the top's logic. The lanes use Metal1 to Metal5 for signals and TopMetal1 for their supply straps. The top routes signals up to Metal5 (TopMetal1 carries no signal wire) and keeps TopMetal2 for power. The sizes follow from the trial synthesis (commit 69ef5de, runs L4 and T4), and E6 keeps them:
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +454,7 @@ The block has one supply, 1.2 V nominal, and is fed only from the south edge, wh
 
 Where a VDD and a VSS strap are centred 25 um apart, their edges stand 5 um apart, the spacing that TopMetal2 lines of this width need. The bridges carry no via below TopMetal1.
 
-The straps cover 15.7% of the die width on VDD and 16.3% on VSS. On the power-virus workload the block draws 183.1 mW at the typical corner (S8), of which the four lanes take 121.1 mW. That is 152.6 mA in each rail at 1.2 V.
+The straps cover 27.9% of the die width on VDD and 29.5% on VSS. On the power-virus workload, averaged over its steady stream, the block draws 221.0 mW at the typical corner (S11), of which the four lanes take 149.7 mW (37.42 mW each). That is 184.2 mA in each rail at 1.2 V. With every event-driven clock gate forced open, which the function never does, it would draw 294.2 mW (``scripts/open_gates_ir.py``).
 
 The static drop limit is 2% of the supply at 1.25 times the virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins. The drops of the two levels add. The sign-off's IR check holds each tap of a rail at the supply voltage.
 
@@ -469,24 +469,24 @@ The static drop limit is 2% of the supply at 1.25 times the virus workload's pow
      - run
    * - top
      - 1.0%
-     - 0.566% (6.795 mV) at (2037, 1157) um
-     - 0.685% (8.219 mV) at (2838, 1546) um
-     - 0.708% and 0.856%
-     - S8
+     - 6.21 mV (0.517%) at (2046, 1157) um
+     - 5.92 mV (0.493%) at (2829, 1546) um
+     - 0.647% and 0.617%
+     - S11
    * - lane
      - 0.6%
-     - 0.101% (1.216 mV)
-     - 0.079% (0.942 mV)
-     - 0.13% and 0.10%
-     - L7
+     - 0.108% (1.300 mV)
+     - 0.082% (0.984 mV)
+     - 0.135% and 0.103%
+     - S11
    * - both levels added
      - 1.6%
-     - 0.668%
-     - 0.763%
-     - 0.83% and 0.95% (limit 2%)
-     - S8 and L7
+     - 0.625%
+     - 0.575%
+     - 0.78% and 0.72% (limit 2%)
+     - S11
 
-The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.17% on VDD and 1.05% on VSS of the block's 2%. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
+The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.22% on VDD and 1.28% on VSS of the block's 2%. With every event-driven clock gate open the top's drop would be 0.688% and 0.657%, scaled with the power. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
 
 Test access
 -----------
@@ -691,7 +691,7 @@ In the project's constraints, the port budgets count from the mean clock arrival
    * - ``tck``
      - ``u_jtag.u_tap.u_link.g_fail_sync[1].u_fail_sync.stage_q[0]/CLK``
 
-``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On E6 all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9736 ns at slow). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The files above were read from the hand-off made on E6. The lane's folder was not part of that hand-off and is described from the ``handoff`` target.
+``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On the release clone (S11) all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9736 ns at slow), as on E6 before. Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The files above were read from the hand-off made on the release clone. Its lane folder holds L7's views, GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
 
 Known weaknesses
 ----------------
@@ -703,7 +703,7 @@ Known weaknesses
      - figure and run
      - what it means for you
    * - Thin setup margin on the decision-feedback loop (``u_feedback.z_magnitude`` to the slicers' label copies)
-     - +0.027 ns at slow (S8). A layout of the top with one more strap column missed setup by 0.099 ns after its repair (E8)
+     - +0.023 ns at slow (S11; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8)
      - The views hold for E6 alone. Any new layout of the block comes with new views and figures.
    * - Thin hold margin
      - +0.022 ns at fast (S8), on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, and +0.004 ns in flat timing of both levels (E6). The thinnest port hold is ``tms`` at +0.080 ns (S8)
@@ -715,7 +715,7 @@ Known weaknesses
      - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired
      - Neither the lane's abstract nor the hand-off LEF carries antenna values, so your router and antenna check see no gate area at the block's pins. Run the antenna deck on the merged chip GDS.
    * - Local VDD spot at the east region's west edge
-     - 0.566% at (2037, 1157) um (S8), where the VDD strap column at 2020 um falls in the channel and is left out. With the column moved 50 um east, the drop is 0.463% on a copy of E6 (H1, estimate)
+     - 0.517%, 6.21 mV at (2046, 1157) um (S11), where the VDD strap column at 2020 um falls in the channel and is left out. With the column moved 50 um east, the spot is gone on a copy of E6 (H1, estimate), but no top with the column has met setup
      - It is inside the top's 1.0% share. Keep your ring's drop to the taps small, since it adds to it.
    * - Supply abstract
      - The LEF blocks every layer over the block from 3.15 um above the south edge, and the VDD bus lies behind the VSS bus

@@ -70,3 +70,32 @@ The run took 4 hours 28 minutes:
      - 11
 
 It was made at one thread count on one machine, and no other thread count was tried.
+
+Release 1.0
+-----------
+
+Run S11 is release 1.0: ``make signoff`` from a fresh clone of commit cd0cbf5, with ``build/`` linked to a folder that held the lane of L7 and the top of E9 from the working build. Make judged each stage's inputs by their content, took the lane and the top up to detailed routing as they were, streamed the lane's GDS again, and ran the top's extraction and final stage again, since the fresh clone's extraction script was newer than the parasitics. The ECO rounds gave E6's final database byte for byte (``6_eco2.odb``), and the final database and DEF after the grid redraw were equal to E9's. The run took 116 minutes on 8 threads, beside other runs.
+
+A first release run on commit 572e092 (S10) stopped at the lane's sign-off with ``SIGNOFF ERROR: -D lane: [vars] has no such entry``: ``scripts/signoff.sh`` gave the lane's run a variable that only the top's configuration has. Commit cd0cbf5 fixes that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in S11
+   * - lane sign-off
+     - ``SIGNOFF PASS dfe_lane: 29 passed``, the lock compared; setup +0.085 ns, hold +0.004 ns, 37.42 mW, IR 0.108% and 0.082%
+   * - top sign-off
+     - ``SIGNOFF PASS bethel_dfe: 31 passed; not applicable: frozen, rebuilt, faults``; setup +0.023 ns, hold +0.022 ns, port skew 0.475 ns, 221.0 mW, IR 0.517% (VDD) and 0.493% (VSS), DRC in 2,850 s
+   * - floorplan, lane and top
+     - passed
+   * - scan shift, lane and top
+     - ``SCAN SHIFT PASS`` (761 flops a chain in the lane; 1,495, 1,494 and 76 at the top)
+   * - reset X
+     - ``RESET X CHECK PASS``
+   * - flat timing
+     - ``flat timing PASS``: setup +0.027 ns at slow, hold +0.004 ns at fast, BIST enable 19.177 ns inside its guard, on the final stage's parasitics, which were extracted before the grid redraw
+   * - IR maps
+     - lane 0.108% and 0.082%, top 0.517% and 0.493%, at the measured power
+
+``scripts/signoff.sh`` closed with ``signoff: every check passed``. ``make handoff`` on the same clone then wrote the views of both levels in 5 minutes, and both shared SDCs passed their comparison (``HANDOFF SDC PASS``). ``scripts/open_gates_ir.py`` on S11's runs gives the top 294.2 mW with every event-driven clock gate open and drops of 0.688% and 0.657% (``OPEN GATES PASS``); it needed absolute folder names, since OpenROAD runs in its output folder, and now makes them so itself.

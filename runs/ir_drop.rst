@@ -69,29 +69,29 @@ Hot spots and their fixes
      - after
    * - top VDD, (2037, 1157) um, the east region's west edge
      - the VDD column at 2020 um falls in the channel and was left out, so the size-16 tree buffers on the east region's first sites drew their current from a column 84 um away
-     - the grid stage moves such a column half a pitch into the east region (to 2070 um); the tree's size-16 buffers are padded by four sites each side when the tree is legalized
+     - the hot-spot variant's grid stage moves such a column half a pitch into the east region (to 2070 um), and its tree stage pads the size-16 buffers by four sites each side; not in the release (four rebuilds missed setup)
      - 6.795 mV (S9)
-     - the spot is gone on a copy of E6 with the column (H1, 5.561 mV worst, at (2676, 1368) um); not yet on a built top
+     - the spot is gone on a copy of E6 with the column (H1, 5.561 mV worst, at (2676, 1368) um); the released top, without the column, keeps it: 6.21 mV (0.517%) at (2046, 1157) um at 221.0 mW (S11)
    * - top VSS, north-east corner, (2838, 1546) um
      - not a local spot: the drop rises from the south buses to the far corner, 31% on the bus, 19% in the crossing under the VDD bus, 41% in the TopMetal2 strap (Top Hot Spot record)
-     - TopMetal2 straps 20 um wide, 29 um where the neighbour is far, and every strap joined to its own bus over a TopMetal1 bridge with TopVia2 arrays
+     - TopMetal2 straps 20 um wide, 29 um where the neighbour is far, and every strap joined to its own bus over a TopMetal1 bridge with TopVia2 arrays, redrawn by the released final stage
      - 9.44 mV (V2), 1.202% with every gate open (V3)
-     - 5.92 mV on a copy of E6 with the new grid (H4), 0.754% with every gate open (estimate); not yet on a built top
+     - 5.92 mV (0.493%) on the released top at 221.0 mW (S11), 0.657% with every gate open (scaled)
    * - lane VDD, (1016, 246) um, beside the SRAM halo
      - the rows stop at the halo, but the VDD strap at 1039.84 um runs on inside it, so 21 VDD rails were fed from one end, 91 um away, with a size-16 tree buffer at the dead end
      - the grid stage joins every rail that the halo cuts to the strap of its net inside the halo, with the via stack copied onto the join
      - 1.300 mV (V1)
-     - 0.289 mV at the same place (L11); worst VDD 1.176 mV at (998, 193) um
+     - 0.289 mV at the same place (L11, hot-spot variant); worst VDD 1.176 mV at (998, 193) um; the released lane (L7) keeps the spot
    * - lane VSS, (1217, 234) um, below the SRAMs
      - the row below the halo holds the SRAMs' clock buffers and the tree buffers that drive them, halfway between two VSS straps
      - a 2 um Metal5 strap over each rail of that row, from the last strap before the SRAMs to the first after them, tied to the rail every 25 um
      - 0.984 mV (V1)
-     - 0.380 mV at the same place (L11); worst VSS 0.860 mV at (1620, 151) um
+     - 0.380 mV at the same place (L11, hot-spot variant); worst VSS 0.860 mV at (1620, 151) um; the released lane (L7) keeps the spot
 
 After
 -----
 
-The lane is built again with these changes (run L10) and signed off (run L11, SIGNOFF PASS at commit 21868fb). Every mode meets setup and hold at both corners, setup +0.114 ns and hold +0.012 ns at the fast corner.
+Release 1.0 (run S11, ``make signoff`` from a fresh clone of commit cd0cbf5) is the top of E6 with its TopMetal2 grid redrawn by the final stage, on the lane of L7. The redraw changes no cell and no signal wire, so every mode meets setup and hold at every corner as on E6: setup +0.027 ns at the slow corner and hold +0.022 ns at the fast corner at the top, setup +0.085 ns and hold +0.004 ns in the lane (S11, SIGNOFF PASS at both levels). The lanes now count at their own window power, 37.42 mW each.
 
 .. list-table::
    :header-rows: 1
@@ -101,26 +101,36 @@ The lane is built again with these changes (run L10) and signed off (run L11, SI
      - VDD worst drop
      - VSS worst drop
      - at 1.25 times the power
-     - every gate open
-   * - lane, L11
+     - every gate open (``scripts/open_gates_ir.py``)
+   * - top, S11 (released)
+     - 221.0 mW
+     - 6.21 mV (0.517%) at (2046, 1157) um
+     - 5.92 mV (0.493%) at (2829, 1546) um
+     - 0.647% and 0.617%
+     - 0.688% and 0.657% at 294.2 mW
+   * - lane, S11 (released, L7's database)
+     - 37.42 mW
+     - 1.300 mV (0.108%) at (1025, 246) um
+     - 0.984 mV (0.082%) at (1207, 235) um
+     - 0.135% and 0.103%
+     - 0.124% and 0.094% at 42.8 mW
+   * - lane, L11 (hot-spot variant, not released)
      - 37.4 mW
      - 1.176 mV (0.098%) at (998, 193) um
      - 0.860 mV (0.072%) at (1620, 151) um
      - 0.123% and 0.090%
      - about 0.112% and 0.082% (V3's scale of 42.8 over 37.4 mW)
-   * - top, copy of E6 with the new grid (H4, estimate)
-     - 192.4 mW
-     - 5.58 mV (0.465%) at (2843, 1459) um
-     - 5.92 mV (0.493%) at (2829, 1546) um
-     - 0.582% and 0.617%
-     - 0.711% and 0.754%
+
+.. image:: bethel_dfe_ir_release.png
+   :width: 480
 
 .. image:: dfe_lane_ir_after.png
    :width: 480
 
-.. image:: bethel_dfe_ir_h4.png
-   :width: 480
+The first picture is the released top's map (S11), the second the lane of the hot-spot variant (L11). The released lane's map is the one from before the work.
 
-The lane's remaining worst points lie at clusters of clock buffers (six size-16 buffers within 40 um at the clock root, and the row of ``clkbuf_leaf_83`` and ``clkbuf_leaf_85``), and the VSS rails west of the halo still end 66 um from their strap. They were not worked on, as they stand at a sixth of the lane's share.
+On the released top the VSS drop no longer rises toward the north-east corner as before: the wider straps and the bridges took the worst VSS drop from 9.44 mV at 192.4 mW (V2, lanes at 30.3 mW) to 5.92 mV at 221.0 mW. The VDD spot at the east region's west edge is still the worst VDD point, since the column that the channel leaves out is not moved on the released layout.
 
-No top with the new grid, the moved column and the padded tree buffers has been signed off. Three rebuilds with those changes missed setup on the decision-feedback loop (E8, G9 and G10, see the Top Loop Placement record), so the top's figures after the work are the estimates of the copies H1 and H4, no statement can be made that the top still meets setup and hold in every mode after the work, and the signed top is E6, with the spot.
+The lane's remaining worst points in L11 lie at clusters of clock buffers (six size-16 buffers within 40 um at the clock root, and the row of ``clkbuf_leaf_83`` and ``clkbuf_leaf_85``), and the VSS rails west of the halo still end 66 um from their strap. They were not worked on, as they stand at a sixth of the lane's share.
+
+The moved column and the padded tree buffers are built only in the hot-spot variant. Four rebuilds of the top with them missed setup on the decision-feedback loop (E8, G9, G10 and G13, see the Top Loop Placement record), so no statement can be made that a top with the column meets setup and hold, and the released top keeps the VDD spot.

@@ -856,5 +856,75 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 
      - not run
      - 2848.32 x 1780.38
+   * - H5
+     - copy of E6 with the TopMetal2 grid redrawn by the final stage's script (``grid_top.tcl`` without the column move)
+     - df4fa4d
+     - ``--only ir``: VDD 0.517% (6.21 mV at (2046, 1157) um), VSS 0.493% (5.92 mV at (2829, 1546) um)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
+   * - G13
+     - G10's global-route stage again on C15, setup repair by sizing and pin swaps only, a report after each step
+     - a41986d with that stage
+     - global route with repair and antennas: -0.599 after sizing, -1.639 after the hold repair (372 buffers) and legalization
+     - -1.639 (slicer stage)
+     - -80.217
+     - +0.210 (slow), +0.050 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - G14
+     - G13 without the hold repair
+     - a41986d with that stage
+     - global route with setup repair and antennas; legalization moved cells 38.8 um at most
+     - -0.599
+     - -52.596
+     - -0.374 (slow), -0.477 (fast, output port ``symbol_iq[81]``), not repaired
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - L12
+     - lane sign-off run on L7's database with the power window and the lock compared (``--record``)
+     - 6aa3e90's lane flow at df4fa4d
+     - whole sign-off run: SIGNOFF PASS, 28 passed
+     - +0.085
+     - 0
+     - +0.004 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+   * - E9
+     - the top's final stage with the TopMetal2 grid redrawn after the ECO rounds (``6_eco2.odb`` equal to E6's final database byte for byte)
+     - df4fa4d
+     - final stage and GDS
+     - +0.027
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers (S11)
+     - 2848.32 x 1780.38
+   * - S10
+     - ``make signoff`` from a fresh clone, build folder holding L7 and E9
+     - 572e092
+     - stopped: ``SIGNOFF ERROR: -D lane: [vars] has no such entry`` on the lane, a fault of ``scripts/signoff.sh``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2848.32 x 1780.38
+   * - S11
+     - release 1.0: ``make signoff`` from a fresh clone, build folder holding L7 and E9; make ran the top's extraction and final stage again (equal byte for byte)
+     - cd0cbf5
+     - whole sign-off runs: SIGNOFF PASS at both levels (lane 29 passed, top 31 passed, the lock compared), every own check passed; 221.0 mW, IR VDD 0.517%, VSS 0.493%
+     - +0.023 (top), +0.085 (lane)
+     - 0.000
+     - +0.022 (fast, top), +0.004 (fast, lane)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release run S11 is in the Clean Rebuild record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -131,3 +131,12 @@ What was not done
 -----------------
 
 The changes above (the moved column, the new TopMetal2 grid, the padded tree buffers) are in the flow, but the top has not yet been built to GDS and signed off with them: E6 remains the signed layout, with the spot. The clock buffers were spread by padding in the tree stage, but their effect on the map is only measured once the top is built again.
+
+The TopMetal2 grid on the signed layout
+---------------------------------------
+
+The top routes its signals on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the supply. The new TopMetal2 grid of the study above, with its TopMetal1 bridges, adds no via below TopMetal1, so it can be drawn on a routed database without moving a cell or a signal wire. Since no top with the moved column has met setup, the signed layout takes the grid alone: the final stage of the top now runs ``flow/scripts/grid_top.tcl`` without the column move after its two ECO rounds. It keeps the database of the last round as ``6_eco2.odb``, which came out equal to E6's final database byte for byte in run E9 and again in the release run S11, removes the TopMetal2 straps, their TopVia2 arrays and the bus pins, and draws the straps 20 um wide, 29 um where the neighbour is 50 um or more away, each stopping 4 um short of the VDD bus and joined to its own bus over a 20 um TopMetal1 bridge with TopVia2 arrays of at most 5 x 5 cuts (``grid: VDD has 28 TopMetal2 straps redrawn and 67654 TopVia2 cuts``, ``VSS has 29 ... 70014``). The straps then cover 27.9% of the die width on VDD and 29.5% on VSS, against 15.7% and 16.3% before.
+
+The stage checks that no bridge lies within TopMetal1's spacing (1.64 um) of the other net's TopMetal1, the lanes' supply pins included, and stops if one does (``grid: 57 TopMetal1 bridges, 0 within TM1.b of the other net``). ``make bethel_dfe-grid-fault`` shows it stopping on a copy of the top with a VDD box 1 um from a VSS bridge (``grid: VSS bridge at 45.00 um lies within TM1.b of VDD TopMetal1 at (56.00 3.78 58.00 13.78) um``). The first build of the stage (E9) wrote special wires that the removal had emptied to the DEF as bare ``+ ROUTED`` statements, and the GDS stream stopped on them (``RuntimeError: Not a floating-point value: TopMetal1``); the stage now removes empty special wires.
+
+Run H5 measured the redrawn grid on a copy of E6 before it went into the flow: VDD 6.21 mV (0.517%) at (2046, 1157) um and VSS 5.92 mV (0.493%) at (2829, 1546) um. The release run S11 then measured the same figures on the built layout, at 221.0 mW with each lane at 37.42 mW. The VDD spot at the east region's west edge stays, since its cause, the column that the channel leaves out, is not moved on the signed layout. The sign-off figures of the release run are in the IR Drop Before and After the Hot-Spot Work record.

@@ -67,7 +67,7 @@ Each attempt was judged at placement by the loop's two stages before repair, rep
 
 The fence (P1) failed. The placer placed the fenced region and the rest as two problems (``GPL-0324 Divergence detected between reported values``, with 35% more wire length in the fence), and the loop came out 3.5 ns worse than without it. A fence also keeps out the clock and repair buffers that the loop needs, so it would have to be released before legalization in any case.
 
-Leaving the gated clock nets out of global placement (P2) gained 0.35 ns on the slicer stage and 0.23 ns on the lookup stage before any repair, and 0.19 ns on the worst slack after the slew repair. The lookup stage's worst path now starts at a product word, which the slew repair then buffers. The change is in ``flow/scripts/place_top.tcl``: the placement script gives each gated clock net a supply-like signal type for global placement, which the placer skips, and sets it back to a signal net right after.
+Leaving the gated clock nets out of global placement (P2) gained 0.35 ns on the slicer stage and 0.23 ns on the lookup stage before any repair, and 0.19 ns on the worst slack after the slew repair. The lookup stage's worst path now starts at a product word, which the slew repair then buffers. The change was in the placement script from T9 to G9: it gave each gated clock net a supply-like signal type for global placement, which the placer skips, and set it back to a signal net right after. The third attempt below took it out again.
 
 Run T9 is the top's placement stage with this change and the grid change of the Top Hot Spot record, on the lane of L7, to the end of its repair. The repaired placement meets the placement margin everywhere, as E6's did (T8), with 1,579 um2 less cell area:
 
@@ -133,3 +133,33 @@ G10's tree stage was the best of the three rebuilt trees, and its global route h
 Run G11 tried a second repair round at global route, after the first incremental route, on G10's tree. It started from the same -1.527 ns and stopped in the global router (``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (6, 182) usage=65535 limit=3400``) before it repaired anything, so it decided nothing. Run G12 bounded the legalization after G10's repair to 40 um across and 20 um (five rows) up or down. It stopped with ``[ERROR DPL-0036] Detailed placement failed`` on 87 cells that found no site within the bound, most of them the output stage's registers and the output buffers at the east edge (``u_output.symbol_iq[94]``, ``output29670``) and point-table words (``u_table.point_words[404]``), so the east region is too full there for the repair's new cells to stay near their places.
 
 Three attempts at a top with the hot-spot changes have now missed setup (G7 to E8, G9, G10), each for the loop's slicer stage. The top's hot-spot work therefore stays open with its best figure, E8's -0.099 ns after both ECO rounds, and E6 stays the signed layout. What limits it is the slicer stage itself, 4.6 ns of logic in a 7.5 ns cycle in a loop that cannot be pipelined, together with the legalization after the repair at global route, which moved the repaired cells of G10 three times as far as E6's. The next steps are a repair at global route that keeps the loop's cells where they are (a bound on the legalizer's displacement, or a second round once the router's fault is avoided) and a change of the slicer's logic depth or of the loop's arrangement, which needs its own design review.
+
+A fourth attempt: the cause of the loss at legalization
+-------------------------------------------------------
+
+G10's global-route stage lost 1 ns in the legalization after its repair. Run G13 repeated that stage on C15 with the repair split into steps and a timing report after each, and with the setup repair restricted to sizing and pin swaps (no new buffers, no cloned gates), so that the setup repair itself would leave the legalizer little to move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the global-route stage on C15
+     - setup, slow
+     - hold, fast
+     - cells
+   * - after the slew repair, before timing repair
+     - -1.069 ns, TNS -312.1 ns
+     - -0.477 ns, TNS -51.7 ns (211 endpoints)
+     - 76,044
+   * - setup repair by sizing and pin swaps only (1,801 cells sized up, 32 buffers removed)
+     - -0.599 ns, TNS -44.9 ns
+     - -0.477 ns
+     - 76,012
+   * - hold repair (372 buffers), then legalization
+     - -1.639 ns, TNS -80.2 ns
+     - +0.050 ns
+     - 76,384
+
+The legalization moved cells by up to 139.9 um and 64,873 um in all (G10: 128.2 um and 56,689 um; E6: 39.2 um and 17,520 um), so a repair without new buffers does not avoid the loss. The hold repair does the damage. Its worst endpoint is the output port ``symbol_iq[81]``: the output stage's registers are clocked through their own gate (``u_output.u_symbol_gate``) at 1.283 ns at the fast corner, while the register that the port budgets count from, ``u_ingress.window_data[0]`` in the west strip, is clocked at 1.919 ns, at the end of a 2 mm branch from the east region (``max_length31297`` at (2062, 299) um drives ``wire31296`` at (48, 295) um, 0.726 ns at the global route's wire load). E6's tree has the same branch, but there the hold repair at global route found 61 endpoints at -0.160 ns and inserted 59 buffers. The 372 buffers of G13 sit at the output stage along the east edge, the region that G12 found full, and the legalizer pushes the loop's cells aside to seat them.
+
+Run G14 is the same stage without the hold repair. Its legalization moved cells by at most 38.8 um and 11,381 um in all, as E6's did, and setup stayed at -0.599 ns (TNS -52.6 ns after the antenna repair), against G10's -1.527 ns and E6's -0.457 ns at the same stage. The loss at global route is therefore the hold repair of the output ports, a consequence of the output stage's early gated branch in the rebuilt trees, and not the loop's placement. The fix belongs in the tree stage: the output stage's branch should be delayed toward the registers' mean arrival, so that the output ports need no buffers at the crowded east edge.
+

@@ -191,6 +191,8 @@ def main():
     parser.add_argument("--top", required=True, help="the top's sign-off output folder (power and ir)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "open_gates"))
     args = parser.parse_args()
+    # OpenROAD runs in the output folder, so every folder is made absolute
+    args.lane, args.top, args.out = (os.path.abspath(path) for path in (args.lane, args.top, args.out))
     os.makedirs(args.out, exist_ok=True)
 
     # Lane: its own run, plus its branches

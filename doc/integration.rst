@@ -703,7 +703,7 @@ Known weaknesses
      - figure and run
      - what it means for you
    * - Thin setup margin on the decision-feedback loop (``u_feedback.z_magnitude`` to the slicers' label copies)
-     - +0.023 ns at slow (S11; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8)
+     - +0.023 ns at slow (S11; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), and a probe without a GDS by 0.013 ns (E11)
      - The views hold for E6 alone. Any new layout of the block comes with new views and figures.
    * - Thin hold margin
      - +0.022 ns at fast (S8), on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, and +0.004 ns in flat timing of both levels (E6). The thinnest port hold is ``tms`` at +0.080 ns (S8)

@@ -886,6 +886,46 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - not run
      - 2848.32 x 1780.38
+   * - R5
+     - detailed route of G14 (probe, outside the flow)
+     - a41986d with G14's stage
+     - routed, extracted: 0 violations
+     - -0.280
+     - -8.801
+     - +0.027 (slow), -0.058 (fast), 48 hold buffers in the next round
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - E10
+     - both ECO rounds of the final stage on R5 (probe, outside the flow)
+     - a41986d with G14's stage
+     - final stage: first round -0.118 extracted, second round +0.101 estimated and -0.032 extracted; no GDS
+     - -0.032 (slicer stage, ``u_feedback.z_magnitude[54]`` to a label copy of slicer 1)
+     - -0.089
+     - +0.172 (slow), +0.050 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - E11
+     - the second ECO round again on E10 (probe)
+     - a41986d with G14's stage
+     - one ECO round: +0.002 estimated after sizing, -0.013 extracted
+     - -0.013 (``u_feedback.older_label[52]`` to ``u_feedback.z_magnitude[75]``)
+     - -0.016
+     - +0.172 (slow), +0.050 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
+   * - E12
+     - the second ECO round again on E11 (probe)
+     - a41986d with G14's stage
+     - one ECO round: +0.101 estimated, -0.022 extracted; stopped, not converging
+     - -0.022
+     - -0.022
+     - +0.172 (slow), +0.050 (fast)
+     - 0
+     - not run
+     - 2848.32 x 1780.38
    * - L12
      - lane sign-off run on L7's database with the power window and the lock compared (``--record``)
      - 6aa3e90's lane flow at df4fa4d

@@ -163,3 +163,7 @@ The legalization moved cells by up to 139.9 um and 64,873 um in all (G10: 128.2 
 
 Run G14 is the same stage without the hold repair. Its legalization moved cells by at most 38.8 um and 11,381 um in all, as E6's did, and setup stayed at -0.599 ns (TNS -52.6 ns after the antenna repair), against G10's -1.527 ns and E6's -0.457 ns at the same stage. The loss at global route is therefore the hold repair of the output ports, a consequence of the output stage's early gated branch in the rebuilt trees, and not the loop's placement. The fix belongs in the tree stage: the output stage's branch should be delayed toward the registers' mean arrival, so that the output ports need no buffers at the crowded east edge.
 
+
+G14 was then taken on outside the flow, as a probe, with the hold repair left to the final stage's ECO rounds. Detailed routing (R5) ended with 0 violations at -0.280 ns (E6's line, R3: -0.133 ns), and on the extracted wires the output ports' hold read only -0.058 ns at the fast corner, so the first ECO round needed 48 hold buffers where G13's global route had inserted 372. The final stage's two ECO rounds (E10) then reached -0.118 ns after the first round and -0.032 ns (TNS -0.089 ns) after the second, with hold +0.050 ns at the fast corner. That is the best figure of a top with the hot-spot changes, ahead of E8's -0.099 ns, and its worst path is again the slicer stage (``u_feedback.z_magnitude[54]`` to a label copy of slicer 1). Two more runs of the second ECO round on its own result (E11, E12) met setup on their estimates (+0.002 ns after sizing and -0.006 ns after hold repair in E11, +0.101 ns in E12) and read -0.013 ns (TNS -0.016 ns, endpoint ``u_feedback.z_magnitude[75]``) and -0.022 ns once the changed nets were routed again and extracted, so the rounds stopped converging about 0.1 ns short of their estimates, as E6's and E8's rounds had. None of E10 to E12 has a GDS or a sign-off run, and they were built from C15's tree with a global-route stage that the flow does not hold, so they are not layouts of the repository.
+
+The probe puts the top with the hot-spot changes within 0.013 ns of setup, against E6's 0.457 ns at the same global-route stage and its +0.027 ns at the end. The next attempt is a full build of the hot-spot variant with the cause removed at the tree stage: the output stage's gated branch delayed to the registers' mean arrival, the setup repair at global route by sizing, and the hold repair at global route limited so that the output ports' buffers are placed by the ECO rounds, which keep the other cells where they are.

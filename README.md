@@ -13,7 +13,7 @@ The released layout is the lane of run L7 and the top of E6 (placement, clock tr
 The hot-spot work is in part open and is kept as a flow variant (`make VARIANT=hotspot`, scripts in `flow/hotspot`, results in `build/hotspot`):
 
 - The lane built with local straps beside its SRAMs, a diode at every input and antenna values in its abstract passed sign-off (run L11, setup +0.114 ns, hold +0.012 ns), its two spots cleared. No top on that lane has met setup, so the release keeps L7's lane and its spots (VDD 0.108%, VSS 0.082%, within the lane's 0.6%).
-- The top's VDD spot at the east region's west edge (0.517%, 6.21 mV at (2046, 1157) um) stays: its fix moves a grid column into the east region, and four rebuilds of the top with the column and the padded tree buffers missed setup on the decision-feedback loop's slicer stage (E8 -0.099 ns after both ECO rounds; G9 -0.788, G10 -1.527 and G13 -1.639 ns at global route). Run G14 found the cause of the loss at global route: in the rebuilt trees the output stage's gated branch is clocked 0.64 ns before the register that the port budgets count from, and the hold repair's 372 buffers for the output ports fill the crowded east edge, where the legalizer pushes the loop's cells up to 140 um aside. Without that repair the stage reads -0.599 ns after legalization (E6's line: -0.457 ns). See the Top Loop Placement record.
+- The top's VDD spot at the east region's west edge (0.517%, 6.21 mV at (2046, 1157) um) stays: its fix moves a grid column into the east region, and four rebuilds of the top with the column and the padded tree buffers missed setup on the decision-feedback loop's slicer stage (E8 -0.099 ns after both ECO rounds; G9 -0.788, G10 -1.527 and G13 -1.639 ns at global route). Run G14 found the cause of the loss at global route: in the rebuilt trees the output stage's gated branch is clocked 0.64 ns before the register that the port budgets count from, and the hold repair's 372 buffers for the output ports fill the crowded east edge, where the legalizer pushes the loop's cells up to 140 um aside. Without that repair the stage reads -0.599 ns after legalization (E6's line: -0.457 ns), and a probe that took it on outside the flow, leaving the output ports' hold to the ECO rounds, reached -0.032 ns after both rounds (E10) and -0.013 ns after one more (E11), its best figure; it has no GDS or sign-off run. See the Top Loop Placement record.
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in run S11 on the released netlists, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic and runs BIST with a read bit held on one macro over APB and over JTAG, expecting that macro's fail bit, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. `scripts/scan_shift.sh` shifted every bit through the nine top chains (1,495, 1,494 and 76 flops long) and the two chains of the lane (761 flops each) in the own checks of S11.
 
@@ -41,7 +41,7 @@ The test access works on the final netlists. Sign-off's gate-level simulation ru
 | static IR drop, lane | 0.6% at the measured power | VDD 0.108%, VSS 0.082% at 37.42 mW over the power window | met | cd0cbf5, run S11 |
 | static IR drop, top | 1.0% at the measured power | VDD 0.517%, VSS 0.493% at 221.0 mW over the power window, lanes included (before the grid redraw: VSS 0.787% on E6, V2) | met | cd0cbf5, run S11 |
 | static IR drop with every clock gate open | 1.0% (top), 0.6% (lane) | top VDD 0.688%, VSS 0.657% at 294.2 mW (scaled, `scripts/open_gates_ir.py`); lane 0.124% and 0.094% at 42.8 mW (before the grid redraw: top VSS 1.202%, V3) | met | cd0cbf5, run S11 and `scripts/open_gates_ir.py` on it |
-| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | lane: the spots fall from 1.300 and 0.984 mV to 0.289 and 0.380 mV, setup and hold met (L11, hot-spot variant, not in the release); top: the VSS gradient is lowered by the redrawn grid (S11), but the VDD spot (0.517%, 6.21 mV at (2046, 1157) um) stays, since the best rebuild with the moved column missed setup by 0.099 ns (E8) and three on the new lane by 0.788, 1.527 and 1.639 ns at global route (G9, G10, G13) | open: the top's VDD spot and the lane's spots in the release, four attempts | 21868fb, run L11; 48fcf9e, run E8; 9c56da9, runs G10, G13 and G14 |
+| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | lane: the spots fall from 1.300 and 0.984 mV to 0.289 and 0.380 mV, setup and hold met (L11, hot-spot variant, not in the release); top: the VSS gradient is lowered by the redrawn grid (S11), but the VDD spot (0.517%, 6.21 mV at (2046, 1157) um) stays, since the best rebuild with the moved column missed setup by 0.099 ns (E8) and three on the new lane by 0.788, 1.527 and 1.639 ns at global route (G9, G10, G13); a probe without the hold repair at global route came to -0.013 ns after its ECO rounds (E11, no GDS) | open: the top's VDD spot and the lane's spots in the release, four attempts and a probe | 21868fb, run L11; 48fcf9e, run E8; 9c56da9, run G10; a41986d with G14's stage, runs G13, G14 and E11 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | cd0cbf5, run S11 |
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | cd0cbf5, run S11 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.027 ns (slow), hold +0.004 ns (fast), on the final stage's parasitics, which were extracted before the grid redraw; BIST enable 19.2 ns inside its guard | met | cd0cbf5, `scripts/flat_timing.sh` in the run of S11 |

@@ -99,3 +99,5 @@ A first release run on commit 572e092 (S10) stopped at the lane's sign-off with 
      - lane 0.108% and 0.082%, top 0.517% and 0.493%, at the measured power
 
 ``scripts/signoff.sh`` closed with ``signoff: every check passed``. ``make handoff`` on the same clone then wrote the views of both levels in 5 minutes, and both shared SDCs passed their comparison (``HANDOFF SDC PASS``). ``scripts/open_gates_ir.py`` on S11's runs gives the top 294.2 mW with every event-driven clock gate open and drops of 0.688% and 0.657% (``OPEN GATES PASS``); it needed absolute folder names, since OpenROAD runs in its output folder, and now makes them so itself.
+
+The verdicts of both sign-off runs of S11, as the command printed them without their figure lines, are ``s11_dfe_lane.verdict`` and ``s11_bethel_dfe.verdict`` in this folder, and the flat timing summary is ``s11_flat_timing.txt``, as ``scripts/flat_timing.sh`` wrote it.

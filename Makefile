@@ -75,10 +75,12 @@ bethel_dfe_FINAL_INPUTS := $(SCRIPTS)/eco_round_top.tcl $(SCRIPTS)/eco.tcl $(SCR
 # and routing were made on, and the final stage redraws that grid after the
 # ECO rounds, as the hot-spot variant's grid stage draws it: wider straps,
 # each joined to its bus over a TopMetal1 bridge. TopMetal1 and TopMetal2
-# carry no signal wire, so the cells and signal wires stay those of E6.
+# carry no signal wire, so the cells and signal wires stay those of E6. The
+# redraw's TopMetal1 bridges add coupling to the wires beneath them, so the
+# final parasitics are extracted again after it.
 ifeq ($(VARIANT),)
 bethel_dfe_FINAL_GRID := $(SCRIPTS)/grid_top.tcl
-bethel_dfe_FINAL_INPUTS += $(SCRIPTS)/grid_top.tcl
+bethel_dfe_FINAL_INPUTS += $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/extract_final_top.tcl
 endif
 
 # The top's wire estimates take sign-off's capacitance scale at each corner
@@ -216,7 +218,8 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp | $(BUILD)/%/7_route.odb
 	@$(if $($*_FINAL_GRID),cp $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_eco2.odb && \
 		$(call run,$(call level_env,$*) GRID_MOVE_COLUMNS=0 GRID_INPUT=$(BUILD)/$*/6_eco2.odb GRID_OUTPUT=$(BUILD)/$*/6_final.odb \
 		GRID_DEF=$(BUILD)/$*/6_final.def $(OPENROAD) $($*_FINAL_GRID),$(BUILD)/$*/logs/6_final_grid.log) && \
-		grep "^grid:" $(BUILD)/$*/logs/6_final_grid.log,true)
+		grep "^grid:" $(BUILD)/$*/logs/6_final_grid.log && \
+		$(call run,$(call level_env,$*) $(OPENROAD) $(SCRIPTS)/extract_final_top.tcl,$(BUILD)/$*/logs/6_final_extract.log),true)
 	@cat $(BUILD)/$*/reports/6_final_summary.txt
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py

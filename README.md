@@ -69,7 +69,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 - The workload runs adaptation at its largest step, where it does not converge (symbol error rate 0.959). That is what a power virus needs, but its symbols carry no meaning.
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing. Each chain's lane, output, clock and length are checked on the database by the floorplan check.
 - At the top of E6, the register file and BIST controller lie 416 to 525 um and 242 to 582 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
-- The final stage's parasitics, and so the hand-off SPEF and the flat timing check, were extracted before the TopMetal2 redraw and leave out the coupling to the new TopMetal1 bridges: flat timing reads setup +0.027 ns where sign-off, which extracts the final layout, reads +0.023 ns. The final stage should extract again after the redraw; that was not done for release 1.0.
+- In release 1.0 the final stage's parasitics, and so the hand-off SPEF and the flat timing check, were extracted before the TopMetal2 redraw and leave out the coupling to the new TopMetal1 bridges: flat timing read setup +0.027 ns where sign-off, which extracts the final layout, read +0.023 ns. At the head of the repository the final stage extracts again after the redraw (`flow/scripts/extract_final_top.tcl`); on the release's databases its summary reads setup +0.023 ns and hold +0.022 ns, as sign-off does, and flat timing reads setup +0.023 ns and hold +0.004 ns (`make flat-timing` on the release's databases with that stage). No release has been made with it.
 - The released flow draws the top's TopMetal2 grid twice: the grid stage draws E6's grid, so that the stages up to the ECO rounds build E6 again, and the final stage redraws it. A new layout of the top would draw the new grid at the grid stage, as the hot-spot variant does.
 - The top takes about 3 hours from synthesis to the GDS on 8 threads, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1).
 

@@ -52,6 +52,7 @@ dfe_lane_PLACE := $(SCRIPTS)/place.tcl
 dfe_lane_CTS := $(SCRIPTS)/cts.tcl
 dfe_lane_GROUTE := $(VARIANT_SCRIPTS)/groute.tcl
 dfe_lane_FINAL := $(SCRIPTS)/final.tcl
+dfe_lane_FINAL_INPUTS := $(SCRIPTS)/feed_lane.tcl $(SCRIPTS)/feed.tcl
 
 bethel_dfe_BLACKBOXES := dfe_lane
 bethel_dfe_SYNTH_LIBS := $(SRAM_LIB_SLOW)
@@ -76,11 +77,13 @@ bethel_dfe_FINAL_INPUTS := $(SCRIPTS)/eco_round_top.tcl $(SCRIPTS)/eco.tcl $(SCR
 # ECO rounds, as the hot-spot variant's grid stage draws it: wider straps,
 # each joined to its bus over a TopMetal1 bridge. TopMetal1 and TopMetal2
 # carry no signal wire, so the cells and signal wires stay those of E6. The
-# redraw's TopMetal1 bridges add coupling to the wires beneath them, so the
-# final parasitics are extracted again after it.
+# stage also feeds the rows beside the grid column that the channel leaves
+# out, with via stacks placed only where the signal wires leave room. The
+# redraw's TopMetal1 bridges and the stacks add coupling to the wires near
+# them, so the final parasitics are extracted again after it.
 ifeq ($(VARIANT),)
 bethel_dfe_FINAL_GRID := $(SCRIPTS)/grid_top.tcl
-bethel_dfe_FINAL_INPUTS += $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/extract_final_top.tcl
+bethel_dfe_FINAL_INPUTS += $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/feed.tcl $(SCRIPTS)/extract_final_top.tcl
 endif
 
 # The top's wire estimates take sign-off's capacitance scale at each corner
@@ -108,7 +111,7 @@ stamp = mkdir -p $(dir $(1)); \
 	{ sha1sum $(2); echo '$(3)'; } > $(1).new; \
 	cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
-.PHONY: all lane lane-views top test cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault signoff-bench clean-lane clean-top FORCE
+.PHONY: all lane lane-views top test cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault dfe_lane-row-strap-study signoff-bench clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -216,7 +219,7 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp | $(BUILD)/%/7_route.odb
 	@$(call run,$(call level_env,$*) $(OPENROAD) $($*_FINAL),$(BUILD)/$*/logs/6_final.log)
 	@$(if $($*_ECO_ROUND),$(call run,$(call level_env,$*) $(OPENROAD) $($*_ECO_ROUND),$(BUILD)/$*/logs/6_eco_round.log),true)
 	@$(if $($*_FINAL_GRID),cp $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_eco2.odb && \
-		$(call run,$(call level_env,$*) GRID_MOVE_COLUMNS=0 GRID_INPUT=$(BUILD)/$*/6_eco2.odb GRID_OUTPUT=$(BUILD)/$*/6_final.odb \
+		$(call run,$(call level_env,$*) GRID_MOVE_COLUMNS=0 GRID_FEED_CHANNELS=1 GRID_INPUT=$(BUILD)/$*/6_eco2.odb GRID_OUTPUT=$(BUILD)/$*/6_final.odb \
 		GRID_DEF=$(BUILD)/$*/6_final.def $(OPENROAD) $($*_FINAL_GRID),$(BUILD)/$*/logs/6_final_grid.log) && \
 		grep "^grid:" $(BUILD)/$*/logs/6_final_grid.log && \
 		$(call run,$(call level_env,$*) $(OPENROAD) $(SCRIPTS)/extract_final_top.tcl,$(BUILD)/$*/logs/6_final_extract.log),true)
@@ -225,6 +228,9 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp | $(BUILD)/%/7_route.odb
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(SCRIPTS)/stream.py
 	@echo "stream: $*"
 	@$(call run,$(call level_env,$*) $(PYTHON_EXE) $(SCRIPTS)/stream.py $* $(BUILD)/$*/6_final.def $@,$(BUILD)/$*/logs/6_final_stream.log)
+
+# The top's GDS holds the lane's
+$(TOP)/6_final.gds: $(LANE)/6_final.gds
 
 # Rounds after the top's final stage, tried in runs K1 and K2 and not taken
 # into the sign-off database (see the Top Closure record): useful skew on the
@@ -252,22 +258,25 @@ $(TOP)/6_detour.gds: $(TOP)/6_detour.odb $(SCRIPTS)/stream.py
 	@echo "stream: bethel_dfe"
 	@$(call run,$(call level_env,bethel_dfe) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP)/6_detour.def $@,$(TOP)/logs/6_detour_stream.log)
 
-# The redraw's bridge check, shown failing: a copy of the top with a VDD
-# TopMetal1 box inside TopMetal1's spacing of a VSS bridge must stop the
-# redraw with its error
+# The redraw's spacing checks, shown failing: a copy of the top with a VDD
+# TopMetal1 box inside TopMetal1's spacing of a VSS bridge, and one with a
+# VSS box on the fed channel column, must each stop the redraw with its error
 GRID_FAULT := $(BUILD)/grid_fault
 
-bethel_dfe-grid-fault: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/grid_fault.tcl
+bethel_dfe-grid-fault: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/feed.tcl $(SCRIPTS)/grid_fault.tcl
 	@rm -rf $(GRID_FAULT) && mkdir -p $(GRID_FAULT)
-	@$(call run,$(call level_env,bethel_dfe) GRID_INPUT=$(firstword $(wildcard $(TOP)/6_eco2.odb) $(TOP)/6_final.odb) GRID_OUTPUT=$(GRID_FAULT)/bad.odb $(OPENROAD) $(SCRIPTS)/grid_fault.tcl,$(GRID_FAULT)/fault.log)
-	@grep "^grid fault:" $(GRID_FAULT)/fault.log
-	@if $(call level_env,bethel_dfe) GRID_MOVE_COLUMNS=0 GRID_INPUT=$(GRID_FAULT)/bad.odb GRID_OUTPUT=$(GRID_FAULT)/out.odb \
-		$(OPENROAD) $(SCRIPTS)/grid_top.tcl > $(GRID_FAULT)/grid.log 2>&1; then \
-		echo "grid fault: the redraw passed a bridge beside the other net"; false; \
-	elif grep -q "too near the other net" $(GRID_FAULT)/grid.log; then \
-		grep "^grid:" $(GRID_FAULT)/grid.log | tail -n 3; echo "grid fault: the redraw stopped on the bad copy, as it must"; \
-	else \
-		tail -n 20 $(GRID_FAULT)/grid.log; echo "grid fault: the redraw failed for another reason"; false; fi
+	@for case in bridge:"bridge lies too near" column:"column TopMetal1 at"; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		$(call run,$(call level_env,bethel_dfe) GRID_FAULT_CASE=$$name GRID_INPUT=$(firstword $(wildcard $(TOP)/6_eco2.odb) $(TOP)/6_final.odb) GRID_OUTPUT=$(GRID_FAULT)/$$name.odb $(OPENROAD) $(SCRIPTS)/grid_fault.tcl,$(GRID_FAULT)/$$name-fault.log) || exit 1; \
+		grep "^grid fault:" $(GRID_FAULT)/$$name-fault.log; \
+		if $(call level_env,bethel_dfe) GRID_MOVE_COLUMNS=0 GRID_FEED_CHANNELS=1 GRID_INPUT=$(GRID_FAULT)/$$name.odb GRID_OUTPUT=$(GRID_FAULT)/$$name-out.odb \
+			$(OPENROAD) $(SCRIPTS)/grid_top.tcl > $(GRID_FAULT)/$$name-grid.log 2>&1; then \
+			echo "grid fault: the redraw passed the $$name fault"; exit 1; \
+		elif grep -q "$$expected" $(GRID_FAULT)/$$name-grid.log; then \
+			grep -E "^grid|^Error" $(GRID_FAULT)/$$name-grid.log | tail -n 2; echo "grid fault: the redraw stopped on the $$name fault, as it must"; \
+		else \
+			tail -n 20 $(GRID_FAULT)/$$name-grid.log; echo "grid fault: the redraw failed on the $$name copy for another reason"; exit 1; fi; \
+	done
 
 # Grid study of the top (runs H1 and H4): the last ECO round's database
 # with the grid column that a channel leaves out copied into the east region
@@ -275,13 +284,30 @@ bethel_dfe-grid-fault: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/gri
 # that copy. It is not part of the final database.
 GRID_STUDY := $(BUILD)/grid_study
 
-bethel_dfe-grid-study: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl
+bethel_dfe-grid-study: $(TOP)/6_final.odb $(SCRIPTS)/grid_top.tcl $(SCRIPTS)/feed.tcl
 	@rm -rf $(GRID_STUDY) && mkdir -p $(GRID_STUDY)/logs
 	@for file in $(TOP)/*; do case "$${file##*/}" in 6_final.odb|logs) ;; *) ln -s "$$(realpath $$file)" $(GRID_STUDY)/ ;; esac; done
 	@echo "grid study: bethel_dfe"
-	@$(call run,$(call level_env,bethel_dfe) GRID_MOVE_COLUMNS=1 GRID_INPUT=$(firstword $(wildcard $(TOP)/6_eco2.odb) $(TOP)/6_final.odb) GRID_OUTPUT=$(GRID_STUDY)/6_final.odb $(OPENROAD) $(SCRIPTS)/grid_top.tcl,$(GRID_STUDY)/logs/grid.log)
+	@$(call run,$(call level_env,bethel_dfe) GRID_MOVE_COLUMNS=1 GRID_FEED_CHANNELS=0 GRID_INPUT=$(firstword $(wildcard $(TOP)/6_eco2.odb) $(TOP)/6_final.odb) GRID_OUTPUT=$(GRID_STUDY)/6_final.odb $(OPENROAD) $(SCRIPTS)/grid_top.tcl,$(GRID_STUDY)/logs/grid.log)
 	@grep "^grid:" $(GRID_STUDY)/logs/grid.log
 	signoff run signoff/bethel_dfe.toml --only ir -D build=$(GRID_STUDY) --out $(BUILD)/signoff_grid_study
+
+# Row strap study of the lane: the routed lane with a Metal5 strap over each
+# rail of the row below the SRAM halo (flow/scripts/feed_lane.tcl), its slow
+# timing view compared with the lane's own, and the sign-off command's IR
+# check on it. It is not part of the final database.
+LANE_ROW_STUDY := $(BUILD)/lane_row_study
+
+dfe_lane-row-strap-study: $(LANE)/6_final.odb $(LANE)/dfe_lane_slow.lib $(SCRIPTS)/final.tcl $(SCRIPTS)/feed_lane.tcl $(SCRIPTS)/feed.tcl
+	@rm -rf $(LANE_ROW_STUDY) && mkdir -p $(LANE_ROW_STUDY)/logs
+	@for file in $(LANE)/*; do case "$${file##*/}" in 6_final.*|dfe_lane*|logs|reports) ;; *) ln -s "$$(realpath $$file)" $(LANE_ROW_STUDY)/ ;; esac; done
+	@echo "row strap study: dfe_lane"
+	@$(call run,$(call level_env,dfe_lane) RESULTS_DIR=$(LANE_ROW_STUDY) LANE_ROW_STRAPS=1 $(OPENROAD) $(SCRIPTS)/final.tcl,$(LANE_ROW_STUDY)/logs/6_final.log)
+	@grep "^feed:" $(LANE_ROW_STUDY)/logs/6_final.log
+	@$(call run,$(call level_env,dfe_lane) RESULTS_DIR=$(LANE_ROW_STUDY) VIEW_STAGE=6_final CORNER=slow $(OPENROAD) $(SCRIPTS)/abstract.tcl,$(LANE_ROW_STUDY)/logs/abstract_slow.log)
+	@if cmp -s $(LANE_ROW_STUDY)/dfe_lane_slow.lib $(LANE)/dfe_lane_slow.lib; then echo "row strap study: slow view unchanged"; \
+		else echo "row strap study: slow view differs in $$(diff $(LANE_ROW_STUDY)/dfe_lane_slow.lib $(LANE)/dfe_lane_slow.lib | grep -c '^<') lines"; fi
+	signoff run signoff/dfe_lane.toml --only ir -D build=$(LANE_ROW_STUDY) --out $(BUILD)/signoff_lane_row_study
 
 # Lane abstract and timing views, one corner a session, from the routed lane
 # once it exists and from the placed lane until then

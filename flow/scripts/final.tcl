@@ -2,6 +2,9 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_routed_checkpoint $results/7_route.odb
 
+# Feed the rails that the SRAM halo cuts
+source $::env(FLOW_DIR)/scripts/feed_lane.tcl
+
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
 write_db $results/6_final.odb

@@ -1,11 +1,13 @@
 # Bethel-DFE top TopMetal grid on a routed database
 #
-# Two uses. The final stage of the top (GRID_MOVE_COLUMNS=0) redraws the
-# TopMetal2 grid and its TopMetal1 bridges on the database of the last ECO
-# round. The routing ends at Metal5 and the bridges get no via stack, so
-# the redraw touches no cell and no signal wire. The grid study
-# (GRID_MOVE_COLUMNS=1, runs H1 and H4) also copies the grid column that a
-# channel leaves out into the east region, across the signal wires, so its
+# Two uses. The final stage of the top (GRID_MOVE_COLUMNS=0,
+# GRID_FEED_CHANNELS=1) feeds the rows beside the grid column that a channel
+# leaves out and redraws the TopMetal2 grid and its TopMetal1 bridges on the
+# database of the last ECO round. The feed's via stacks keep clear of every
+# signal wire, the routing ends at Metal5 and the bridges get no via stack,
+# so no cell and no signal wire is touched. The grid study
+# (GRID_MOVE_COLUMNS=1, GRID_FEED_CHANNELS=0, runs H1 and H4) copies that
+# column into the east region instead, across the signal wires, so its
 # database serves the IR check only.
 
 # Read the database
@@ -137,6 +139,110 @@ if {$::env(GRID_MOVE_COLUMNS)} {
                     $net [expr {double($planned) / $dbu}] $count [expr {double($source) / $dbu}] [expr {double($centre) / $dbu}]]
                 break
             }
+        }
+    }
+}
+
+# Feed the rows beside a planned column that falls in a channel. Its
+# TopMetal1 is drawn in the channel, each rail of the net that ends beside
+# the channel is carried on Metal1 into it, and a stack of two-cut vias joins
+# rail and TopMetal1 wherever Metal2 to Metal5 have room between the signal
+# wires. Nothing is moved or rerouted. A TopMetal2 stub over the column lets
+# the redraw below draw its strap.
+source $::env(FLOW_DIR)/scripts/feed.tcl
+if {$::env(GRID_FEED_CHANNELS)} {
+    set tech [ord::get_db_tech]
+    set metal1 [$tech findLayer TopMetal1]
+    set rail_layer [$tech findLayer Metal1]
+    set half_column [expr {round(3.0 * $dbu)}]
+    set tm1_space [expr {round(1.64 * $dbu)}]
+    set row_gap [expr {round(3.6 * $dbu)}]
+    set lane_gap [expr {round(1.0 * $dbu)}]
+    set lane_edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend lane_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    foreach net {VDD VSS} other {VSS VDD} {
+        set own [strap_centres $net]
+        set first [lindex $own 0 0]
+        set last [lindex $own end 0]
+        for {set planned $first} {$planned <= $last} {incr planned $pitch} {
+            if {[lsearch -integer -index 0 -sorted $own $planned] >= 0} {
+                continue
+            }
+
+            # Rails of the net that end east of the column, within half a pitch
+            set db_net [$block findNet $net]
+            set rails {}
+            foreach swire [$db_net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $rail_layer && [$box xMin] > $planned \
+                        && [$box xMin] - $planned < $pitch / 2} {
+                        lappend rails [list [$box xMin] [$box yMin] [$box yMax]]
+                    }
+                }
+            }
+            if {$rails eq ""} {
+                puts [format "grid: %s column at %.2f um has no rails beside it" $net [expr {double($planned) / $dbu}]]
+                continue
+            }
+            set row_start [tcl::mathfunc::min {*}[lsearch -all -inline -index 0 -subindices $rails *]]
+
+            # The column's TopMetal1 runs from the planned strap's west edge to
+            # short of the rows, and each stack stays under it and clear of the lanes
+            set column_x0 [expr {$planned - $half_column}]
+            set column_x1 [expr {$row_start - $row_gap}]
+            set low [expr {$column_x0 + round(0.82 * $dbu)}]
+            foreach edge $lane_edges {
+                if {[lindex $edge 1] < $row_start && [lindex $edge 1] + $lane_gap + $::feed::half_width > $low} {
+                    set low [expr {[lindex $edge 1] + $lane_gap + $::feed::half_width}]
+                }
+            }
+            set high [expr {$column_x1 - round(0.82 * $dbu)}]
+            set shapes [::feed::signal_shapes [expr {$low - 2000}] [expr {$high + 2000}]]
+
+            # Carry each rail to its stacks
+            set swire [odb::dbSWire_create $db_net ROUTED]
+            set stacks 0
+            set fed {}
+            foreach rail [lsort -integer -index 1 $rails] {
+                lassign $rail rail_x0 rail_y0 rail_y1
+                set y [expr {($rail_y0 + $rail_y1) / 2}]
+                set places [::feed::places $shapes $y $low $high 4]
+                if {$places eq ""} {
+                    continue
+                }
+                lappend fed $y
+                odb::dbSBox_create $swire $rail_layer [expr {[lindex $places 0] - $::feed::half_width}] $rail_y0 \
+                    $rail_x0 $rail_y1 FOLLOWPIN
+                ::feed::draw $swire $places $y
+                incr stacks [llength $places]
+            }
+            if {$stacks == 0} {
+                puts [format "grid: %s column at %.2f um found no room for a stack" $net [expr {double($planned) / $dbu}]]
+                continue
+            }
+
+            # TopMetal1 and the TopMetal2 stub that the redraw replaces. The
+            # TopMetal1 must keep TM1.b (1.64 um) from the other net's.
+            set column_y0 [expr {[lindex $fed 0] - round(1.0 * $dbu)}]
+            set column_y1 [expr {[lindex $fed end] + round(1.0 * $dbu)}]
+            foreach swire_other [[$block findNet $other] getSWires] {
+                foreach box [$swire_other getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $metal1 && [$box xMin] < $column_x1 + $tm1_space \
+                        && [$box xMax] > $column_x0 - $tm1_space && [$box yMin] < $column_y1 + $tm1_space \
+                        && [$box yMax] > $column_y0 - $tm1_space} {
+                        error [format "grid: %s column TopMetal1 at %.2f um lies within TM1.b of %s" $net \
+                            [expr {double($planned) / $dbu}] $other]
+                    }
+                }
+            }
+            odb::dbSBox_create $swire $metal1 $column_x0 $column_y0 $column_x1 $column_y1 STRIPE
+            odb::dbSBox_create $swire $top_metal2 $column_x0 $column_y0 [expr {$planned + $half_column}] $column_y1 STRIPE
+            puts [format "grid: %s column at %.2f um fed in the channel, %d of %d rails with %d via stacks" \
+                $net [expr {double($planned) / $dbu}] [llength $fed] [llength $rails] $stacks]
         }
     }
 }

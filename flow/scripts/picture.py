@@ -25,8 +25,13 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Keep the die's aspect in the picture
+# Keep the die's aspect in the picture, or that of a window (PICTURE_BOX,
+# four numbers in um)
 box = view.active_cellview().layout().top_cell().dbbox()
+if os.environ.get("PICTURE_BOX"):
+    x0, y0, x1, y1 = (float(value) for value in os.environ["PICTURE_BOX"].split())
+    box = db.DBox(x0, y0, x1, y1)
+    view.zoom_box(box)
 width = int(os.environ.get("PICTURE_WIDTH", "2400"))
 height = max(200, round(width * box.height() / box.width()))
 view.save_image(png_path, width, height)

@@ -440,12 +440,14 @@ foreach net {VDD VSS} {
         lassign [strap_edges $center] left right
         odb::dbSBox_create $swire $top_metal2 $left $bottom $right $top STRIPE
 
-        set bridge_top [expr {$bottom + $reach}]
-        if {$x1 > [$lane_box xMin] && $x0 < [$lane_box xMax]} {
-            set bridge_top [expr {min($bridge_top, $lane_bottom - round(2.0 * $dbu))}]
-        }
+        # A bridge under the lanes' column stops short of the lanes, whose
+        # abstract blocks TopMetal1 over their whole outline
         set bridge_x0 [expr {$center - $bridge_half}]
         set bridge_x1 [expr {$center + $bridge_half}]
+        set bridge_top [expr {$bottom + $reach}]
+        if {$bridge_x1 > [$lane_box xMin] && $bridge_x0 < [$lane_box xMax]} {
+            set bridge_top [expr {min($bridge_top, $lane_bottom - round(2.0 * $dbu))}]
+        }
         odb::dbSBox_create $swire $metal1 $bridge_x0 $by0 $bridge_x1 $bridge_top STRIPE
         lappend bridges [list $net $bridge_x0 $by0 $bridge_x1 $bridge_top]
         incr cuts [fill_topvia2 $swire $bridge_x0 $by0 $bridge_x1 $by1]

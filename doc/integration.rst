@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the final databases of release 1.0 and names the run that measured it: the top's E6 (placement, clock tree, routing and ECO rounds) with its TopMetal2 grid redrawn by the final stage, on the lane of run L7. Run names refer to the table of the Bethel-DFE Runs. The release's sign-off run S11, ``make signoff`` from a fresh clone of commit cd0cbf5, gives SIGNOFF PASS at both levels, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas. The redraw changed no cell and no signal wire, so the timing figures of the earlier sign-off runs on E6 (S8, S9) are those of S11 but for the coupling of the new TopMetal1 bridges, which S11's own extraction sees: setup +0.023 ns against +0.027 ns, hold +0.022 ns in both. The hand-off SPEF was extracted before the redraw and leaves that coupling out.
+Every figure belongs to the final databases of release 1.1 and names the run that measured it: the top's E6 (placement, clock tree, routing and ECO rounds), with the supply feed of the channel column and its TopMetal2 grid redrawn by the final stage, on the lane of run L7 with the feed of the rails that its SRAM halo cuts. Run names refer to the table of the Bethel-DFE Runs. The release's sign-off run S13, ``make signoff`` from a fresh clone of commit a400f40, gives SIGNOFF PASS at both levels, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas. The feeds and the redraw changed no cell and no signal wire, so the timing figures of the earlier sign-off runs on E6 (S8, S9) are those of S13 but for the coupling of the added supply metal, which S13's own extraction and the hand-off SPEF see: setup +0.023 ns against +0.027 ns, hold +0.022 ns in both. The lane's views are equal to L7's byte for byte.
 
 Ports in use
 ------------
@@ -419,7 +419,7 @@ While ``rst_n`` is low, samples are dropped, every APB access ends with ``pslver
 Supply and IR drop
 ------------------
 
-The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are two TopMetal2 buses along the south edge, VSS the outer one. Connect your ring to each bus at the five tap points of its rail. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The final stage redraws the TopMetal2 straps on the routed database, each joined to its bus over a TopMetal1 bridge. The grid below was read from the final database of release 1.0 and its grid log.
+The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are two TopMetal2 buses along the south edge, VSS the outer one. Connect your ring to each bus at the five tap points of its rail. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The final stage redraws the TopMetal2 straps on the routed database, each joined to its bus over a TopMetal1 bridge, and feeds the rows beside the channel west of the east region from a strap column in the channel. The grid below was read from the final database of release 1.1 and its grid log.
 
 .. list-table::
    :header-rows: 1
@@ -436,25 +436,28 @@ The block has one supply, 1.2 V nominal, and is fed only from the south edge, wh
    * - taps, five per rail
      - on the buses
      - x = 288.672, 856.416, 1424.16, 1991.904 and 2559.648 um (the middle of each fifth of the core), VDD at y = 25.78 um, VSS at y = 9.78 um
-   * - ``VDD`` straps, 28
-     - TopMetal2, 29 um (26 straps) and 20 um (at 20 and 2820 um)
-     - centred on x = 20 + 100k um and 2820 um, the column at 2020 um left out in the channel; a 29 um strap runs from 19 um west of its centre to 10 um east, from y = 35.78 um to 1776.60 um
+   * - ``VDD`` straps, 29
+     - TopMetal2, 29 um (27 straps) and 20 um (at 20 and 2820 um)
+     - centred on x = 20 + 100k um and 2820 um; a 29 um strap runs from 19 um west of its centre to 10 um east, from y = 35.78 um to 1776.60 um
    * - ``VSS`` straps, 29
      - TopMetal2, 29 um
-     - centred on x = 45 + 100k um and 2795 um, from 10 um west of the centre to 19 um east (19 um west and 10 um east at 2045 and 2795 um), from y = 35.78 um to 1776.60 um
+     - centred on x = 45 + 100k um and 2795 um, from 10 um west of the centre to 19 um east (19 um west and 10 um east at 2795 um), from y = 35.78 um to 1776.60 um
    * - bridges, one per strap
      - TopMetal1, 20 um
-     - centred under each strap, from the south edge of its own bus to y = 51.78 um, or to 2 um short of the lanes; a ``VSS`` bridge passes under the ``VDD`` bus
+     - centred under each strap, from the south edge of its own bus to y = 51.78 um, or to 2 um short of the lanes (the ``VDD`` bridge at 2020 um ends at y = 39.58 um); a ``VSS`` bridge passes under the ``VDD`` bus
+   * - channel column
+     - TopMetal1, 16 um
+     - x = 2017.00 to 2033.04 um, y = 6.56 to 1777.60 um, in the channel between the lanes and the east region, under the ``VDD`` strap at 2020 um; 182 of the east region's 235 ``VDD`` rails are carried into the channel on Metal1 and joined to it by 453 stacks of two-cut vias from Via1 to Via4 and one TopVia1 cut, placed clear of the signal wires
    * - straps beneath
      - TopMetal1, 6 um
      - the lanes' supply pins over the lanes, and the top's own straps over the channels, the margins and its regions
    * - vias
      - TopVia2 arrays of at most 5 x 5 cuts
-     - along every strap where TopMetal1 of its net lies beneath, and in both overlaps of each bridge: 67,654 cuts on VDD and 70,014 on VSS
+     - along every strap where TopMetal1 of its net lies beneath, and in both overlaps of each bridge: 70,076 cuts on VDD and 70,014 on VSS
 
 Where a VDD and a VSS strap are centred 25 um apart, their edges stand 5 um apart, the spacing that TopMetal2 lines of this width need. The bridges carry no via below TopMetal1.
 
-The straps cover 27.9% of the die width on VDD and 29.5% on VSS. On the power-virus workload, averaged over its steady stream, the block draws 221.0 mW at the typical corner (S11), of which the four lanes take 149.7 mW (37.42 mW each). That is 184.2 mA in each rail at 1.2 V. With every event-driven clock gate forced open, which the function never does, it would draw 294.2 mW (``scripts/open_gates_ir.py``).
+The straps cover 28.9% of the die width on VDD and 29.5% on VSS. On the power-virus workload, averaged over its steady stream, the block draws 221.0 mW at the typical corner (S13), of which the four lanes take 149.7 mW (37.42 mW each). That is 184.2 mA in each rail at 1.2 V. With every event-driven clock gate forced open, which the function never does, it would draw 294.2 mW (``scripts/open_gates_ir.py``).
 
 The static drop limit is 2% of the supply at 1.25 times the virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins. The drops of the two levels add. The sign-off's IR check holds each tap of a rail at the supply voltage.
 
@@ -469,24 +472,24 @@ The static drop limit is 2% of the supply at 1.25 times the virus workload's pow
      - run
    * - top
      - 1.0%
-     - 6.21 mV (0.517%) at (2046, 1157) um
-     - 5.92 mV (0.493%) at (2829, 1546) um
-     - 0.647% and 0.617%
-     - S11
+     - 5.55 mV (0.462%) at (2838, 1460) um
+     - 5.96 mV (0.497%) at (2838, 1546) um
+     - 0.578% and 0.621%
+     - S13
    * - lane
      - 0.6%
-     - 0.108% (1.300 mV)
+     - 0.098% (1.17 mV)
      - 0.082% (0.984 mV)
-     - 0.135% and 0.103%
-     - S11
+     - 0.122% and 0.103%
+     - S13
    * - both levels added
      - 1.6%
-     - 0.625%
-     - 0.575%
-     - 0.78% and 0.72% (limit 2%)
-     - S11
+     - 0.560%
+     - 0.579%
+     - 0.70% and 0.72% (limit 2%)
+     - S13
 
-The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.22% on VDD and 1.28% on VSS of the block's 2%. With every event-driven clock gate open the top's drop would be 0.688% and 0.657%, scaled with the power. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
+The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.30% on VDD and 1.28% on VSS of the block's 2%. With every event-driven clock gate open the top's drop would be 0.615% and 0.662%, scaled with the power. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
 
 Test access
 -----------
@@ -691,7 +694,7 @@ In the project's constraints, the port budgets count from the mean clock arrival
    * - ``tck``
      - ``u_jtag.u_tap.u_link.g_fail_sync[1].u_fail_sync.stage_q[0]/CLK``
 
-``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On the release clone (S11) all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9736 ns at slow), as on E6 before. Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The files above were read from the hand-off made on the release clone. Its lane folder holds L7's views, GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
+``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On the release clone (S13) all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9714 ns at slow; 0.9736 ns in release 1.0, whose hand-off SPEF predates the redraw). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The files above were read from the hand-off made on the release clone. Its lane folder holds L13's views (equal to L7's), GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
 
 Known weaknesses
 ----------------
@@ -703,7 +706,7 @@ Known weaknesses
      - figure and run
      - what it means for you
    * - Thin setup margin on the decision-feedback loop (``u_feedback.z_magnitude`` to the slicers' label copies)
-     - +0.023 ns at slow (S11; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), and a probe without a GDS by 0.013 ns (E11)
+     - +0.023 ns at slow (S13; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), and a probe without a GDS by 0.013 ns (E11)
      - The views hold for E6 alone. Any new layout of the block comes with new views and figures.
    * - Thin hold margin
      - +0.022 ns at fast (S8), on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, and +0.004 ns in flat timing of both levels (E6). The thinnest port hold is ``tms`` at +0.080 ns (S8)
@@ -714,9 +717,9 @@ Known weaknesses
    * - Antenna ratio at two gates over 200 with a stricter deck
      - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired
      - Neither the lane's abstract nor the hand-off LEF carries antenna values, so your router and antenna check see no gate area at the block's pins. Run the antenna deck on the merged chip GDS.
-   * - Local VDD spot at the east region's west edge
-     - 0.517%, 6.21 mV at (2046, 1157) um (S11), where the VDD strap column at 2020 um falls in the channel and is left out. With the column moved 50 um east, the spot is gone on a copy of E6 (H1, estimate), but no top with the column has met setup
-     - It is inside the top's 1.0% share. Keep your ring's drop to the taps small, since it adds to it.
+   * - Local VSS spot in the lanes below the SRAMs
+     - 0.082%, 0.984 mV at (1207, 235) um in each lane (S13), among the SRAMs' clock buffers halfway between two VSS straps. A Metal5 strap over that row clears it on a copy of the lane but changes the lane's views, so it is not in the block
+     - It is inside the lane's 0.6% share, and the lane's drop adds to the top's.
    * - Supply abstract
      - The LEF blocks every layer over the block from 3.15 um above the south edge, and the VDD bus lies behind the VSS bus
      - Your router cannot reach the VDD bus from the abstract. Draw the ten tap connections against the GDS and check them with DRC and LVS on the merged layout.

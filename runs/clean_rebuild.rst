@@ -101,3 +101,35 @@ A first release run on commit 572e092 (S10) stopped at the lane's sign-off with 
 ``scripts/signoff.sh`` closed with ``signoff: every check passed``. ``make handoff`` on the same clone then wrote the views of both levels in 5 minutes, and both shared SDCs passed their comparison (``HANDOFF SDC PASS``). ``scripts/open_gates_ir.py`` on S11's runs gives the top 294.2 mW with every event-driven clock gate open and drops of 0.688% and 0.657% (``OPEN GATES PASS``); it needed absolute folder names, since OpenROAD runs in its output folder, and now makes them so itself.
 
 The verdicts of both sign-off runs of S11, as the command printed them without their figure lines, are ``s11_dfe_lane.verdict`` and ``s11_bethel_dfe.verdict`` in this folder, and the flat timing summary is ``s11_flat_timing.txt``, as ``scripts/flat_timing.sh`` wrote it.
+
+Release 1.1
+-----------
+
+Run S13 is release 1.1: ``make signoff`` from a fresh clone of commit a400f40, with ``build/`` linked to a folder that held the lane of L13 and the top of E13 from the working build. Make took the lane up to its final stage as it was and streamed its GDS again, and ran the top's extraction and final stage again, as in S11. The ECO rounds gave E6's final database byte for byte (``6_eco2.odb``), and the final stage then fed the channel column and redrew the grid with the bridge fix of a400f40 (E14). The run took 121 minutes on 8 threads.
+
+The run before it on the working build (S12, the top's sign-off on E13 alone) failed routing on one short, the channel column's bridge inside a lane's outline; the Top Hot Spot record gives the fault and its fix. A first release run on commit 8a8d7a6 was stopped in its final stage once S12 had shown the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in S13
+   * - lane sign-off
+     - ``SIGNOFF PASS dfe_lane: 29 passed``, the lock compared; setup +0.085 ns, hold +0.004 ns, 37.42 mW, IR 0.098% and 0.082%
+   * - top sign-off
+     - ``SIGNOFF PASS bethel_dfe: 31 passed; not applicable: frozen, rebuilt, faults``; setup +0.023 ns, hold +0.022 ns, port skew 0.476 ns, 221.0 mW, IR 0.462% (VDD) and 0.497% (VSS), DRC in 2,924 s
+   * - floorplan, lane and top
+     - passed
+   * - scan shift, lane and top
+     - ``SCAN SHIFT PASS`` (761 flops a chain in the lane; 1,495, 1,494 and 76 at the top)
+   * - reset X
+     - ``RESET X CHECK PASS``
+   * - flat timing
+     - ``flat timing PASS``: setup +0.023 ns at slow, hold +0.004 ns at fast, BIST enable 19.176 ns inside its guard, on the parasitics extracted after the feed and the grid redraw
+   * - IR maps
+     - lane 0.098% and 0.082%, top 0.462% and 0.497%, at the measured power
+
+``scripts/signoff.sh`` closed with ``signoff: every check passed``. ``make handoff`` on the same clone then wrote the views of both levels, and both shared SDCs passed their comparison (``HANDOFF SDC PASS``). ``scripts/open_gates_ir.py`` on S13's runs gives the top 294.2 mW with every event-driven clock gate open and drops of 0.615% and 0.662% (``OPEN GATES PASS``).
+
+The verdicts of both sign-off runs of S13, as the command printed them without their figure lines, are ``s13_dfe_lane.verdict`` and ``s13_bethel_dfe.verdict`` in this folder, and the flat timing summary is ``s13_flat_timing.txt``, as ``scripts/flat_timing.sh`` wrote it.
+

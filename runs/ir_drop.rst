@@ -69,9 +69,9 @@ Hot spots and their fixes
      - after
    * - top VDD, (2037, 1157) um, the east region's west edge
      - the VDD column at 2020 um falls in the channel and was left out, so the size-16 tree buffers on the east region's first sites drew their current from a column 84 um away
-     - the hot-spot variant's grid stage moves such a column half a pitch into the east region (to 2070 um), and its tree stage pads the size-16 buffers by four sites each side; not in the release (four rebuilds missed setup)
-     - 6.795 mV (S9)
-     - the spot is gone on a copy of E6 with the column (H1, 5.561 mV worst, at (2676, 1368) um); the released top, without the column, keeps it: 6.21 mV (0.517%) at (2046, 1157) um at 221.0 mW (S11)
+     - the final stage carries each VDD rail that ends at the channel into it on Metal1 and joins it by via stacks, placed only where the signal wires leave room, to TopMetal1 and a TopMetal2 strap at the planned column (182 of 235 rails, 453 stacks); the hot-spot variant instead moves the column into the east region and pads the size-16 tree buffers, which four rebuilds could not close
+     - 6.795 mV (S9), 6.21 mV (0.517%) at (2046, 1157) um on release 1.0 (S11)
+     - gone in release 1.1: the worst VDD point is the north-east corner, 5.53 mV (0.461%) at (2838, 1460) um (S13)
    * - top VSS, north-east corner, (2838, 1546) um
      - not a local spot: the drop rises from the south buses to the far corner, 31% on the bus, 19% in the crossing under the VDD bus, 41% in the TopMetal2 strap (Top Hot Spot record)
      - TopMetal2 straps 20 um wide, 29 um where the neighbour is far, and every strap joined to its own bus over a TopMetal1 bridge with TopVia2 arrays, redrawn by the released final stage
@@ -79,19 +79,19 @@ Hot spots and their fixes
      - 5.92 mV (0.493%) on the released top at 221.0 mW (S11), 0.657% with every gate open (scaled)
    * - lane VDD, (1016, 246) um, beside the SRAM halo
      - the rows stop at the halo, but the VDD strap at 1039.84 um runs on inside it, so 21 VDD rails were fed from one end, 91 um away, with a size-16 tree buffer at the dead end
-     - the grid stage joins every rail that the halo cuts to the strap of its net inside the halo, with the via stack copied onto the join
-     - 1.300 mV (V1)
-     - 0.289 mV at the same place (L11, hot-spot variant); worst VDD 1.176 mV at (998, 193) um; the released lane (L7) keeps the spot
+     - the lane's final stage carries each rail that the halo cuts into the halo on Metal1 and joins it to the strap by via stacks where the signal wires leave room (18 of 21 rails, 54 stacks); the hot-spot variant's grid stage joins them before placement
+     - 1.300 mV (V1, S11)
+     - gone in release 1.1: worst VDD 1.17 mV (0.098%) at (997, 193) um, among the clock tree's delay buffers (L13, S13); L11 in the hot-spot variant: 1.176 mV at (998, 193) um
    * - lane VSS, (1217, 234) um, below the SRAMs
      - the row below the halo holds the SRAMs' clock buffers and the tree buffers that drive them, halfway between two VSS straps
-     - a 2 um Metal5 strap over each rail of that row, from the last strap before the SRAMs to the first after them, tied to the rail every 25 um
-     - 0.984 mV (V1)
-     - 0.380 mV at the same place (L11, hot-spot variant); worst VSS 0.860 mV at (1620, 151) um; the released lane (L7) keeps the spot
+     - a Metal5 strap over each rail of that row, tied to the rail; the hot-spot variant draws it before placement, and ``make dfe_lane-row-strap-study`` lays it on the released lane wherever Metal5 is clear
+     - 0.984 mV (V1, S11)
+     - 0.380 mV at the same place (L11, hot-spot variant); 0.833 mV worst, at (1620, 151) um, on the study's copy (L14), whose timing views differ from the lane's by up to 0.11 ps; the released lane keeps the spot (0.984 mV, 0.082%, S13)
 
 After
 -----
 
-Release 1.0 (run S11, ``make signoff`` from a fresh clone of commit cd0cbf5) is the top of E6 with its TopMetal2 grid redrawn by the final stage, on the lane of L7. The redraw changes no cell and no signal wire, so every mode meets setup and hold at every corner as on E6: setup +0.027 ns at the slow corner and hold +0.022 ns at the fast corner at the top, setup +0.085 ns and hold +0.004 ns in the lane (S11, SIGNOFF PASS at both levels). The lanes now count at their own window power, 37.42 mW each.
+Release 1.1 (run S13, ``make signoff`` from a fresh clone of commit a400f40) is the top of E6 on the lane of L7, with the supply metal that the final stages add on the routed databases: the lane's feed of the rails that the SRAM halo cuts (L13), and at the top the channel column's feed and the TopMetal2 redraw (E14, built in S13). None of it moves a cell or a signal wire, and every mode meets setup and hold at every corner: setup +0.023 ns at the slow corner and hold +0.022 ns at the fast corner at the top, setup +0.085 ns and hold +0.004 ns in the lane (S13, SIGNOFF PASS at both levels). The lanes count at their own window power, 37.42 mW each.
 
 .. list-table::
    :header-rows: 1
@@ -102,13 +102,25 @@ Release 1.0 (run S11, ``make signoff`` from a fresh clone of commit cd0cbf5) is 
      - VSS worst drop
      - at 1.25 times the power
      - every gate open (``scripts/open_gates_ir.py``)
-   * - top, S11 (released)
+   * - top, S13 (release 1.1)
+     - 221.0 mW
+     - 5.55 mV (0.462%) at (2838, 1460) um
+     - 5.96 mV (0.497%) at (2838, 1546) um
+     - 0.578% and 0.621%
+     - 0.615% and 0.662% at 294.2 mW
+   * - lane, S13 (release 1.1, L13)
+     - 37.42 mW
+     - 1.17 mV (0.098%) at (997, 193) um
+     - 0.984 mV (0.082%) at (1207, 235) um
+     - 0.122% and 0.103%
+     - 0.112% and 0.094% at 42.8 mW
+   * - top, S11 (release 1.0)
      - 221.0 mW
      - 6.21 mV (0.517%) at (2046, 1157) um
      - 5.92 mV (0.493%) at (2829, 1546) um
      - 0.647% and 0.617%
      - 0.688% and 0.657% at 294.2 mW
-   * - lane, S11 (released, L7's database)
+   * - lane, S11 (release 1.0, L7)
      - 37.42 mW
      - 1.300 mV (0.108%) at (1025, 246) um
      - 0.984 mV (0.082%) at (1207, 235) um
@@ -121,16 +133,16 @@ Release 1.0 (run S11, ``make signoff`` from a fresh clone of commit cd0cbf5) is 
      - 0.123% and 0.090%
      - about 0.112% and 0.082% (V3's scale of 42.8 over 37.4 mW)
 
-.. image:: bethel_dfe_ir_release.png
+.. image:: bethel_dfe_ir_release11.png
    :width: 480
 
-.. image:: dfe_lane_ir_after.png
+.. image:: dfe_lane_ir_release11.png
    :width: 480
 
-The first picture is the released top's map (S11), the second the lane of the hot-spot variant (L11). The released lane's map is the one from before the work.
+The pictures are the maps of release 1.1 (S13). Release 1.0's top map is ``bethel_dfe_ir_release.png`` and the hot-spot variant's lane ``dfe_lane_ir_after.png``.
 
-On the released top the VSS drop no longer rises toward the north-east corner as before: the wider straps and the bridges took the worst VSS drop from 9.44 mV at 192.4 mW (V2, lanes at 30.3 mW) to 5.92 mV at 221.0 mW. The VDD spot at the east region's west edge is still the worst VDD point, since the column that the channel leaves out is not moved on the released layout.
+On the released top both maps now rise smoothly from the south buses to the north-east corner, and neither has a local spot. The redrawn straps and bridges took the worst VSS drop from 9.44 mV at 192.4 mW (V2, lanes at 30.3 mW) to 5.96 mV at 221.0 mW, and the channel feed took the VDD spot at the east region's west edge away (6.21 mV in S11); the worst VDD point is now at the north-east corner. One VDD rail of the west strip, at y = 1,248 um, reads 5.46 mV, 0.8 mV above the rails beside it and below the die's worst point, where four long-wire repeaters (``wire31302``, ``wire31303``, ``wire31787``, ``wire31804``) stand within 10 um, 25 to 34 um east of the strip's only VDD column. It was not fed: TopMetal1 or TopMetal2 for a second VDD column in the strip would come within spacing of the VSS column at 45 um, and the repeaters could only be spread by moving cells on the signed layout.
+
+In the released lane the VDD spot beside the halo is gone, and the worst VDD point lies among the clock tree's delay buffers at (997, 193) um, where the hot-spot variant's lane has it too. The VSS spot below the SRAMs stays at 0.984 mV. A Metal5 strap over its row clears it on a copy (L14, see the Top Hot Spot record), but the strap adds capacitance to the wires that it crosses or runs beside and changes the lane's timing views, on which the top was built.
 
 The lane's remaining worst points in L11 lie at clusters of clock buffers (six size-16 buffers within 40 um at the clock root, and the row of ``clkbuf_leaf_83`` and ``clkbuf_leaf_85``), and the VSS rails west of the halo still end 66 um from their strap. They were not worked on, as they stand at a sixth of the lane's share.
-
-The moved column and the padded tree buffers are built only in the hot-spot variant. Four rebuilds of the top with them missed setup on the decision-feedback loop (E8, G9, G10 and G13, see the Top Loop Placement record), so no statement can be made that a top with the column meets setup and hold, and the released top keeps the VDD spot.

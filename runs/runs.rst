@@ -968,7 +968,7 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 2848.32 x 1780.38
    * - H6
      - copy of E6's last ECO round with the channel feed and the redrawn grid (``grid_top.tcl`` with ``GRID_FEED_CHANNELS=1``): 182 of 235 VDD rails fed, 453 via stacks
-     - the commit after 3193b8b
+     - 8a8d7a6
      - ``--only ir``: VDD 0.461% (5.53 mV at (2843, 1459) um), VSS 0.497% (5.96 mV at (2838, 1546) um); the channel's back-end DRC markers equal to release 1.0's
      - 
      - 
@@ -978,7 +978,7 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 2848.32 x 1780.38
    * - L13
      - the lane's final stage with the halo feed on L7's routed database (18 of 21 VDD rails, 54 via stacks), and the lane's whole sign-off run on it; timing views equal to L7's byte for byte
-     - the commit after 3193b8b
+     - 8a8d7a6
      - whole sign-off run: SIGNOFF PASS, 29 passed; IR VDD 0.098% (1.17 mV at (997, 193) um), VSS 0.082% (0.984 mV at (1207, 235) um)
      - +0.085
      - 0
@@ -988,7 +988,7 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 1936.32 x 408.24
    * - L14
      - row strap study on L13 (``make dfe_lane-row-strap-study``): Metal5 straps over the rails of the row below the SRAM halo where Metal5 is clear
-     - the commit after 3193b8b
+     - 8a8d7a6
      - ``--only ir``: VSS 0.069% (0.833 mV at (1620, 151) um), VDD 1.17 mV; slow view differs from L13's in 17 lines, up to 0.11 ps
      - 
      - 
@@ -998,13 +998,43 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 1936.32 x 408.24
    * - E13
      - the top's final stage with the channel feed before the redraw (``6_eco2.odb`` equal to E6's final database byte for byte), on the lane of L13
-     - the commit after 3193b8b
+     - 8a8d7a6
      - final stage and GDS, extracted after the feed and the redraw
      - +0.023
      - 0.000
      - +0.022 (fast)
      - 0
-     - see S12
+     - 0 markers (S12)
+     - 2848.32 x 1780.38
+   * - S12
+     - the top's whole sign-off run on E13 and the lane of L13
+     - 8a8d7a6
+     - SIGNOFF FAIL: 30 passed, routing failed on one short, the channel column's bridge 6.6 um into ``u_lane3``'s TopMetal1 obstruction (fixed in a400f40); 221.0 mW, IR VDD 0.461%, VSS 0.497%
+     - +0.023
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
+   * - E14
+     - the top's final stage of a400f40 in the release run: channel feed with the bridge fix, redraw, extraction (``6_eco2.odb`` equal to E6's final database byte for byte)
+     - a400f40
+     - final stage and GDS
+     - +0.023
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers (S13)
+     - 2848.32 x 1780.38
+   * - S13
+     - release 1.1: ``make signoff`` from a fresh clone, build folder holding L13 and E13; make streamed the lane again and ran the top's extraction and final stage again (E14)
+     - a400f40
+     - whole sign-off runs: SIGNOFF PASS at both levels (lane 29 passed, top 31 passed, the lock compared), every own check passed; 221.0 mW, IR top VDD 0.462%, VSS 0.497%, lane VDD 0.098%, VSS 0.082%
+     - +0.023 (top), +0.085 (lane)
+     - 0.000
+     - +0.022 (fast, top), +0.004 (fast, lane)
+     - 0
+     - 0 markers
      - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release run S11 is in the Clean Rebuild record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release runs S11 and S13 are in the Clean Rebuild record, and the supply feeds of H6 and L13 to S13 in the Top Hot Spot record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

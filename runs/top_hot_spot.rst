@@ -146,7 +146,7 @@ Feeding the channel column on the signed layout
 
 The VDD spot needs current into the east region's first 84 um, and the column that would carry it falls in the channel. A column in the channel can still feed those rows if their rails reach it. The channel holds no cell and no Metal1, so each VDD rail that ends at the east region's west edge can be carried on Metal1 into the channel, and a via stack there can join it to a TopMetal1 strip in the channel. Metal2 to Metal5 in the channel carry the lanes' wires to the east region, so the stacks have to fit between them.
 
-The final stage now does that before the redraw (``GRID_FEED_CHANNELS=1``, ``flow/scripts/grid_top.tcl`` with the procedures of ``flow/scripts/feed.tcl``). For every planned column of a net that has no TopMetal2 strap, it takes the net's rails that end within half a pitch east of it, draws TopMetal1 from the column's planned west edge to 3.6 um short of the rows (2017.0 to 2033.0 um), and on each rail looks for up to four places, 1.5 um apart, under that TopMetal1 and at least 1 um from the lanes, where a stack of two-cut arrays from Via1 to Via4 and one TopVia1 cut keeps 0.25 um from every signal wire and via on Metal2 to Metal5. Each fed rail is carried on Metal1 to its westmost stack. The pads are 0.61 to 0.70 um wide, Metal3's 0.70 x 0.21 um meets the minimum area, and Metal5 takes the TopVia1 enclosure (0.70 x 0.62 um). A TopMetal2 stub over the column then lets the redraw draw its strap like any other, 20 um wide at 2020 um, and the strap of VSS at 2045 um is now 20 um wide where it was widened to 29 um. The stage stops if the column's TopMetal1 comes within TM1.b of the other net, and ``make bethel_dfe-grid-fault`` now shows that check stopping on a copy with a VSS box on the column (``grid: VDD column TopMetal1 at 2020.00 um lies within TM1.b of VSS``) as well as the bridge check on its own copy.
+The final stage now does that before the redraw (``GRID_FEED_CHANNELS=1``, ``flow/scripts/grid_top.tcl`` with the procedures of ``flow/scripts/feed.tcl``). For every planned column of a net that has no TopMetal2 strap, it takes the net's rails that end within half a pitch east of it, draws TopMetal1 from the column's planned west edge to 3.6 um short of the rows (2017.0 to 2033.0 um, over the height of the fed rails), and on each rail looks for up to four places, 1.5 um apart, under that TopMetal1 and at least 1 um from the lanes, where a stack of two-cut arrays from Via1 to Via4 and one TopVia1 cut keeps 0.25 um from every signal wire and via on Metal2 to Metal5. Each fed rail is carried on Metal1 to its westmost stack. The pads are 0.61 to 0.70 um wide, Metal3's 0.70 x 0.21 um meets the minimum area, and Metal5 takes the TopVia1 enclosure (0.70 x 0.62 um). A TopMetal2 stub over the column then lets the redraw draw its strap like any other, 29 um wide from 2001 to 2030 um, and the VSS strap at 2045 um, which was widened by 9 um to the west while no VDD strap stood beside it, is now widened to the east (2035 to 2064 um). The stage stops if the column's TopMetal1 comes within TM1.b of the other net, and ``make bethel_dfe-grid-fault`` now shows that check stopping on a copy with a VSS box on the column (``grid: VDD column TopMetal1 at 2020.00 um lies within TM1.b of VSS``) as well as the bridge check on its own copy.
 
 Of the 235 VDD rails beside the channel, 182 found room for at least one stack, with 453 stacks in all (``grid: VDD column at 2020.00 um fed in the channel, 182 of 235 rails with 453 via stacks``). The other 53 stay fed from the east as before. In 44 of them a Metal3 or Metal5 wire runs over the rail across the whole width that the stacks may take, and in the other 9 the gaps on different layers do not line up. Nothing is moved or rerouted, and the database of the last ECO round is again E6's final database byte for byte (run E13).
 
@@ -166,16 +166,18 @@ Of the 235 VDD rails beside the channel, 182 found room for at least one stack, 
      - 5.53 mV (0.461%) at (2843, 1459) um
      - 5.96 mV (0.497%) at (2838, 1546) um
 
-With the feed the VDD map rises smoothly from the south buses to the north-east corner, like the VSS map, and no local spot is left at the east region's west edge. The VSS drop rises by 0.04 mV, because the VSS strap at 2045 um lost the 9 um it had been widened by while no VDD strap stood beside it. Before the stage went into the flow, the channel was cut out of the streamed GDS of H6 and of release 1.0 (x from 1995 to 2065 um over the die's height) and checked with the kit's back-end rule tables, the ones that sign-off runs: both gave the same 1,339 markers, every one of them a shape cut at the window's edge, so the feed added none.
+With the feed the VDD map rises smoothly from the south buses to the north-east corner, like the VSS map, and no local spot is left at the east region's west edge. The worst VSS drop reads 0.04 mV higher, at a point 9 um further east; the only change to VSS is the side to which its strap at 2045 um is widened. Before the stage went into the flow, the channel was cut out of the streamed GDS of H6 and of release 1.0 (x from 1995 to 2065 um over the die's height) and checked with the kit's back-end rule tables, the ones that sign-off runs: both gave the same 1,339 markers, every one of them a shape cut at the window's edge, so the feed added none.
 
 .. image:: bethel_dfe_channel_feed.png
    :width: 480
 
 The picture shows the channel at (2010 to 2050, 1140 to 1165) um: the lane's edge at the left, the column's TopMetal1 and TopVia2 arrays, the rails carried into the channel with their stacks, and the east region's first cells at the right.
 
+Run S12, the top's whole sign-off run on E13 and the lane of L13, passed 30 checks, DRC among them with 0 markers, and failed routing on one short (``VDD to the obstruction of u_lane3 on TopMetal1 at 2013.305 42.625 um``). The redraw stops a bridge 2 um short of the lanes when its column lies under the lanes' column, but it tested the column's 6 um width, and the new column's 20 um bridge at 2020 um reached 6.6 um into the southern lane's outline, which the lane's abstract blocks on TopMetal1. The real lane has no TopMetal1 there, so DRC passed, but the test now takes the bridge's own width. A copy with the fix passed sign-off's routing check, and the release run S13 builds it. It measured VDD 5.55 mV (0.462%) at (2838, 1460) um and VSS 5.96 mV (0.497%) at (2838, 1546) um at 221.0 mW, with SIGNOFF PASS at both levels (see the Clean Rebuild record).
+
 The lane's spots
 ----------------
 
 The lane's VDD spot beside the SRAM halo has the same kind of cause: 21 VDD rails end at the halo at 1031.04 um, while the VDD strap at 1036.84 to 1042.84 um runs on inside the halo, so they are fed from the strap 91 um to the west. The lane's final stage now carries each such rail on Metal1 into the halo and joins it to the strap by the same stacks wherever they fit (``flow/scripts/feed_lane.tcl``): 18 of the 21 rails found room, with 54 stacks (``feed: VDD has 18 of 21 rails cut by a halo fed with 54 via stacks``). The lane's timing views written from the fed lane equal L7's byte for byte (LEF, Liberty at three corners, netlist), so the top's stages and their stamps are unchanged. Run L13, the lane's whole sign-off on the fed lane, gives SIGNOFF PASS with 29 checks passed, setup +0.085 ns and hold +0.004 ns, and the lane's VDD drop falls from 1.300 mV at (1025, 246) um to 1.17 mV (0.098%) at (997, 193) um, among the clock tree's delay buffers, which is where the hot-spot variant's lane (L11) put it too.
 
-The VSS spot below the SRAMs is not fed in the release. Its row holds the SRAMs' clock buffers halfway between two VSS straps, and the cure is a Metal5 strap over the row's rails, tied down to them, which ``make dfe_lane-row-strap-study`` lays on a copy of the lane wherever Metal5 is clear (run L14: 8 pieces, 697 um, 32 ties on VSS and 6 pieces, 857 um, 75 ties on VDD). It clears the spot (VSS 0.833 mV at (1620, 151) um, against 0.984 mV at (1207, 235) um), but the straps cross clock and port-path wires on Metal4, and the slow view then differs from the lane's in 17 lines, by up to 0.11 ps. The top was placed, clocked and routed on the lane's views, and its stages take them by content, so the study's lane would mean building the top again. The spot stays in the release, at a seventh of the lane's 0.6% share.
+The VSS spot below the SRAMs is not fed in the release. Its row holds the SRAMs' clock buffers halfway between two VSS straps, and the cure is a Metal5 strap over the row's rails, tied down to them, which ``make dfe_lane-row-strap-study`` lays on a copy of the lane wherever Metal5 is clear (run L14: 8 pieces, 697 um, 32 ties on VSS and 6 pieces, 857 um, 75 ties on VDD). It clears the spot (VSS 0.833 mV at (1620, 151) um, against 0.984 mV at (1207, 235) um), but the straps add capacitance to wires that they cross or run beside, and the slow view written from the copy differs from the lane's in 17 lines, by up to 0.11 ps. The top was placed, clocked and routed on the lane's views, and its stages take them by content, so the study's lane would mean building the top again. The spot stays in the release, at a seventh of the lane's 0.6% share.

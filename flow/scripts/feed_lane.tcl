@@ -121,9 +121,9 @@ foreach net {VDD VSS} {
 # TopMetal1 strap of its net joins the strap's own via stack on the rail.
 # That row holds the SRAMs' clock buffers and the tree buffers that drive
 # them, and in run L7 its VSS rail gave the lane's worst VSS drop halfway
-# between two straps. The straps cross clock and port-path wires, so they
-# change the lane's timing views, and the top would have to be built again
-# on them. Only the row strap study (make dfe_lane-row-strap-study) sets
+# between two straps. The straps add capacitance to the wires that they
+# cross or run beside, so they change the lane's timing views, and the top
+# would have to be built again on them. Only the row strap study (make dfe_lane-row-strap-study) sets
 # LANE_ROW_STRAPS.
 if {![info exists ::env(LANE_ROW_STRAPS)] || !$::env(LANE_ROW_STRAPS)} {
     return

@@ -18,7 +18,7 @@ Sign-off extracts the final layout itself and reads setup +0.023 ns and hold +0.
 The hot-spot work is in part open:
 
 - Cleared in release 1.1: the top's VDD spot at the east region's west edge (6.21 mV, 0.517% in release 1.0, where the grid column falls in the channel) and the lane's VDD spot beside the SRAM halo (1.300 mV). The top's VSS rise toward the north-east corner, a gradient rather than a spot, is lowered from 9.44 mV before the grid redraw (V2) to 5.96 mV.
-- Open: the lane's VSS spot below the SRAMs (0.984 mV, 0.082%). A Metal5 strap over that row clears it on a copy of the lane (run L14, 0.833 mV worst), but it adds capacitance to the wires that it crosses or runs beside and changes the lane's timing views by up to 0.11 ps, and the top was built on the views it has. The hot-spot variant (`make VARIANT=hotspot`, scripts in `flow/hotspot`, results in `build/hotspot`) builds the lane with that strap, a diode at every input and antenna values in its abstract (L11, SIGNOFF PASS), but four rebuilds of the top on it missed setup on the decision-feedback loop's slicer stage (E8 -0.099 ns after both ECO rounds; G9 -0.788, G10 -1.527 and G13 -1.639 ns at global route), and a probe outside the flow came to -0.013 ns after its ECO rounds (E11, no GDS). The clock buffers at the east region's west edge are not spread on the released layout; its VDD map has no spot there any more. See the Top Hot Spot and Top Loop Placement records.
+- Open: the lane's VSS spot below the SRAMs (0.984 mV, 0.082%). A Metal5 strap over that row clears it on a copy of the lane (run L14, 0.833 mV worst), but it adds capacitance to the wires that it crosses or runs beside and changes the lane's timing views by up to 0.11 ps, and the top was built on the views it has. The hot-spot variant (`make VARIANT=hotspot`, scripts in `flow/hotspot`, results in `build/hotspot`) builds the lane with that strap, a diode at every input and antenna values in its abstract (L11, SIGNOFF PASS), but four rebuilds of the top with the hot-spot changes, three of them on that lane, missed setup on the decision-feedback loop's slicer stage (E8 -0.099 ns after both ECO rounds; G9 -0.788, G10 -1.527 and G13 -1.639 ns at global route), and a probe outside the flow came to -0.013 ns after its ECO rounds (E11, no GDS). The clock buffers at the east region's west edge are not spread on the released layout; its VDD map has no spot there any more. See the Top Hot Spot and Top Loop Placement records.
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in run S13 on the released netlists, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic and runs BIST with a read bit held on one macro over APB and over JTAG, expecting that macro's fail bit, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. `scripts/scan_shift.sh` shifted every bit through the nine top chains (1,495, 1,494 and 76 flops long) and the two chains of the lane (761 flops each) in the own checks of S13.
 
@@ -46,7 +46,7 @@ The test access works on the final netlists. Sign-off's gate-level simulation ru
 | static IR drop, lane | 0.6% at the measured power | VDD 0.098%, VSS 0.082% at 37.42 mW over the power window (release 1.0: VDD 0.108%) | met | a400f40, run S13 |
 | static IR drop, top | 1.0% at the measured power | VDD 0.462%, VSS 0.497% at 221.0 mW over the power window, lanes included (release 1.0: VDD 0.517%, VSS 0.493%; before the grid redraw: VSS 0.787% on E6, V2) | met | a400f40, run S13 |
 | static IR drop with every clock gate open | 1.0% (top), 0.6% (lane) | top VDD 0.615%, VSS 0.662% at 294.2 mW (scaled, `scripts/open_gates_ir.py`); lane 0.112% and 0.094% at 42.8 mW (before the grid redraw: top VSS 1.202%, V3) | met | a400f40, run S13 and `scripts/open_gates_ir.py` on it |
-| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | top: the VDD spot at the east region's west edge is gone (worst VDD 5.55 mV at the north-east corner, was 6.21 mV at (2046, 1157) um) and the VSS rise is lowered by the redrawn grid; lane: the VDD spot beside the halo is gone (1.17 mV worst, was 1.300 mV), the VSS spot below the SRAMs stays (0.984 mV); setup and hold met in every mode and corner at both levels. The lane's VSS strap clears that spot on a copy (L14) but changes the lane's views, and four rebuilds of the top on the hot-spot variant's lane missed setup (best -0.099 ns, E8; probe -0.013 ns, E11) | partly met: the lane's VSS spot open | a400f40, runs S13 and L13; 8a8d7a6, run L14; 48fcf9e, run E8; a41986d with G14's stage, run E11 |
+| hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | top: the VDD spot at the east region's west edge is gone (worst VDD 5.55 mV at the north-east corner, was 6.21 mV at (2046, 1157) um) and the VSS rise is lowered by the redrawn grid; lane: the VDD spot beside the halo is gone (1.17 mV worst, was 1.300 mV), the VSS spot below the SRAMs stays (0.984 mV); setup and hold met in every mode and corner at both levels. The lane's VSS strap clears that spot on a copy (L14) but changes the lane's views, and four rebuilds of the top with the hot-spot changes missed setup (best -0.099 ns, E8; probe -0.013 ns, E11) | partly met: the lane's VSS spot open | a400f40, runs S13 and L13; 8a8d7a6, run L14; 48fcf9e, run E8; a41986d with G14's stage, run E11 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | a400f40, run S13 |
 | DRC, LVS, antennas, top | clean | clean, clean, clean (lane inside checked by its own run) | met | a400f40, run S13 |
 | flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on the parasitics extracted after the feed and the grid redraw; BIST enable 19.2 ns inside its guard | met | a400f40, `scripts/flat_timing.sh` in the run of S13 |

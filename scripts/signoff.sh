@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${SIGNOFF_BUILD:-build}
 out=${SIGNOFF_OUT:-$build/signoff}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with each level's figures
 python=${PYTHON_EXE:-python3}
 mkdir -p "$out"
 failed=()
@@ -22,14 +23,19 @@ check() {
     fi
 }
 
-# Pass a sign-off run only on its verdict SIGNOFF PASS
+# Pass a sign-off run only on its verdict SIGNOFF PASS. Each level is signed
+# off on its ECO database, which the configuration compares with release
+# 1.1's final database of that level.
 signoff_level() {
     local level=$1
-    local vars=(-D "build=$build/$level")
+    local vars=(-D "build=$build/${level}_eco" -D "release=$build/$level" -D "start=$build/$level/6_final.odb")
     if [ "$level" = bethel_dfe ]; then
-        vars+=(-D "lane=$build/dfe_lane")
+        vars+=(-D "lane=$build/dfe_lane_eco")
     fi
-    signoff run "signoff/$level.toml" "${vars[@]}" --out "$out/$level" | tee "$out/$level.verdict"
+    if [ -n "${SIGNOFF_RECORD:-}" ]; then
+        vars+=(--record)
+    fi
+    signoff run "signoff/${level}_eco.toml" "${vars[@]}" --out "$out/$level" | tee "$out/$level.verdict"
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 
@@ -38,15 +44,15 @@ check lane-signoff signoff_level dfe_lane
 check top-signoff signoff_level bethel_dfe
 
 # Floorplan, scan chains and reset
-check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane/6_final.odb"
-check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe/6_final.odb"
-check lane-scan scripts/scan_shift.sh lane "$build/dfe_lane/6_final.v"
-check top-scan scripts/scan_shift.sh top "$build/bethel_dfe/6_final.v" "$build/dfe_lane/6_final.v"
+check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane_eco/6_final.odb"
+check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe_eco/6_final.odb"
+check lane-scan scripts/scan_shift.sh lane "$build/dfe_lane_eco/6_final.v"
+check top-scan scripts/scan_shift.sh top "$build/bethel_dfe_eco/6_final.v" "$build/dfe_lane_eco/6_final.v"
 check reset-x scripts/reset_x_check.sh
 
 # Flat timing across both levels
-check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe/6_final.v" --top-spef "$build/bethel_dfe/6_final.spef" \
-    --lane-netlist "$build/dfe_lane/6_final.v" --lane-spef "$build/dfe_lane/6_final.spef" --out "$build/flat"
+check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe_eco/6_final.v" --top-spef "$build/bethel_dfe_eco/6_final.spef" \
+    --lane-netlist "$build/dfe_lane_eco/6_final.v" --lane-spef "$build/dfe_lane_eco/6_final.spef" --out "$build/flat"
 
 # IR drop maps of both levels
 check lane-ir "$python" scripts/ir_map.py "$out/dfe_lane" --out "$out/dfe_lane_ir.png"

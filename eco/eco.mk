@@ -4,16 +4,17 @@
 # them by script only. The lane gets supply metal: Metal5 straps over the
 # rails of the row below the SRAM halo and a TopMetal1 strip over the rail
 # beside the SRAM corner. The top gets supply taps on the south edge, a feed
-# of the west strip's VDD rails, the lane's pin antenna values, and a root
-# buffer at the clk pin. Each level's ECO database has its own sign-off
+# of the west strip's VDD rails and the lane's pin antenna values. Each level's ECO database has its own sign-off
 # configuration (signoff/dfe_lane_eco.toml, signoff/bethel_dfe_eco.toml).
 
 ECO_DIR := eco
 LANE_ECO := $(BUILD)/dfe_lane_eco
 TOP_ECO := $(BUILD)/bethel_dfe_eco
 
-# Root buffer of the top's clock, or empty for none
-ECO_ROOT_BUFFER := sg13g2_buf_16
+# Root buffer of the top's clock, or empty for none. An sg13g2_buf_16 under
+# the clk pin (run E15) moved the port registers' arrivals apart, to a port
+# skew of 0.504 ns against the limit of 0.5, so the ECO leaves it out.
+ECO_ROOT_BUFFER :=
 
 # The lane ECO's views, in place of the release's
 lane_eco_views = MACRO_LEFS=$(LANE_ECO)/dfe_lane.lef MACRO_LIBS_SLOW=$(LANE_ECO)/dfe_lane_slow.lib \
@@ -130,10 +131,10 @@ dfe_lane-antenna-fault: $(LANE)/6_final.odb $(LANE)/dfe_lane.lef $(ECO_DIR)/pin_
 # pins are the two buses
 TAP_FAULT := $(BUILD)/tap_fault
 
-bethel_dfe-tap-fault: $(HANDOFF)/bethel_dfe_slow.lib $(ECO_DIR)/lef_taps_check.tcl
+bethel_dfe-tap-fault: $(BUILD)/handoff/bethel_dfe_slow.lib $(ECO_DIR)/lef_taps_check.tcl
 	@rm -rf $(TAP_FAULT) && mkdir -p $(TAP_FAULT)
 	@$(MAKE) --no-print-directory $(TAP_FAULT)/release.lef
-	@for case in abstract:$(HANDOFF)/logs/bethel_dfe_abstract.lef:"covered by the obstruction" release:$(TAP_FAULT)/release.lef:"off the south edge"; do \
+	@for case in uncut:$(BUILD)/handoff/logs/bethel_dfe_abstract.lef:"covered by the obstruction" release:$(TAP_FAULT)/release.lef:"off the south edge"; do \
 		name=$${case%%:*}; rest=$${case#*:}; lef=$${rest%%:*}; expected=$${rest#*:}; \
 		if LEF_IN=$$lef MACRO=bethel_dfe TAP_COUNT=5 $(OPENROAD) $(ECO_DIR)/lef_taps_check.tcl > $(TAP_FAULT)/$$name.log 2>&1; then \
 			echo "tap fault: the check passed the $$name abstract"; exit 1; \

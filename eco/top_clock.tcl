@@ -28,7 +28,7 @@ if {$::env(ECO_ROOT_BUFFER) eq ""} {
     ::eco::read_scaled_spef 6_final
     write_timing_summary 6_final
     puts "eco: no root buffer, wrote $results/6_final.odb and its parasitics"
-    return
+    exit
 }
 
 set cells_before [::eco::snapshot]

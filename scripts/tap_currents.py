@@ -2,9 +2,11 @@
 # Bethel-DFE currents through the supply taps and bus joints
 #
 # Reads the resistor currents that sign-off's IR check writes (NET.current.csv)
-# and sums, for each source box of power.sources, the current of every
-# resistor with one node inside the box and one outside, and for each VSS
-# joint the current through its TopVia2 landing.
+# and sums, for each tap of power.sources, the current of every resistor
+# with one node on the tap's TopMetal2 and one elsewhere, and for each VSS
+# joint the current through its TopVia2 landing. A tap is taken as 28 um
+# wide about its source point, below the VDD bus for VDD (y < 17 um) and
+# within the VSS bus for VSS (y < 16 um).
 
 import argparse
 import csv
@@ -12,7 +14,8 @@ import pathlib
 import sys
 import tomllib
 
-BOX_HALF = 6.0
+TAP_HALF = 14.0
+TAP_TOP = {"VDD": 17.0, "VSS": 16.0}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("ir_dir", type=pathlib.Path)
@@ -36,7 +39,7 @@ for net in ("VDD", "VSS"):
         print(f"taps: {path} is missing")
         failed = True
         continue
-    boxes = [(x - BOX_HALF, y - BOX_HALF, x + BOX_HALF, y + BOX_HALF) for layer, x, y in sources[net]]
+    boxes = [(x - TAP_HALF, -1.0, x + TAP_HALF, TAP_TOP[net]) for layer, x, y in sources[net]]
     tap_current = [0.0] * len(boxes)
     landing_current = [0.0] * len(arguments.landing)
     landings = [tuple(float(value) for value in text.split(",")) for text in arguments.landing]
@@ -52,7 +55,7 @@ for net in ("VDD", "VSS"):
             x0, y0, x1, y1, current = float(x0), float(y0), float(x1), float(y1), abs(float(current))
             rows += 1
             for index, box in enumerate(boxes):
-                if inside(box, x0, y0) != inside(box, x1, y1) and layer0 == layer1 == "TopMetal2":
+                if (layer0 == "TopMetal2" and inside(box, x0, y0)) != (layer1 == "TopMetal2" and inside(box, x1, y1)):
                     tap_current[index] += current
             if net == "VSS" and {layer0, layer1} == {"TopMetal1", "TopMetal2"}:
                 for index, (left, right) in enumerate(landings):

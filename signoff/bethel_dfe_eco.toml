@@ -18,15 +18,14 @@ synth = "$release/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# The ECO changes release 1.1's final database by script: supply taps on the
-# south edge, joints beneath the openings of the VSS bus, a feed of the west
-# strip's VDD rails, and a root buffer at the clk pin with the routes that it
-# changes. It draws on every layer from Metal1 to TopMetal2, so no layer is
-# listed as frozen. The root buffer is a buffer, which logic allows, but it
-# is a new cell of the clock tree.
+# The ECO changes release 1.1's final database by script, on the supply nets
+# alone: taps on the south edge, joints beneath the openings of the VSS bus
+# and a feed of the west strip's VDD rails. It draws on every layer from
+# Metal1 to TopMetal2, so no layer is listed, and base_layers holds the cells
+# and fill in place.
 [frozen]
 start = "$start"
-keep = ["logic", "placement", "outline", "ports"]
+keep = ["logic", "placement", "outline", "ports", "netlist", "clock_tree", "base_layers"]
 
 # Modes
 [[mode]]

@@ -15,7 +15,7 @@ proc um {value} {
 }
 
 # Tap sites. The VSS taps stay at the middle of each fifth of the core
-# width. Three VDD taps cross the VSS bus midway between two VSS taps, where
+# width, on the 5 nm drawing grid. Three VDD taps cross the VSS bus midway between two VSS taps, where
 # almost no current flows along the VSS bus, each just east of a VSS strap's
 # TopMetal1 bridge, in the 62 um that the VDD TopMetal1 columns leave free
 # under the VSS bus, so that the bus's pieces can be joined beneath the
@@ -23,7 +23,7 @@ proc um {value} {
 # at the outermost VSS bridges, so that neither end of either bus is fed
 # through a joint.
 set vdd_taps [lmap x {577.5 1677.5 2277.5} {um $x}]
-set vss_taps [lmap x {288.672 856.416 1424.16 1991.904 2559.648} {um $x}]
+set vss_taps [lmap x {288.67 856.415 1424.16 1991.905 2559.65} {um $x}]
 set tap_width [um 29.0]
 set tap_space [um 5.0]
 set landing [um 18.0]
@@ -159,16 +159,17 @@ proc cuts_within {length} {
 
 # Join the pieces beneath each opening. The joint's TopMetal1 runs from the
 # VSS bridge to a landing east of the opening, filled with TopVia2, and is
-# as tall as the VDD TopMetal1 around it allows: from near the die edge to
-# the VDD bus's top edge, narrowed below the next VDD bridge.
+# as tall as the VDD TopMetal1 around it allows up to the VDD bus's top
+# edge, narrowed below the next VDD bridge. It stays under 30 um tall, since
+# wider TopMetal1 needs slits (Slt.c).
 set cuts 0
 set metal1_added {}
 foreach joint $joints {
     lassign $joint tap open_x0 open_x1 bridge
     set joint_x0 [lindex $bridge 0]
     set joint_x1 [expr {$open_x1 + $landing}]
-    set low_y [um 1.0]
     set high_y [lindex $vdd_bus 3]
+    set low_y [expr {max([um 1.0], $high_y - [um 29.0])}]
     set boxes [list [list $joint_x0 $low_y $joint_x1 $high_y]]
 
     # Narrow the joint where it comes within TM1.b of VDD

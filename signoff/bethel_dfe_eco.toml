@@ -160,4 +160,4 @@ workload = "test=workload"
 from_ns = 1524.495
 to_ns = 20214.243
 sources.VDD = [["TopMetal2", 15.5, 6.0], ["TopMetal2", 577.5, 6.0], ["TopMetal2", 1677.5, 6.0], ["TopMetal2", 2277.5, 6.0], ["TopMetal2", 2824.5, 6.0]]
-sources.VSS = [["TopMetal2", 288.672, 6.0], ["TopMetal2", 856.416, 6.0], ["TopMetal2", 1424.16, 6.0], ["TopMetal2", 1991.904, 6.0], ["TopMetal2", 2559.648, 6.0]]
+sources.VSS = [["TopMetal2", 288.67, 6.0], ["TopMetal2", 856.415, 6.0], ["TopMetal2", 1424.16, 6.0], ["TopMetal2", 1991.905, 6.0], ["TopMetal2", 2559.65, 6.0]]

@@ -1,7 +1,7 @@
 Bethel-DFE Design Review
 ========================
 
-The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Rows R11 to R14 come from a second review of the plan. Rows R15 to R17 come from a review of the floorplan and grid changes for the top's closure and hot spots, made on the signed layout E6 before those changes were built.
+The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Rows R11 to R14 come from a second review of the plan. Rows R15 to R17 come from a review of the floorplan and grid changes for the top's closure and hot spots, made on the signed layout E6 before those changes were built. Rows R18 to R21 come from a review of the supply entry of release 1.2's ECO, made on the plan of its first tap layout while that layout was drawn on a copy for an IR run (IA), and before the layout of the ECO was drawn.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,23 @@ The plan was reviewed against the statement of work by working concrete cases th
      - medium
      - Each lane input gets a diode inside the lane, and the lane's abstract gives the antenna gate and diffusion areas of its pins, so that the top's repair counts them.
      - the antenna checks of both levels
+   * - R18
+     - Interleaved taps (VDD at 477.5 to 2677.5 um, VSS at 227.5 to 2427.5 um) leave one end of each bus 416 to 473 um from its last tap, against 284 um before. A one-dimensional model of the buses at 1.25 times the power gives 14.5 mV on VDD and 13.4 mV on VSS (1.21% and 1.12%) against the top's 1.0%.
+     - high
+     - The VSS taps stay at the middle of each fifth. The VSS bus ends at its outermost strap bridges, and a VDD tap lies beyond each end, so no end of either bus is fed through a joint. The other three VDD taps cross the VSS bus midway between two VSS taps.
+     - IR runs IA and IB on the top's own cells (VSS 0.63% with the interleaved taps, 0.49% with the new ones), and the top's IR check in sign-off
+   * - R19
+     - The joint at the east end of the interleaved layout carries all VSS current east of it (12.0 mA at 1.25 times the power) through about 0.16 ohm, which adds 1.3 mV at the east edge, where the VSS worst point already lies.
+     - medium
+     - No joint feeds a bus end. Each joint lies where the VSS bus carries almost no current, and the specification gives its size and cuts.
+     - the joint currents of ``scripts/tap_currents.py`` on the sign-off IR run
+   * - R20
+     - The landing fits only as 6 rows of 9 TopVia2 cuts. Arrays of at most 5 by 5, as the grid stage draws them, would reach the next VDD TopMetal1 column and short it.
+     - medium
+     - The landing is one array of 6 by 9 cuts, ending 2 um short of the VDD column.
+     - DRC, LVS and the routing check of the top's ECO sign-off
+   * - R21
+     - A ring of two TopMetal2 lines along the south edge cannot reach both rails' taps on TopMetal2, since the inner line blocks the outer one, and the integration notes still named the buses as the supply pins.
+     - low
+     - The integration notes give the ten tap pins and how the ring's inner line passes the other rail's taps. The hand-off LEF is checked for ten open taps at the south edge.
+     - ``eco/lef_taps_check.tcl`` in ``make handoff``, shown failing by ``make bethel_dfe-tap-fault``

@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the final databases of release 1.1 and names the run that measured it: the top's E6 (placement, clock tree, routing and ECO rounds), with the supply feed of the channel column and its TopMetal2 grid redrawn by the final stage, on the lane of run L7 with the feed of the rails that its SRAM halo cuts. Run names refer to the table of the Bethel-DFE Runs. The release's sign-off run S13, ``make signoff`` from a fresh clone of commit a400f40, gives SIGNOFF PASS at both levels, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas. The feeds and the redraw changed no cell and no signal wire, so the timing figures of the earlier sign-off runs on E6 (S8, S9) are those of S13 but for the coupling of the added supply metal, which S13's own extraction and the hand-off SPEF see: setup +0.023 ns against +0.027 ns, hold +0.022 ns in both. The lane's views are equal to L7's byte for byte.
+Every figure belongs to the databases of release 1.2 and names the run that measured it. Release 1.2 is an ECO on release 1.1's final databases: the top's E6 (placement, clock tree, routing and ECO rounds), with the supply feed of the channel column and its TopMetal2 grid redrawn by the final stage, on the lane of run L7 with the feed of the rails that its SRAM halo cuts. The ECO adds supply metal only: in the lane Metal5 straps below the SRAM halo and a TopMetal1 strip beside the SRAM corner, and at the top the ten supply taps at the south edge with the joints of the VSS bus and a feed of the west strip's VDD rails. It moves, adds and removes no cell and touches no signal wire. Run names refer to the table of the Bethel-DFE Runs. The sign-off run of the ECO databases, S15 (top) with S14 (lane), gives SIGNOFF PASS at both levels, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas, and compares each ECO database with release 1.1's. The timing figures are release 1.1's but for the coupling of the added metal: setup +0.023 ns and hold +0.022 ns at the top. The lane's LEF and netlist are L7's, and its Liberty views differ from L7's by up to 4.02 ps.
 
 Ports in use
 ------------
@@ -419,7 +419,7 @@ While ``rst_n`` is low, samples are dropped, every APB access ends with ``pslver
 Supply and IR drop
 ------------------
 
-The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are two TopMetal2 buses along the south edge, VSS the outer one. Connect your ring to each bus at the five tap points of its rail. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The final stage redraws the TopMetal2 straps on the routed database, each joined to its bus over a TopMetal1 bridge, and feeds the rows beside the channel west of the east region from a strap column in the channel. The grid below was read from the final database of release 1.1 and its grid log.
+The block has one supply, 1.2 V nominal, and is fed only from the south edge, where the chip's core ring runs. Its supply pins are ten taps on TopMetal2, five per rail, each 29 um wide and reaching the die edge. Join every tap from the south on TopMetal2. The taps of the two rails alternate along the edge, so if your ring runs as two TopMetal2 lines along it, the line nearer the block must step down to TopMetal1 where it passes the other rail's taps, or one rail's line must run on TopMetal1 and rise to its taps by TopVia2 outside the block. Behind the taps, two TopMetal2 buses along the south edge spread the current to the straps, VSS the outer one. Three VDD taps cross the VSS bus through openings, 5 um clear of it on each side, and the VSS bus's pieces are joined beneath each opening on TopMetal1. The other two VDD taps lie beyond the VSS bus's ends. The top's grid carries the current north over the lanes on north-south TopMetal2 straps, joined by TopVia2 to the lanes' own TopMetal1 straps. The final stage redraws the TopMetal2 straps on the routed database, each joined to its bus over a TopMetal1 bridge, and feeds the rows beside the channel west of the east region from a strap column in the channel. The ECO of release 1.2 draws the taps and joints and feeds the west strip's rows from the channel between the strip and the lanes. The grid below was read from the ECO's final database and its logs.
 
 .. list-table::
    :header-rows: 1
@@ -427,15 +427,21 @@ The block has one supply, 1.2 V nominal, and is fed only from the south edge, wh
    * - item
      - layer and width
      - place
-   * - ``VSS`` bus (supply pin)
+   * - ``VSS`` taps (supply pins)
+     - TopMetal2, 29 um
+     - centred on x = 288.67, 856.415, 1424.16, 1991.905 and 2559.65 um (the middle of each fifth of the core, on the 5 nm grid), from y = 0 to 15.78 um
+   * - ``VDD`` taps (supply pins)
+     - TopMetal2, 29 um
+     - centred on x = 15.5, 577.5, 1677.5, 2277.5 and 2824.5 um, from y = 0 to 19.78 um
+   * - ``VSS`` bus
      - TopMetal2, 12 um
-     - y = 3.78 to 15.78 um, x = 4.80 to 2843.52 um
-   * - ``VDD`` bus (supply pin)
+     - y = 3.78 to 15.78 um, x = 35.00 to 2805.00 um, open at x = 558 to 597, 1658 to 1697 and 2258 to 2297 um
+   * - ``VDD`` bus
      - TopMetal2, 12 um
      - y = 19.78 to 31.78 um, x = 4.80 to 2843.52 um
-   * - taps, five per rail
-     - on the buses
-     - x = 288.672, 856.416, 1424.16, 1991.904 and 2559.648 um (the middle of each fifth of the core), VDD at y = 25.78 um, VSS at y = 9.78 um
+   * - joints under the openings
+     - TopMetal1, 80 um long
+     - x = 535 to 615, 1635 to 1715 and 2235 to 2315 um, 29 um tall up to the ``VDD`` bus's north edge, stepped back 1.64 um from the ``VDD`` bridge beside its east end; the west end lies on a ``VSS`` strap's bridge, and the east end has an array of 6 by 9 TopVia2 cuts
    * - ``VDD`` straps, 29
      - TopMetal2, 29 um (27 straps) and 20 um (at 20 and 2820 um)
      - centred on x = 20 + 100k um and 2820 um; a 29 um strap runs from 19 um west of its centre to 10 um east, from y = 35.78 um to 1776.60 um
@@ -448,18 +454,33 @@ The block has one supply, 1.2 V nominal, and is fed only from the south edge, wh
    * - channel column
      - TopMetal1, 16 um
      - x = 2017.00 to 2033.04 um, y = 6.56 to 1777.60 um, in the channel between the lanes and the east region, under the ``VDD`` strap at 2020 um; 182 of the east region's 235 ``VDD`` rails are carried into the channel on Metal1 and joined to it by 453 stacks of two-cut vias from Via1 to Via4 and one TopVia1 cut, placed clear of the signal wires
+   * - west strip column
+     - TopMetal1, 15.7 um
+     - x = 62.78 to 78.52 um, in the channel between the west strip and the lanes; 196 of the strip's 235 ``VDD`` rails are carried into the channel on Metal1 and joined to it by 673 stacks like those of the channel column, and 18 TopMetal2 ties, 20 um tall and 100 um apart, join it to the ``VDD`` strap at 101 to 130 um
    * - straps beneath
      - TopMetal1, 6 um
      - the lanes' supply pins over the lanes, and the top's own straps over the channels, the margins and its regions
    * - vias
      - TopVia2 arrays of at most 5 x 5 cuts
-     - along every strap where TopMetal1 of its net lies beneath, and in both overlaps of each bridge: 70,076 cuts on VDD and 70,014 on VSS
+     - along every strap where TopMetal1 of its net lies beneath, in both overlaps of each bridge, at the joints and at the west strip's ties: 70,796 cuts on VDD and 70,176 on VSS
 
 Where a VDD and a VSS strap are centred 25 um apart, their edges stand 5 um apart, the spacing that TopMetal2 lines of this width need. The bridges carry no via below TopMetal1.
 
-The straps cover 28.9% of the die width on VDD and 29.5% on VSS. On the power-virus workload, averaged over its steady stream, the block draws 221.0 mW at the typical corner (S13), of which the four lanes take 149.7 mW (37.42 mW each). That is 184.2 mA in each rail at 1.2 V. With every event-driven clock gate forced open, which the function never does, it would draw 294.2 mW (``scripts/open_gates_ir.py``).
+The straps cover 28.9% of the die width on VDD and 29.5% on VSS. On the power-virus workload, averaged over its steady stream, the block draws 221.1 mW at the typical corner (S15), of which the four lanes take 149.7 mW (37.42 mW each). That is 184.2 mA in each rail at 1.2 V. With every event-driven clock gate forced open, which the function never does, it would draw 294.2 mW (``scripts/open_gates_ir.py``).
 
-The static drop limit is 2% of the supply at 1.25 times the virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins. The drops of the two levels add. The sign-off's IR check holds each tap of a rail at the supply voltage.
+The taps share each rail's current as below (``scripts/tap_currents.py`` on the resistor currents of S15's IR check). At 1.25 times the power the busiest tap carries 64.2 mA and the busiest joint 1.3 mA. The technology LEF allows 464 mA in 29 um of TopMetal2 and 437 mA in a joint's 54 TopVia2 cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap currents from west to east at the measured power
+   * - ``VDD``
+     - 25.9, 51.1, 51.4, 33.9 and 22.0 mA (at 15.5, 577.5, 1677.5, 2277.5 and 2824.5 um)
+   * - ``VSS``
+     - 32.9, 43.7, 35.4, 32.7 and 39.4 mA (at 288.67 to 2559.65 um); the joints carry 0.51, 0.04 and 1.06 mA
+
+The static drop limit is 2% of the supply at 1.25 times the virus workload's power, which is 1.6% at the measured power. It is shared as 1.0% for the top, from the taps to its cells and the lane pins, and 0.6% for a lane, from its TopMetal1 pins. The drops of the two levels add. The sign-off's IR check holds each tap of a rail at the supply voltage, at a point 6 um above the die edge. Its mesh takes the current in at the tap's node about 15 um above the edge, so the rest of each tap is left out: at most 0.39 mV on ``VDD`` (51.4 mA through 15 um of a 29 um tap) and 0.08 mV on ``VSS`` at the measured power.
 
 .. list-table::
    :header-rows: 1
@@ -472,24 +493,24 @@ The static drop limit is 2% of the supply at 1.25 times the virus workload's pow
      - run
    * - top
      - 1.0%
-     - 5.55 mV (0.462%) at (2838, 1460) um
-     - 5.96 mV (0.497%) at (2838, 1546) um
-     - 0.578% and 0.621%
-     - S13
+     - 5.04 mV (0.420%) at (2689, 1369) um
+     - 5.90 mV (0.492%) at (2838, 1546) um
+     - 0.525% and 0.614%
+     - S15
    * - lane
      - 0.6%
-     - 0.098% (1.17 mV)
-     - 0.082% (0.984 mV)
-     - 0.122% and 0.103%
-     - S13
+     - 0.087% (1.04 mV)
+     - 0.069% (0.833 mV)
+     - 0.108% and 0.087%
+     - S14
    * - both levels added
      - 1.6%
-     - 0.560%
-     - 0.579%
-     - 0.70% and 0.72% (limit 2%)
-     - S13
+     - 0.507%
+     - 0.561%
+     - 0.63% and 0.70% (limit 2%)
+     - S14 and S15
 
-The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.30% on VDD and 1.28% on VSS of the block's 2%. With every event-driven clock gate open the top's drop would be 0.615% and 0.662%, scaled with the power. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
+The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.37% on VDD and 1.30% on VSS of the block's 2%. With every event-driven clock gate open the top's drop would be 0.559% and 0.654% at 294.3 mW (``scripts/open_gates_ir.py`` on S15), scaled with the power. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
 
 Test access
 -----------
@@ -643,7 +664,7 @@ What the block assumes of its surroundings
    * - tester
      - Nine chains shifted at 25 MHz with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` held high. The SRAMs are tested by memory BIST, not by scan.
    * - supply ring
-     - A ring along the south edge at 1.2 V that meets each bus at the five taps of its rail, with the same voltage at every tap of a rail. A VDD tap must pass under the outer VSS bus on TopMetal1 and rise to the VDD bus by TopVia2.
+     - A ring along the south edge at 1.2 V that meets each of the ten tap pins from the south on TopMetal2, with the same voltage at every tap of a rail.
    * - resets
      - Asynchronous, active low, each held low for at least 200 ns with all three clocks running.
 
@@ -662,7 +683,7 @@ The lane is built to GDS first, and the top reads the lane's LEF abstract and it
    * - ``bethel_dfe.gds``
      - the top's layout with the four lanes, their SRAMs and the kit's cells merged in, and filler cells in the rows
    * - ``bethel_dfe.lef``
-     - abstract of the top, with the signal pins of the Pins section, the supply pins on the two TopMetal2 buses, and every layer from Metal1 to TopMetal2 blocked over the block
+     - abstract of the top, with the signal pins of the Pins section, the ten supply taps on TopMetal2 at the south edge, each pin's antenna gate or diffusion area, and every layer from Metal1 to TopMetal2 blocked over the block but for the taps
    * - ``bethel_dfe_slow.lib``, ``bethel_dfe_typ.lib``, ``bethel_dfe_fast.lib``
      - timing models of the ``func`` mode with propagated clocks on the routed wires at sign-off's capacitance scale for the corner
    * - ``bethel_dfe.v``
@@ -715,14 +736,11 @@ Known weaknesses
      - 0.475 ns against 0.5 ns at slow (S8)
      - Balance to the mean arrival, not to the earliest or latest port register.
    * - Antenna ratio at two gates over 200 with a stricter deck
-     - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired
-     - Neither the lane's abstract nor the hand-off LEF carries antenna values, so your router and antenna check see no gate area at the block's pins. Run the antenna deck on the merged chip GDS.
+     - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS, not run again on release 1.2). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired. The abstracts give each pin's gate and diffusion area but no partial metal area
+     - Your router and antenna check can rely on the gate area behind each input pin and the diffusion area behind each output pin of the hand-off LEF, measured from the final layout. The block's own metal between a pin and its gates is not in the LEF, so run the antenna deck on the merged chip GDS as well.
    * - Local VSS spot in the lanes below the SRAMs
      - 0.082%, 0.984 mV at (1207, 235) um in each lane (S13), among the SRAMs' clock buffers halfway between two VSS straps. A Metal5 strap over that row clears it on a copy of the lane but changes the lane's views, so it is not in the block
      - It is inside the lane's 0.6% share, and the lane's drop adds to the top's.
-   * - Supply abstract
-     - The LEF blocks every layer over the block from 3.15 um above the south edge, and the VDD bus lies behind the VSS bus
-     - Your router cannot reach the VDD bus from the abstract. Draw the ten tap connections against the GDS and check them with DRC and LVS on the merged layout.
    * - No metal fill, density not checked
      - S8's DRC ran 862 rules without density
      - Add fill over the block and check density at chip level.

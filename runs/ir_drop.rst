@@ -86,7 +86,7 @@ Hot spots and their fixes
      - the row below the halo holds the SRAMs' clock buffers and the tree buffers that drive them, halfway between two VSS straps
      - a Metal5 strap over each rail of that row, tied to the rail; the hot-spot variant draws it before placement, and ``make dfe_lane-row-strap-study`` lays it on the released lane wherever Metal5 is clear
      - 0.984 mV (V1, S11)
-     - 0.380 mV at the same place (L11, hot-spot variant); 0.833 mV worst, at (1620, 151) um, on the study's copy (L14), whose timing views differ from the lane's by up to 0.11 ps; the released lane keeps the spot (0.984 mV, 0.082%, S13)
+     - 0.380 mV at the same place (L11, hot-spot variant); 0.833 mV worst, at (1620, 151) um, on the study's copy (L14), whose slow view differs from the lane's by up to 4.02 ps; release 1.1 keeps the spot (0.984 mV, 0.082%, S13), and release 1.2's ECO clears it (0.604 mV there, worst 0.833 mV at (1620, 151) um, L15 and S14)
 
 After
 -----
@@ -146,3 +146,40 @@ On the released top both maps now rise smoothly from the south buses to the nort
 In the released lane the VDD spot beside the halo is gone, and the worst VDD point lies among the clock tree's delay buffers at (997, 193) um, where the hot-spot variant's lane has it too. The VSS spot below the SRAMs stays at 0.984 mV. A Metal5 strap over its row clears it on a copy (L14, see the Top Hot Spot record), but the strap adds capacitance to the wires that it crosses or runs beside and changes the lane's timing views, on which the top was built.
 
 The lane's remaining worst points in L11 lie at clusters of clock buffers (six size-16 buffers within 40 um at the clock root, and the row of ``clkbuf_leaf_83`` and ``clkbuf_leaf_85``), and the VSS rails west of the halo still end 66 um from their strap. They were not worked on, as they stand at a sixth of the lane's share.
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on release 1.1's databases (see the ECO for Chip Integration record). The lane gets Metal5 straps over the rails of the row below the SRAM halo and a TopMetal1 strip over the VDD rail beside the SRAM corner. The top gets ten supply taps at the south die edge, with the IR check's sources moved onto them, and a feed of the west strip's VDD rails from the channel beside the lanes. No cell and no signal wire moved. The lane was judged in the sign-off run S14 and the top in S15, at the power of S13 (221.1 mW against 221.0, lanes 37.42 mW each). The top's IR figures of S14, on the taps before they were put on the 5 nm grid, are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spot
+     - release 1.1 (S13)
+     - release 1.2 (S14 lane, S15 top)
+   * - lane VDD beside the SRAM corner, (1004, 193) um
+     - 1.174 mV, the lane's worst
+     - 0.367 mV; the lane's worst VDD point is now 1.04 mV (0.087%) at (1926, 103) um, at its east edge
+   * - lane VSS below the SRAMs, (1217, 234) um
+     - 0.984 mV, the lane's worst
+     - 0.604 mV; the lane's worst VSS point is now 0.833 mV (0.069%) at (1620, 151) um
+   * - top VDD, west strip rail at y = 1,248 um beside ``wire31302``
+     - 5.46 mV
+     - 3.21 mV
+   * - top VDD worst
+     - 5.55 mV (0.462%) at (2838, 1460) um
+     - 5.04 mV (0.420%) at (2689, 1369) um
+   * - top VSS worst
+     - 5.96 mV (0.497%) at (2838, 1546) um
+     - 5.90 mV (0.492%) at (2838, 1546) um
+
+At 1.25 times the power the top reads 0.525% and 0.614% and the lane 0.108% and 0.087%. Both top maps still rise from the south edge to the north of the east region. With a VDD tap beyond the east end of the VSS bus, the east edge no longer holds the worst VDD point, which moves 150 um west and 0.5 mV lower. The VSS map keeps its gradient to the north-east corner, since its taps stand where they stood.
+
+.. image:: bethel_dfe_ir_release12.png
+   :width: 480
+
+.. image:: dfe_lane_ir_release12.png
+   :width: 480
+
+The pictures are the maps of S15 (top) and S14 (lane).

@@ -989,7 +989,7 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
    * - L14
      - row strap study on L13 (``make dfe_lane-row-strap-study``): Metal5 straps over the rails of the row below the SRAM halo where Metal5 is clear
      - 8a8d7a6
-     - ``--only ir``: VSS 0.069% (0.833 mV at (1620, 151) um), VDD 1.17 mV; slow view differs from L13's in 17 lines, up to 0.11 ps
+     - ``--only ir``: VSS 0.069% (0.833 mV at (1620, 151) um), VDD 1.17 mV; slow view differs from L13's in 17 lines, up to 4.02 ps (first read as 0.11 ps)
      - 
      - 
      - 
@@ -1036,5 +1036,75 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 2848.32 x 1780.38
+   * - L15
+     - lane ECO on L13's final database (``eco/lane_eco.tcl``): Metal5 straps over the rails of the row below the SRAM halo and a TopMetal1 strip with 22 stacks over the VDD rail at 192.78 um; views one corner a session, pin antenna values in the abstract
+     - 8f76350
+     - lane ECO sign-off: 29 passed, record failed for want of the new configuration's first figures (written by S14); VDD 0.087% (1.038 mV), VSS 0.069% (0.833 mV); slow view up to 4.02 ps from L13's
+     - +0.085
+     - 0.000
+     - +0.004 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+   * - IA
+     - copy of E14 with interleaved supply taps (VDD 477.5 to 2677.5 um, VSS 227.5 to 2427.5 um), a TopMetal1 joint at each VDD tap
+     - 8f76350
+     - ``--only ir``, top cells alone (71.4 mW): VDD 0.387% (4.64 mV), VSS 0.631% (7.57 mV at (2835, 1486) um)
+     -
+     -
+     -
+     -
+     -
+     - 2848.32 x 1780.38
+   * - IB
+     - copy of E14 with the ECO's taps (VSS at the middle of each fifth, VDD beyond both ends of the VSS bus and at three points of no VSS current) and the west strip's feed
+     - 8f76350
+     - ``--only ir``, top cells alone (71.4 mW): VDD 0.408% (4.90 mV), VSS 0.492% (5.90 mV); joints 0.01 to 1.05 mA
+     -
+     -
+     -
+     -
+     -
+     - 2848.32 x 1780.38
+   * - E15
+     - top ECO with an ``sg13g2_buf_16`` root buffer under the ``clk`` pin, on IB's supply metal and L15's views; both entry nets and the branches with a non-default rule routed again
+     - 8f76350
+     - sign-off's timing checks: clocks failed, port skew of ``clk`` 0.504 ns against 0.5 ns; setup +0.0230 ns, hold +0.0232 ns; root buffer left out
+     - +0.023
+     - 0.000
+     - +0.023 (fast)
+     - 0
+     - 0 violations (router)
+     - 2848.32 x 1780.38
+   * - E16
+     - top ECO on E14: IB's taps and feed, the lane master's antenna values, extraction after the supply metal, on L15's views; no cell or signal wire changed
+     - 8f76350
+     - ECO database and GDS
+     - +0.023
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - see S14
+     - 2848.32 x 1780.38
+   * - S14
+     - ``SIGNOFF_RECORD=1 scripts/signoff.sh`` on the working build: the lane's (L15) and the top's (E16) ECO databases
+     - 40d8082
+     - lane SIGNOFF PASS (29 passed); top SIGNOFF FAIL on DRC alone (30 passed: Slt.c.TM1 at the three joints, 32 off-grid edges of the VSS taps); own checks passed; IR top VDD 0.420%, VSS 0.492%, lane VDD 0.087%, VSS 0.069%
+     - +0.023 (top), +0.085 (lane)
+     - 0.000
+     - +0.022 (fast, top), +0.004 (fast, lane)
+     - 0
+     - 35 markers (top), 0 (lane)
+     - 2848.32 x 1780.38
+   * - S15
+     - the top's sign-off on its ECO database rebuilt with the VSS taps on the 5 nm grid and the joints at most 29 um tall, with ``--record``; the top's own checks after it
+     - 9a80bb1
+     - SIGNOFF PASS (31 passed, lock, frozen and levels included); floorplan, scan shift and flat timing passed; 221.1 mW, IR VDD 0.420%, VSS 0.492%; port skew 0.476 ns
+     - +0.023
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release runs S11 and S13 are in the Clean Rebuild record, and the supply feeds of H6 and L13 to S13 in the Top Hot Spot record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, and release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

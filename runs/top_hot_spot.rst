@@ -180,4 +180,4 @@ The lane's spots
 
 The lane's VDD spot beside the SRAM halo has the same kind of cause: 21 VDD rails end at the halo at 1031.04 um, while the VDD strap at 1036.84 to 1042.84 um runs on inside the halo, so they are fed from the strap 91 um to the west. The lane's final stage now carries each such rail on Metal1 into the halo and joins it to the strap by the same stacks wherever they fit (``flow/scripts/feed_lane.tcl``): 18 of the 21 rails found room, with 54 stacks (``feed: VDD has 18 of 21 rails cut by a halo fed with 54 via stacks``). The lane's timing views written from the fed lane equal L7's byte for byte (LEF, Liberty at three corners, netlist), so the top's stages and their stamps are unchanged. Run L13, the lane's whole sign-off on the fed lane, gives SIGNOFF PASS with 29 checks passed, setup +0.085 ns and hold +0.004 ns, and the lane's VDD drop falls from 1.300 mV at (1025, 246) um to 1.17 mV (0.098%) at (997, 193) um, among the clock tree's delay buffers, which is where the hot-spot variant's lane (L11) put it too.
 
-The VSS spot below the SRAMs is not fed in the release. Its row holds the SRAMs' clock buffers halfway between two VSS straps, and the cure is a Metal5 strap over the row's rails, tied down to them, which ``make dfe_lane-row-strap-study`` lays on a copy of the lane wherever Metal5 is clear (run L14: 8 pieces, 697 um, 32 ties on VSS and 6 pieces, 857 um, 75 ties on VDD). It clears the spot (VSS 0.833 mV at (1620, 151) um, against 0.984 mV at (1207, 235) um), but the straps add capacitance to wires that they cross or run beside, and the slow view written from the copy differs from the lane's in 17 lines, by up to 0.11 ps. The top was placed, clocked and routed on the lane's views, and its stages take them by content, so the study's lane would mean building the top again. The spot stays in the release, at a seventh of the lane's 0.6% share.
+The VSS spot below the SRAMs is not fed in the release. Its row holds the SRAMs' clock buffers halfway between two VSS straps, and the cure is a Metal5 strap over the row's rails, tied down to them, which ``make dfe_lane-row-strap-study`` lays on a copy of the lane wherever Metal5 is clear (run L14: 8 pieces, 697 um, 32 ties on VSS and 6 pieces, 857 um, 75 ties on VDD). It clears the spot (VSS 0.833 mV at (1620, 151) um, against 0.984 mV at (1207, 235) um), but the straps add capacitance to wires that they cross or run beside, and the slow view written from the copy differs from the lane's in 17 lines, by up to 4.02 ps (first read here as 0.11 ps, which a later comparison of the same view did not confirm). The top was placed, clocked and routed on the lane's views, and its stages take them by content, so the study's lane would mean building the top again. The spot stays in release 1.1, at a seventh of the lane's 0.6% share. Release 1.2 clears it by an ECO (see the ECO for Chip Integration record).

@@ -671,9 +671,9 @@ What the block assumes of its surroundings
 Views
 -----
 
-The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane. The top's final stage (``make bethel_dfe-final``) repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing. It writes ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder.
+The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane. The top's final stage (``make bethel_dfe-final``) repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing. It writes ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder. ``make eco`` then adds release 1.2's supply metal to both levels' final databases and writes the same files into ``build/dfe_lane_eco`` and ``build/bethel_dfe_eco``.
 
-``make handoff`` collects the views of the finished block in ``build/handoff``. It reads the final databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
+``make handoff`` collects the views of the finished block in ``build/handoff``. It reads the ECO databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +715,7 @@ In the project's constraints, the port budgets count from the mean clock arrival
    * - ``tck``
      - ``u_jtag.u_tap.u_link.g_fail_sync[1].u_fail_sync.stage_q[0]/CLK``
 
-``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On the release clone (S13) all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9714 ns at slow; 0.9736 ns in release 1.0, whose hand-off SPEF predates the redraw). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The files above were read from the hand-off made on the release clone. Its lane folder holds L13's views (equal to L7's), GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
+``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On the ECO databases of release 1.2 all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9714 ns at slow, as in release 1.1). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The hand-off LEF's TopMetal2 obstruction is cut back around the ten taps (21 rectangles), every pin gets its antenna values (357 pins: gate areas of 0.1092 to 2.9016 um2 on 181 inputs, diffusion areas of 0.7086 to 2.0154 um2 on 165 pins, 0 on the 14 unread inputs), and ``eco/lef_taps_check.tcl`` reads the LEF back into a fresh database and finds each of the ten taps on TopMetal2, at the south edge and under no obstruction. The lane folder holds the lane ECO's views (L15) with the antenna values in its LEF, its GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
 
 Known weaknesses
 ----------------
@@ -738,8 +738,8 @@ Known weaknesses
    * - Antenna ratio at two gates over 200 with a stricter deck
      - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS, not run again on release 1.2). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired. The abstracts give each pin's gate and diffusion area but no partial metal area
      - Your router and antenna check can rely on the gate area behind each input pin and the diffusion area behind each output pin of the hand-off LEF, measured from the final layout. The block's own metal between a pin and its gates is not in the LEF, so run the antenna deck on the merged chip GDS as well.
-   * - Local VSS spot in the lanes below the SRAMs
-     - 0.082%, 0.984 mV at (1207, 235) um in each lane (S13), among the SRAMs' clock buffers halfway between two VSS straps. A Metal5 strap over that row clears it on a copy of the lane but changes the lane's views, so it is not in the block
+   * - Local VDD point at the lane's east edge
+     - 0.087%, 1.04 mV at (1926, 103) um in each lane (S14), 90 um east of the last VDD strap, under a clock leaf buffer. The spots beside and below the SRAMs are cleared by the ECO of release 1.2
      - It is inside the lane's 0.6% share, and the lane's drop adds to the top's.
    * - No metal fill, density not checked
      - S8's DRC ran 862 rules without density

@@ -109,6 +109,11 @@ Both runs used ``signoff run signoff/bethel_dfe_eco.toml --only ir`` on a copy. 
 
 IB's VSS joints carry 0.01, 0.00 and 1.05 mA of the top's own current (``scripts/tap_currents.py``), so each opening costs almost no drop.
 
+.. image:: bethel_dfe_south_taps.png
+   :width: 720
+
+The picture shows the south edge from 230 to 660 um and 45 um up, drawn by ``flow/scripts/picture.py`` from the ECO's DEF: the VSS bus at the bottom with the VSS tap at 288.67 um reaching the die edge, the VDD bus above it, and at the right the VDD tap at 577.5 um passing through the opening in the VSS bus, with the joint's TopVia2 landing east of it. The joint's TopMetal1 lies under the TopMetal2 and is hidden by it.
+
 The west strip
 --------------
 

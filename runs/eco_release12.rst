@@ -112,6 +112,8 @@ IB's VSS joints carry 0.01, 0.00 and 1.05 mA of the top's own current (``scripts
 .. image:: bethel_dfe_south_taps.png
    :width: 720
 
+``make handoff`` cuts the hand-off LEF's TopMetal2 obstruction back around the ten taps (``eco/lef_taps.tcl``, 21 rectangles in place of one) and reads the LEF back into a fresh OpenROAD database (``eco/lef_taps_check.tcl``), which lists each tap with its use, layer and box and fails unless each rail has five taps on TopMetal2 at the south edge under no obstruction. ``make bethel_dfe-tap-fault`` shows it failing on the abstract as written, before the cut (``covered by the obstruction``), and on release 1.1's (``off the south edge``).
+
 The picture shows the south edge from 230 to 660 um and 45 um up, drawn by ``flow/scripts/picture.py`` from the ECO's DEF: the VSS bus at the bottom with the VSS tap at 288.67 um reaching the die edge, the VDD bus above it, and at the right the VDD tap at 577.5 um passing through the opening in the VSS bus, with the joint's TopVia2 landing east of it. The joint's TopMetal1 lies under the TopMetal2 and is hidden by it.
 
 The west strip
@@ -154,6 +156,11 @@ The clock's root buffer
      - 2.376 ns
 
 The buffer takes 0.25 ns off the insertion delay, since the chip's ``sg13g2_buf_2`` no longer drives the long net, but the port register on the branch nearest the pin gains 28 ps more than the mean, and the port skew fails by 4 ps. The tree was balanced with the port's driver in place, and keeping the buffer would mean balancing it again, which is more than a root buffer. The ECO leaves it out (``ECO_ROOT_BUFFER`` empty in ``eco/eco.mk``), and the integration notes keep the clock load as it was.
+
+Checks of the ECO's own scripts
+-------------------------------
+
+Each ECO script stops on what it must not write. Shown failing on a bad input: the pin antenna annotation (``make dfe_lane-antenna-fault``, a renamed pin and an unclosed PIN block), the tap check of the hand-off LEF (``make bethel_dfe-tap-fault``), ``eco/master_antenna.tcl`` on a database that it had already updated, ``scripts/tap_currents.py`` on a folder without the IR check's current files, and the lane ECO's grid check on a start database with a floating VDD Metal5 box (``PSM-0069``). Not shown failing: the lane ECO's guard that the cell count and the signal wires are those of the start, and the top supply script's check that no joint comes within TM1.b of VDD's TopMetal1. Sign-off's frozen check covers both at each level.
 
 Sign-off of the ECO databases
 -----------------------------

@@ -736,7 +736,7 @@ Known weaknesses
      - 0.475 ns against 0.5 ns at slow (S8)
      - Balance to the mean arrival, not to the earliest or latest port register.
    * - Antenna ratio at two gates over 200 with a stricter deck
-     - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS, not run again on release 1.2). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired. The abstracts give each pin's gate and diffusion area but no partial metal area
+     - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS and again on the top's GDS of release 1.2, with the same two nets). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired. The abstracts give each pin's gate and diffusion area but no partial metal area
      - Your router and antenna check can rely on the gate area behind each input pin and the diffusion area behind each output pin of the hand-off LEF, measured from the final layout. The block's own metal between a pin and its gates is not in the LEF, so run the antenna deck on the merged chip GDS as well.
    * - Local VDD point at the lane's east edge
      - 0.087%, 1.04 mV at (1926, 103) um in each lane (S14), 90 um east of the last VDD strap, under a clock leaf buffer. The spots beside and below the SRAMs are cleared by the ECO of release 1.2

@@ -126,7 +126,7 @@ Antenna values at the pins
 
 OpenROAD's abstract writer gives no antenna values, so in S13 the top's antenna check said ``not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of dfe_lane``. ``eco/pin_antenna.tcl`` measures each pin from the level's final database: an input gets the sum of the gate areas on its net from the cells' LEF (``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``), an output the sum of the diffusion areas of its drivers and diodes, and it prints one line for each pin. The lane's 201 pins get gate areas of 0.1092 to 2.9016 um2 and diffusion areas of 0.7086 to 2.0154 um2. Three lane inputs and 14 top inputs that reach no gate (``err_sign[6]``, ``err_sign[7]`` and ``test_mode``, and the top's unread ``paddr`` and ``pwdata`` bits) get a gate area of 0. The script stops on a pin of the LEF that the database lacks, or the reverse, on a PIN block that is not closed, on a LEF that already has antenna values and on a missing file, and ``make dfe_lane-antenna-fault`` shows the first two.
 
-The top's antenna check reads the lane master from the top's database, which holds the abstract as it was read at the floorplan, not the LEF file that the configuration names. ``eco/master_antenna.tcl`` therefore writes the lane ECO's values into that master. The check then covers the lane inputs, the note is gone, and it finds no violation: the worst net into a lane is ``mbist_addr[6]`` at ``u_lane0``, a cumulative Metal3 ratio of 148.45 against 200. No diode was needed. The abstracts give no partial metal areas, so the lane's own metal between a pin and its gates is left out of the top's ratios.
+The top's antenna check reads the lane master from the top's database, which holds the abstract as it was read at the floorplan, not the LEF file that the configuration names. ``eco/master_antenna.tcl`` therefore writes the lane ECO's values into that master. The check then covers the lane inputs, the note is gone, and it finds no violation: the worst net into a lane is ``mbist_addr[6]`` at ``u_lane0``, a cumulative Metal3 ratio of 148.45 against 200. No diode was needed. The abstracts give no partial metal areas, so the lane's own metal between a pin and its gates is left out of the top's ratios. The stricter copy of the kit's antenna deck of the Top Hot Spot record, in which a diode counts only for the layers that reach it, was run by hand on the top's GDS of the ECO (42 minutes): it marks the same two nets as on E6, at cumulative ratios of 200.27 at (2465, 1710) um and 206.19 at (2004, 1551) um against 200 on Metal3 to TopMetal2, since the ECO touched no signal wire.
 
 The clock's root buffer
 -----------------------

@@ -73,7 +73,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 - Sign-off's IR check takes each tap's current in at its mesh node about 15 um above the die edge, so the tap below it is not in the solve: at most 0.39 mV on VDD at the measured power. The copies IA and IB were measured with the IR check alone, which found no lane run on the same GDS and counted the top's own cells only (71.4 mW), so they compare layouts and are not the block's drop.
 - The drop with every event-driven clock gate forced open scales the sign-off drop with the power that `scripts/open_gates_ir.py` computes; it is not a sign-off run at that power. The 220 event gates open only on block events, one table entry or tap word a cycle, so the workload cannot hold them open.
 - The IR solver of the sign-off command chains the nodes of a TopMetal2 strap that meets its bus on the same layer wrongly (see the Top Hot Spot record). The VDD figures of E6 before the redraw (S9, V2) carry that fault. The redrawn grid joins every strap to its bus over a TopMetal1 bridge, which avoids it.
-- The abstracts give each pin's antenna gate and diffusion area but no partial metal area, so the top's antenna check leaves out the lane's own metal between a pin and its gates. On E6 a stricter copy of the kit's antenna deck marked two nets at ratios of 200.27 and 206.19 against 200, one of them into the northern lane. That deck was not run on release 1.2, and the lane has no input diodes.
+- The abstracts give each pin's antenna gate and diffusion area but no partial metal area, so the top's antenna check leaves out the lane's own metal between a pin and its gates. A stricter copy of the kit's antenna deck, in which a diode counts only for the layers that reach it, marks two nets at ratios of 200.27 and 206.19 against 200 on the top's GDS of release 1.2, as it did on E6, one of them reaching a gate inside the northern lane at its east edge. The lane has no input diodes, and neither net was repaired.
 - The `[frozen]` table's `layers` names the layers that must stay unchanged. The top's ECO draws on every layer from Metal1 to TopMetal2, so its configuration lists none and relies on `base_layers` and `netlist` to show that no cell or connection changed.
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` and wrote it back open with 0 violations reported. The round now routes every branch with a non-default rule from nothing, but the router's fault was not found, and only a sign-off run shows such an open.
 - Three mutants of the current draw survive. A missing reset on the BIST capture register of port A changes nothing that a compare reads, one on a one-cycle pulse of the JTAG crossing shows only with a core reset shorter than the specification's minimum, and a constant bit of the point table changes nothing. The faulty-SRAM part of the `bist_traffic` run holds one read bit of two of the eight macros during BIST, so faults inside the array (coupling, address decoding) are not modeled.

@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the databases of release 1.2 and names the run that measured it. Release 1.2 is an ECO on release 1.1's final databases: the top's E6 (placement, clock tree, routing and ECO rounds), with the supply feed of the channel column and its TopMetal2 grid redrawn by the final stage, on the lane of run L7 with the feed of the rails that its SRAM halo cuts. The ECO adds supply metal only: in the lane Metal5 straps below the SRAM halo and a TopMetal1 strip beside the SRAM corner, and at the top the ten supply taps at the south edge with the joints of the VSS bus and a feed of the west strip's VDD rails. It moves, adds and removes no cell and touches no signal wire. Run names refer to the table of the Bethel-DFE Runs. The sign-off run of the ECO databases, S15 (top) with S14 (lane), gives SIGNOFF PASS at both levels, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas, and compares each ECO database with release 1.1's. The timing figures are release 1.1's but for the coupling of the added metal: setup +0.023 ns and hold +0.022 ns at the top. The lane's LEF and netlist are L7's, and its Liberty views differ from L7's by up to 4.02 ps.
+Every figure belongs to the databases of release 1.2 and names the run that measured it. Release 1.2 is an ECO on release 1.1's final databases: the top's E6 (placement, clock tree, routing and ECO rounds), with the supply feed of the channel column and its TopMetal2 grid redrawn by the final stage, on the lane of run L7 with the feed of the rails that its SRAM halo cuts. The ECO adds supply metal only: in the lane Metal5 straps below the SRAM halo and a TopMetal1 strip beside the SRAM corner, and at the top the ten supply taps at the south edge with the joints of the VSS bus and a feed of the west strip's VDD rails. It moves, adds and removes no cell and touches no signal wire. Run names refer to the table of the Bethel-DFE Runs. The release's sign-off run S16, ``make signoff`` from a fresh clone of commit 98bfbb8 (tag ``v1.2``), gives SIGNOFF PASS at both levels, as S15 (top) and S14 (lane) did on the working build, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas, and compares each ECO database with release 1.1's. The timing figures are release 1.1's but for the coupling of the added metal: setup +0.023 ns and hold +0.022 ns at the top. The lane's LEF and netlist are L7's, and its Liberty views differ from L7's by up to 4.02 ps.
 
 Ports in use
 ------------

@@ -133,3 +133,30 @@ The run before it on the working build (S12, the top's sign-off on E13 alone) fa
 
 The verdicts of both sign-off runs of S13, as the command printed them without their figure lines, are ``s13_dfe_lane.verdict`` and ``s13_bethel_dfe.verdict`` in this folder, and the flat timing summary is ``s13_flat_timing.txt``, as ``scripts/flat_timing.sh`` wrote it.
 
+Release 1.2
+-----------
+
+Run S16 is release 1.2: a fresh clone of commit 6c73aa9 with ``build/`` linked to an empty folder built release 1.1's databases (``make dfe_lane-final``, ``make bethel_dfe-final``, 3 hours 48 minutes on 8 threads beside other runs). The clone was then moved to commit 98bfbb8, which changes no file that a stage of release 1.1 reads (``git diff`` of ``flow/``, ``rtl/``, ``constraints/``, ``design.json``, ``designs/``, ``tb/``, ``model/`` and ``tests/`` is empty), and ``make signoff`` ran there: make found every stage of release 1.1 up to date and ran the ECO and the sign-off (1 hour 11 minutes), closing with ``signoff: every check passed``. The rebuilt release 1.1 databases equal the working build's byte for byte (lane: final database, netlist, LEF and the three Liberty views; top: both ECO rounds' databases, the final database, DEF and netlist, that is E14), and so do both ECO databases (database, DEF and netlist of each level, the lane's LEF with its antenna values and its three views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in S16
+   * - lane sign-off
+     - ``SIGNOFF PASS dfe_lane_eco: 29 passed; not applicable: lock, rebuilt, levels, goals, faults``; frozen 9 of 9, record passed; setup +0.085 ns, hold +0.004 ns, 37.42 mW, IR 0.087% and 0.069%
+   * - top sign-off
+     - ``SIGNOFF PASS bethel_dfe_eco: 31 passed; not applicable: lock, rebuilt, faults``; frozen 7 of 7, record 17 of 17, antenna with the lane inputs; setup +0.023 ns, hold +0.022 ns, port skew 0.476 ns, 221.1 mW, IR 0.420% (VDD) and 0.492% (VSS), DRC clean
+   * - floorplan, lane and top
+     - passed
+   * - scan shift, lane and top
+     - ``SCAN SHIFT PASS`` (761 flops a chain in the lane; 1,495, 1,494 and 76 at the top)
+   * - reset X
+     - ``RESET X CHECK PASS``
+   * - flat timing
+     - ``flat timing PASS``: setup +0.023 ns at slow, hold +0.004 ns at fast, BIST enable 19.176 ns inside its guard, on both ECO databases' netlists and parasitics
+   * - IR maps
+     - lane 0.087% and 0.069%, top 0.420% and 0.492%, at the measured power
+
+The clone lies outside the folder that holds the locked limits, so the sign-off command found no lock to compare and reported the lock check as not applicable at both levels. The lock was compared in S14 and S15, in the working checkout (``PASS lock``), and the configurations include the locked limits files, which equal the lock there. ``make handoff`` on the same clone, run beside the sign-off, wrote the views of both levels from the ECO databases: both shared SDCs passed their comparison (``HANDOFF SDC PASS``), the tap check found every tap open at the south edge, and the top's LEF, Liberty views and SDC equal those of the working build's hand-off. The verdicts are ``s16_dfe_lane.verdict`` and ``s16_bethel_dfe.verdict``, and the flat timing summary ``s16_flat_timing.txt``.
+

@@ -207,3 +207,6 @@ Run S15 is the top's sign-off on its ECO database rebuilt at commit 9a80bb1, wit
    * - flat timing setup / hold
      - +0.023 / +0.004 ns
      - +0.023 / +0.004 ns
+
+Release 1.2 is commit 98bfbb8 (tag ``v1.2``). Its release run S16, ``make signoff`` from a fresh clone, rebuilt release 1.1's databases and both ECO databases equal to those that S14 and S15 judged, and gives SIGNOFF PASS at both levels with every own check passed (see the Clean Rebuild record).
+

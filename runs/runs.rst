@@ -1106,5 +1106,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 2848.32 x 1780.38
+   * - S16
+     - release 1.2: ``make signoff`` from a fresh clone into an empty build folder (release 1.1's stages built at 6c73aa9, then the clone moved to 98bfbb8); ``make handoff`` beside it
+     - 98bfbb8
+     - SIGNOFF PASS at both levels (lane 29 passed, top 31 passed, lock not applicable outside the working checkout), every own check passed; databases of release 1.1 and of the ECO equal to the working build's; 221.1 mW, IR top VDD 0.420%, VSS 0.492%, lane VDD 0.087%, VSS 0.069%
+     - +0.023 (top), +0.085 (lane)
+     - 0.000
+     - +0.022 (fast, top), +0.004 (fast, lane)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, and release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement and IR Drop Before and After the Hot-Spot Work; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -6,7 +6,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ## Status
 
-Release 1.2 is an ECO on release 1.1's final databases of both levels. The flow's RTL and scripts are those of release 1.1, so `make` still builds its databases, and the scripts in `eco/` change them by script and write each level's ECO database. `make signoff` builds release 1.1's databases, runs the ECO and signs off each level's ECO database with its own configuration (`signoff/dfe_lane_eco.toml`, `signoff/bethel_dfe_eco.toml`). Each includes the level's locked limits and compares the ECO database with release 1.1's final database in a `[frozen]` table. On the working build the lane's ECO database gives SIGNOFF PASS in run S14, and the top's in run S15, after S14's DRC had found the top's first taps off the 5 nm grid and its joints over the slit rule's width (fixed in 9a80bb1). Every own check passes on the ECO databases: both floorplan checks, the scan shift through every chain, the reset X check, flat timing across both levels and both IR maps. A release run of `make signoff` from a fresh clone has not finished yet, so release 1.2 is not tagged.
+Release 1.2 is an ECO on release 1.1's final databases of both levels. The flow's RTL and scripts are those of release 1.1, so `make` still builds its databases, and the scripts in `eco/` change them by script and write each level's ECO database. `make signoff` builds release 1.1's databases, runs the ECO and signs off each level's ECO database with its own configuration (`signoff/dfe_lane_eco.toml`, `signoff/bethel_dfe_eco.toml`). Each includes the level's locked limits and compares the ECO database with release 1.1's final database in a `[frozen]` table. On the working build the lane's ECO database gives SIGNOFF PASS in run S14, and the top's in run S15, after S14's DRC had found the top's first taps off the 5 nm grid and its joints over the slit rule's width (fixed in 9a80bb1). Every own check passes on the ECO databases: both floorplan checks, the scan shift through every chain, the reset X check, flat timing across both levels and both IR maps. Release 1.2 is commit 98bfbb8 (tag `v1.2`). Its `make signoff` from a fresh clone (run S16; the clone built release 1.1's databases at 6c73aa9, whose flow and RTL are the same, and was then moved to 98bfbb8) rebuilt release 1.1's databases and both ECO databases byte for byte equal to the working build's and gives SIGNOFF PASS at both levels with every own check passed; the lock was not compared there, because the clone lies outside the folder that holds it (it was in S14 and S15). `make handoff` on that clone passed its SDC comparisons and the tap check.
 
 The ECO moves, adds and removes no cell and touches no signal wire, so timing is release 1.1's but for the coupling of the added metal. It changes:
 
@@ -58,7 +58,7 @@ The test access works on the final netlists. Sign-off's gate-level simulation ru
 | scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | 40d8082 and 9a80bb1, `scripts/scan_shift.sh` in the run of S14 (lane) and after S15 (top) |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | 9a80bb1, `scripts/check_floorplan.py` after S15 |
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
-| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | release 1.1 from a fresh clone, SIGNOFF PASS at both levels (S13); release 1.2 from a fresh clone not finished | open for release 1.2 | a400f40, run S13 |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
 
 Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item is listed in `signoff/pending`.
 

@@ -6,7 +6,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ## Status
 
-Release 1.2 is an ECO on release 1.1's final databases of both levels. The flow's RTL and scripts are those of release 1.1, so `make` still builds its databases, and the scripts in `eco/` change them by script and write each level's ECO database. `make signoff` builds release 1.1's databases, runs the ECO and signs off each level's ECO database with its own configuration (`signoff/dfe_lane_eco.toml`, `signoff/bethel_dfe_eco.toml`). Each includes the level's locked limits and compares the ECO database with release 1.1's final database in a `[frozen]` table. On the working build the lane's ECO database gives SIGNOFF PASS in run S14, and the top's in run S15, after S14's DRC had found the top's first taps off the 5 nm grid and its joints over the slit rule's width (fixed in 9a80bb1). Every own check passes on the ECO databases: both floorplan checks, the scan shift through every chain, the reset X check, flat timing across both levels and both IR maps. Release 1.2 is commit 98bfbb8 (tag `v1.2`). Its `make signoff` from a fresh clone (run S16; the clone built release 1.1's databases at 6c73aa9, whose flow and RTL are the same, and was then moved to 98bfbb8) rebuilt release 1.1's databases and both ECO databases byte for byte equal to the working build's and gives SIGNOFF PASS at both levels with every own check passed; the lock was not compared there, because the clone lies outside the folder that holds it (it was in S14 and S15). `make handoff` on that clone passed its SDC comparisons and the tap check.
+Release 1.2 is commit 98bfbb8 (tag `v1.2`), an ECO on release 1.1's final databases of both levels. The flow's RTL and scripts are those of release 1.1, so `make` still builds its databases, and the scripts in `eco/` change them and write each level's ECO database. `make signoff` builds release 1.1's databases, runs the ECO and signs off each level's ECO database with its own configuration (`signoff/dfe_lane_eco.toml`, `signoff/bethel_dfe_eco.toml`), which includes the level's locked limits and compares the ECO database with release 1.1's in a `[frozen]` table. The release run S16, `make signoff` from a fresh clone into an empty build folder, gives SIGNOFF PASS at both levels, and every own check passed: both floorplan checks, the scan shift through every chain, the reset X check, flat timing across both levels and both IR maps. The clone built release 1.1's databases at 6c73aa9, whose flow and RTL are the same, before it was moved to 98bfbb8, and every database that it built equals the working build's byte for byte. It lies outside the folder that holds the locked limits, so the lock was compared in the working checkout's runs S14 (lane) and S15 (top), which gave the same verdicts. S14's DRC had found the top's first taps off the 5 nm grid and its joints over the slit rule's width, fixed in 9a80bb1 before S15. `make handoff` on the clone passed its SDC comparisons and the tap check.
 
 The ECO moves, adds and removes no cell and touches no signal wire, so timing is release 1.1's but for the coupling of the added metal. It changes:
 

@@ -185,4 +185,43 @@ The flow at dacccf7 held the next build's changes: the lane with a size-8 root a
 Detailed route
 --------------
 
-G15's detailed route (R6) ran beside these trials. It converged far more slowly than release 1.2's top: 37,266 violations after the first iteration, 2,082 after the fourth, 874 after the fifth, 628 after the eighth and 518 after the tenth, with later iterations spending most of their time on one thread, where release 1.2's line had 965 after the fourth, 22 after the sixth and 1 after the twelfth. Most are Metal2 shorts and spacing. Where they lie was not read: the router had written no marker report when this record was written. R6 had not finished when this record was written, so the top of release 2.0 has no routed database, no extraction and no sign-off yet, and the block's power on the virus workload rests on the estimate of G15.
+G15's detailed route (R6) ran beside these trials. It converged far more slowly than release 1.2's top: 37,266 violations after the first iteration, 2,082 after the fourth, 874 after the fifth, 628 after the eighth, 518 after the tenth and 337 after the eleventh, with later iterations spending most of their time on one thread, where release 1.2's line had 965 after the fourth, 22 after the sixth and 1 after the twelfth. The run was stopped there, with no routed database written. Its marker report after the tenth iteration puts 330 of the 337 markers from 2,200 to 2,420 um and from 1,600 to 1,780 um: Metal2 shorts between signal nets (163), and some on Metal3 and Metal4 and against the VSS rails. That is the corner just east of and below the moved register file, where the tap registers of ``u_taps`` and the branches of their gated clock stand. Counted on G15's database, the cells there fill 90 to 100% of the rows (the east region's mean is 66%): moving the registers into blocks after global placement had pushed the cells that stood there into the rows around them, and detailed placement packs them.
+
+Rooms for the register file and BIST controller
+-----------------------------------------------
+
+The placement now keeps a room free for each of the two units before global placement, so that moving them in displaces nothing (``flow/r20/place_top.tcl``). The logic that goes with them is found from the netlist alone: each cell whose outputs reach only their registers, the APB bridge's registers or other such cells (1,245 cells), given to the unit that most of its neighbours belong to (1,025 to the register file, which takes the read multiplexer, and 220 to the BIST controller). Each room is sized for its unit's registers and logic at 55% fill and set in the rows under the unit's ports, west to east in the order of the ports' centres: the BIST controller's 137.8 x 68.0 um at x 2,036.6 um and the register file's 228.0 x 117.2 um at x 2,179.7 um. Hard placement blockages keep global placement out of the rooms and are removed after it. The registers are then spread evenly over their room's rows, and each cell of logic is set at the mean of the cells that it joins, held inside its unit's room, six times over, so that no cell is left in the middle of a long net as in T14.
+
+Two trials on L19's views, in a folder of their own, decided it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what moved
+     - slicer / lookup stage before repair (ns)
+     - placement (ns)
+     - ``bist`` mode (ns)
+     - cells
+   * - T13 (release 2.0's first placement)
+     - registers into blocks at 50% fill
+     - -1.214 / -1.111
+     - -0.033
+     - -0.033
+     - 72,069
+   * - P7
+     - registers into rooms at 55% fill, logic left in place
+     - -1.006 / -1.274
+     - -0.308
+     - not run
+     - 72,081
+   * - P8
+     - registers and their 1,245 cells of logic into rooms at 55% fill
+     - -0.740 / -2.601
+     - +0.142
+     - +0.142
+     - 71,414
+
+P8 met placement with the fewest cells, and the ``bist`` mode gives the same worst slack as ``func``. The loop's two stages before repair moved by up to 1.5 ns between the three runs, although nothing in them acts on the loop: any change of the placement's inputs gives the loop another shape. After legalization the register file's registers lie 9.5 to 104.0 um below the north edge, 116.2 um from their ports, and the BIST controller's 5.7 to 77.5 um, 92.5 um from theirs.
+
+The lane of L19 was rebuilt in the working checkout on the flow's 8 threads (L20). Its final database is equal to L19's (4 threads) byte for byte, and so are its views, and the top's placement on L20's views in the flow (T16, 8 threads) reports the same figures as P8.

@@ -1339,12 +1339,12 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
    * - R6
      - detailed route of G15
      - 7638693
-     - detailed route, not finished when this record was written
+     - detailed route, stopped at the end of the session after 11 iterations
      - not read
      - not read
      - not read
      - 0
-     - 518 violations after 10 iterations (release 1.2's line: 22 after 6)
+     - 337 violations after 11 iterations (release 1.2's line: 22 after 6), 330 of them from 2,200 to 2,420 um and 1,600 to 1,780 um, beside the moved register file
      - 2848.32 x 1780.38
    * - T15
      - as T14 with the moved blocks at 25% fill and the cells taken along padded by a site on each side, in the copy
@@ -1356,5 +1356,45 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - not run
      - 2848.32 x 1780.38
+   * - P7
+     - rooms under the pins kept free of global placement by hard blockages, the two units' registers moved into them at 55% fill, their logic left in place, on L19's views in a folder of its own on 3 threads
+     - the commit after a4c7f7c
+     - placement
+     - -0.308 (``g_slicer[3].u_slicer.decision[3]``)
+     - -4.739
+     - +0.228 (ideal clock)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - P8
+     - as P7 with the 1,245 cells of logic that reach only the two units and the APB bridge taken into the rooms, at the mean of their neighbours held inside the room, on 4 threads
+     - the commit after a4c7f7c
+     - placement
+     - +0.142 (``func`` and ``bist``)
+     - 0.000
+     - +0.228 (ideal clock)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - L20
+     - L19's lane in the working checkout on the flow's 8 threads; its final database equals L19's byte for byte
+     - a4c7f7c
+     - supply stage, views and GDS
+     - +0.207
+     - 0.000
+     - +0.073 (fast)
+     - 0
+     - see S21
+     - 1936.32 x 408.24
+   * - S21
+     - ``signoff run signoff/dfe_lane_r20.toml -j 4 --record`` on L20
+     - a4c7f7c
+     - SIGNOFF PASS, 28 checks; 32.73 mW; IR 0.076% (VDD), 0.069% (VSS)
+     - +0.207
+     - 0.000
+     - +0.073 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2 and Release 2.0 Layout; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -59,15 +59,15 @@ dfe_lane_eco,timed_endpoints,14424
 dfe_lane_eco,wire_length_um,853307
 dfe_lane_r20,bench_latency_cycles,8
 dfe_lane_r20,bench_symbol_rate_mbd,532.06
-dfe_lane_r20,cell_area_um2,298576
+dfe_lane_r20,cell_area_um2,295466
 dfe_lane_r20,core_area_um2,757432
 dfe_lane_r20,die_area_um2,790483
 dfe_lane_r20,excepted_endpoints,0
 dfe_lane_r20,exceptions,8
-dfe_lane_r20,hold_slack_ns,0.045228
+dfe_lane_r20,hold_slack_ns,0.073405
 dfe_lane_r20,period_ns,7.518
-dfe_lane_r20,power_mw,33.3507
-dfe_lane_r20,setup_slack_ns,0.200626
+dfe_lane_r20,power_mw,32.7341
+dfe_lane_r20,setup_slack_ns,0.206587
 dfe_lane_r20,synth_cells,20930
 dfe_lane_r20,timed_endpoints,14424
-dfe_lane_r20,wire_length_um,848844
+dfe_lane_r20,wire_length_um,847733

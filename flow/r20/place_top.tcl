@@ -87,36 +87,122 @@ proc report_unit {step unit ports} {
         [llength $ports] $port_x $port_y [expr {$north - $high}] [expr {$north - $low}]]
 }
 
-set start [clock seconds]
-global_placement -timing_driven -density $density \
-    -timing_driven_net_weight_max $net_weight_max -timing_driven_nets_percentage $nets_percentage
-puts "place: global placement took [expr {[clock seconds] - $start}] s"
-
 # Ports that serve the register file (APB) and the BIST controller (APB and
 # JTAG, since BIST is started and read back from both)
 set unit_ports [dict create \
     u_regs [get_ports p*] \
     u_mbist [concat [get_ports p*] [get_ports {tck trst_n tms tdi tdo tdo_en}]]]
 
-# Report where global placement put them
-foreach unit [dict keys $unit_ports] {
-    report_unit "global placement" $unit [dict get $unit_ports $unit]
+# The logic that goes with the two units: every cell whose outputs reach only
+# their registers, the APB bridge's registers or other such cells. Left where
+# global placement put it, the register file's read multiplexer spread the
+# APB read path over 460 um and missed setup by 0.48 ns after the tree (run
+# C17). The set depends on the netlist alone.
+set targets [dict create]
+foreach unit [concat [dict keys $unit_ports] u_apb] {
+    foreach inst [unit_registers $unit] {
+        dict set targets $inst $unit
+    }
+}
+set owned {}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $targets $inst]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set loads 0
+        set inside 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                set inside 0
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                incr loads
+                if {![dict exists $targets $other_inst]} {
+                    set inside 0
+                }
+            }
+        }
+        if {$inside && $loads > 0} {
+            dict set targets $inst ""
+            lappend owned $inst
+            set changed 1
+        }
+    }
 }
 
-# Move the registers of the register file and the BIST controller after
-# global placement into blocks under their ports. A fence for them made the
-# placer diverge in run T3 (GPL-0305). Held there as fixed cells during global
-# placement instead (run P3), they left the loop's slicer stage 0.16 ns and
-# its lookup stage 0.38 ns worse before repair, and a second global placement
-# from the first one's positions (P4) made both stages worse by more than
-# 1.4 ns.
+# Give each such cell to the moved unit that most of its neighbours on its
+# nets belong to, by votes repeated until no label changes; a cell that only
+# neighbours the APB bridge goes with the register file, whose read
+# multiplexer it is part of
+set label [dict create]
+foreach unit [dict keys $unit_ports] {
+    foreach inst [unit_registers $unit] {
+        dict set label $inst $unit
+    }
+}
+foreach pass {1 2 3 4 5 6 7 8} {
+    set changed 0
+    foreach inst $owned {
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst ne $inst && [dict exists $label $other_inst]} {
+                    dict incr votes [dict get $label $other_inst]
+                }
+            }
+        }
+        set best u_regs
+        set best_votes 0
+        foreach {unit count} $votes {
+            if {$count > $best_votes} {
+                set best $unit
+                set best_votes $count
+            }
+        }
+        if {![dict exists $label $inst] || [dict get $label $inst] ne $best} {
+            dict set label $inst $best
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "place: [llength $owned] cells of logic go with the register file and the BIST controller"
+
+# A room for each unit below its ports, for its registers and its logic at
+# a fill of 55 %, set side by side west to east in the order of their port
+# centres. Hard placement blockages keep global placement out of the rooms,
+# so that moving the units in displaces nothing. Registers moved into blocks
+# at 50 % fill after global placement had pushed the cells there into rows
+# filled to 100 %, where detailed routing stalled (run R6).
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set block_fill 0.5
-set block_gap 10.0
-set block_top [expr {[$core yMax] / double($dbu) - 2 * $row_height}]
+set room_fill 0.55
+set room_gap 10.0
+set room_top [expr {[$core yMax] / double($dbu) - 2 * $row_height}]
 set east_x0 $::env(LANE_EDGE)
 foreach row [$block getRows] {
     if {[string match *_east [$row getName]]} {
@@ -124,60 +210,128 @@ foreach row [$block getRows] {
     }
 }
 set east_x1 [expr {[$core xMax] / double($dbu)}]
-set blocks {}
+set members [dict create]
 foreach unit [dict keys $unit_ports] {
-    set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [unit_registers $unit]]
-    set width 0.0
-    foreach inst $registers {
-        set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
-    }
-    set rows [expr {max(1, round(sqrt($width * $row_height / $block_fill / 2.0) / $row_height))}]
-    set block_width [expr {$width / $block_fill / $rows}]
-    lassign [port_centroid [dict get $unit_ports $unit]] center_x
-    lappend blocks [list $unit $center_x $block_width $rows $registers]
+    dict set members $unit [list [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [unit_registers $unit]] {}]
 }
-
-# Set the blocks side by side, west to east in the order of their port
-# centres, and share out between them the shift that keeps them apart
-set blocks [lsort -real -index 1 $blocks]
+foreach inst $owned {
+    set unit [dict get $label $inst]
+    dict set members $unit [list [lindex [dict get $members $unit] 0] [concat [lindex [dict get $members $unit] 1] [list $inst]]]
+}
+set rooms {}
+foreach unit [dict keys $unit_ports] {
+    lassign [dict get $members $unit] registers logic
+    set area 0.0
+    foreach inst [concat $registers $logic] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set rows [expr {max(1, round(sqrt($area / $room_fill / 2.0) / $row_height))}]
+    set room_width [expr {$area / $room_fill / ($rows * $row_height)}]
+    lassign [port_centroid [dict get $unit_ports $unit]] center_x
+    lappend rooms [list $unit $center_x $room_width $rows $registers $logic $area]
+}
+set rooms [lsort -real -index 1 $rooms]
 set placed {}
 set previous_x1 $east_x0
 set shift 0.0
-foreach unit_block $blocks {
-    lassign $unit_block unit center_x block_width rows registers
-    set x0 [expr {max($center_x - $block_width / 2, $previous_x1)}]
-    set shift [expr {$x0 - ($center_x - $block_width / 2)}]
-    lappend placed [list $unit $x0 $block_width $rows $registers]
-    set previous_x1 [expr {$x0 + $block_width + $block_gap}]
+foreach room $rooms {
+    lassign $room unit center_x room_width rows registers logic area
+    set x0 [expr {max($center_x - $room_width / 2, $previous_x1)}]
+    set shift [expr {$x0 - ($center_x - $room_width / 2)}]
+    lappend placed [list $unit $x0 $room_width $rows $registers $logic $area]
+    set previous_x1 [expr {$x0 + $room_width + $room_gap}]
 }
-set placed [lmap unit_block $placed {
-    lassign $unit_block unit x0 block_width rows registers
-    set x0 [expr {min(max($x0 - $shift / 2, $east_x0), $east_x1 - $block_width)}]
-    list $unit $x0 $block_width $rows $registers
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set top_row [expr {int(floor(($room_top - $core_y0) / $row_height)) - 1}]
+set placed [lmap room $placed {
+    lassign $room unit x0 room_width rows registers logic area
+    set x0 [expr {round(min(max($x0 - $shift / 2, $east_x0), $east_x1 - $room_width) / $site_width) * $site_width}]
+    set y0 [expr {$core_y0 + ($top_row - $rows + 1) * $row_height}]
+    set y1 [expr {$core_y0 + ($top_row + 1) * $row_height}]
+    list $unit $x0 $room_width $rows $registers $logic $area $y0 $y1
 }]
+set blockages {}
+foreach room $placed {
+    lassign $room unit x0 room_width rows registers logic area y0 y1
+    lappend blockages [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($x0 + $room_width) * $dbu)}] [expr {round($y1 * $dbu)}]]
+    puts [format "place: room of %s %.1f x %.1f um at (%.1f, %.1f), %d registers and %d cells of logic, %.0f um2" \
+        $unit $room_width [expr {$y1 - $y0}] $x0 $y0 [llength $registers] [llength $logic] $area]
+}
 
-# Seat each block's registers on the rows, spaced evenly along each row
+set start [clock seconds]
+global_placement -timing_driven -density $density \
+    -timing_driven_net_weight_max $net_weight_max -timing_driven_nets_percentage $nets_percentage
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Report where global placement put them
+foreach unit [dict keys $unit_ports] {
+    report_unit "global placement" $unit [dict get $unit_ports $unit]
+}
+
+# Move the units into their rooms after global placement. A fence for them
+# made the placer diverge in run T3 (GPL-0305). Held under their ports as
+# fixed cells during global placement instead (run P3), the registers left
+# the loop's slicer stage 0.16 ns and its lookup stage 0.38 ns worse before
+# repair, and a second global placement from the first one's positions (P4)
+# made both stages worse by more than 1.4 ns. The registers are spread evenly
+# over the room's rows in name order.
 set row_orient [dict create]
 foreach row [$block getRows] {
     dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-foreach unit_block $placed {
-    lassign $unit_block unit x0 block_width rows registers
+set room_box [dict create]
+foreach room $placed {
+    lassign $room unit x0 room_width rows registers logic area y0 y1
+    dict set room_box $unit [list $x0 $y0 [expr {$x0 + $room_width}] $y1]
     set per_row [expr {int(ceil(double([llength $registers]) / $rows))}]
-    set pitch [expr {$block_width / $per_row}]
-    set top_row [expr {int(floor(($block_top - $core_y0) / $row_height)) - 1}]
+    set pitch [expr {$room_width / $per_row}]
     set index 0
     foreach inst $registers {
         set row [expr {$top_row - $index / $per_row}]
-        set x [expr {round(($x0 + ($index % $per_row) * $pitch) / $site_width) * $site_width}]
+        set x [expr {round(($x0 + ($index % $per_row + 0.5) * $pitch) / $site_width) * $site_width}]
         set y_dbu [expr {round(($core_y0 + $row * $row_height) * $dbu)}]
         $inst setOrient [dict get $row_orient $y_dbu]
         $inst setLocation [expr {round($x * $dbu)}] $y_dbu
         incr index
     }
-    puts [format "place: %s moved into %.1f x %.1f um at x %.1f to %.1f um, %d registers" $unit \
-        $block_width [expr {$rows * $row_height}] $x0 [expr {$x0 + $block_width}] [llength $registers]]
+}
+
+# Set each cell of their logic at the mean of the cells that it joins, held
+# inside its unit's room, a few times over. Left free, a cell with one input
+# from far away went to the middle of a long net (run T14).
+foreach pass {1 2 3 4 5 6} {
+    foreach inst $owned {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst ne $inst} {
+                    lassign [$other_inst getLocation] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            lassign [dict get $room_box [dict get $label $inst]] bx0 by0 bx1 by1
+            set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+            set x [expr {min(max($sum_x / $count / $dbu, $bx0), $bx1 - $width)}]
+            set y [expr {min(max($sum_y / $count / $dbu, $by0), $by1 - $row_height)}]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        }
+    }
 }
 
 foreach unit [dict keys $unit_ports] {

@@ -544,7 +544,7 @@ Each change below names its cause in those figures and its expected effect. The 
    * - Hold repair margin 0.08 ns in place of 0.05 ns at both levels
      - the flow's estimate before routing read 0.05 ns more hold slack than sign-off at the lane's SRAM BIST data inputs (hold time 0.196 ns), leaving +0.004 ns in the lane and in flat timing
      - about +0.3 mW of delay cells (release 1.2: 1,132 delay cells, 1.10 mW)
-   * - East pins in bit order, grouped by symbol from north to south, the register file's and BIST controller's registers at the north edge under their pins
+   * - East pins in bit order, grouped by symbol from north to south; the register file and BIST controller at the north edge under their pins, each in a room kept free of global placement and sized for its registers and the logic that reaches only them and the APB bridge, at 55% fill
      - the integration notes of release 1.2 give a scrambled east pin order, and the two units 242 to 582 um below the north edge
      - no change in power
    * - Supply taps at the grid stage, the lane's row straps and strip after routing, antenna values in both abstracts

@@ -225,3 +225,17 @@ Two trials on L19's views, in a folder of their own, decided it:
 P8 met placement with the fewest cells, and the ``bist`` mode gives the same worst slack as ``func``. The loop's two stages before repair moved by up to 1.5 ns between the three runs, although nothing in them acts on the loop: any change of the placement's inputs gives the loop another shape. After legalization the register file's registers lie 9.5 to 104.0 um below the north edge, 116.2 um from their ports, and the BIST controller's 5.7 to 77.5 um, 92.5 um from theirs.
 
 The lane of L19 was rebuilt in the working checkout on the flow's 8 threads (L20). Its final database is equal to L19's (4 threads) byte for byte, and so are its views, and the top's placement on L20's views in the flow (T16, 8 threads) reports the same figures as P8.
+
+Top on the rooms
+----------------
+
+T16 places the top as P8 did, on L20's views. Its tree stage (C20) hangs the lanes' clock pins 0.011 to 0.164 ns from their targets and ends at -0.369 ns (TNS -5.985 ns) on the loop's lookup stage, with 1,416 hold cells (C17: 1,299) and hold +0.056 ns at the fast corner. The APB read paths, C17's worst at -0.483 ns, read +0.372 ns at the tree stage on the placement's wire estimate. The tree reaches the registers from 0.662 to 5.294 ns at the slow corner, again behind the chain of delay buffers at the root (18 in a row, 1.9 ns, on the worst path's launch clock).
+
+Global route (G17) found no overflow, with 5.95 m of wire. Before its repair the stage read -1.369 ns on the APB read path into ``u_apb.u_core_port.response_rdata[5]``, whose cells run back and forth between 2,220 and 2,586 um through the rows east of the register file's room; the repair took it off the list of the 20 worst paths. After the setup repair the stage read -0.572 ns, and after the hold repair (231 cells) and its legalization (35.0 um at most, 26,162 um in all) -0.716 ns (TNS -193.6 ns), on the loop's lookup stage from the label copy ``g_slicer[0].u_slicer.g_copy[1]...label[14]`` to ``u_feedback.z_magnitude[59]``, with the slicer stage of slicer 1 next at -0.703 ns and the gradient word ``u_taps.g_gradient_word[2].word[23]`` at -0.675 ns. On the worst path the label copy is clocked at 4.925 ns and the sum register at 4.137 ns, so 0.79 ns of skew works against the lookup stage, of which common path pessimism removal gives back 0.29 ns. The tree stage's useful skew moved the label copies late for the slicer stage, and both stages of the loop now miss by about the same amount, so the loop's two stages together are longer than two cycles with their margins: skew can no longer help, only a shorter loop.
+
+.. image:: bethel_dfe_loop_g17.png
+   :width: 450
+
+The loop map of G17 (3,022 registers, 37,380 cells of loop logic) shows the loop in the south of the east region as on G15, with the sums of ``u_feedback`` in a tall lobe at the region's west side up to about 1,300 um and in small groups across the region, and the slicers and label copies spread among the product words. The rooms did not act on the loop, and its shape is again the placer's. The placer's estimate of the top's own power on G17, with sign-off's activity, is 65.93 mW (G15: 66.01 mW), of which 11.10 mW in the cells named as clock buffers (G15: 11.91 mW). With the four lanes of S21 (130.94 mW) that is 196.9 mW before routing.
+
+Detailed routing of G17 (R7) was started with the loop short by 0.716 ns, as E6's line was started at -0.457 ns and closed by the final stage's ECO rounds, so that the routed top gives the block's power on the virus workload, its hold, port skew and IR drop at sign-off, and shows whether the rooms let detailed routing converge.

@@ -33,8 +33,8 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | lane power, sign-off | 37.42 mW | 32.73 mW (size-8 tree root) | (part of the block's 199 mW) | S21 (L20, a4c7f7c) |
 | lane setup and hold at sign-off | +0.085 ns, +0.004 ns | +0.207 ns, +0.073 ns | at least +0.075 ns and +0.020 ns | met, S21 |
 | lane static IR drop | 0.087%, 0.069% | 0.076%, 0.069% | no worse | met, S21 |
-| block power on the virus workload | 221.1 mW | not measured: the top is being rebuilt (T16); 130.9 mW for the four lanes (S21) plus an estimate of 66.0 mW for the top's own cells at G15's global route (71.4 mW in release 1.2) | at most 199 mW | open |
-| top setup at sign-off | +0.023 ns | -0.706 ns at global route (release 1.2's line: -0.457 ns) | at least +0.075 ns | open, G15 |
+| block power on the virus workload | 221.1 mW | not measured: the top is not routed yet; 130.9 mW for the four lanes (S21) plus an estimate of 65.9 mW for the top's own cells at global route (G17; 71.4 mW in release 1.2), 196.9 mW | at most 199 mW | open, G17 (1466bb5) |
+| top setup at sign-off | +0.023 ns | -0.716 ns at global route, on the loop's lookup stage (G15: -0.706 ns; release 1.2's line: -0.457 ns) | at least +0.075 ns | open, G17 (1466bb5) |
 | top hold, flat hold, port skew | +0.022 ns, +0.004 ns, 0.476 ns | not measured | +0.030 ns, +0.020 ns, at most 0.45 ns | open |
 
 ## Targets and measured results
@@ -79,7 +79,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 
 ## Known weaknesses
 
-- Release 2.0 is not made. Its lane is signed off with a size-8 tree root (S21 on L20: 32.73 mW, setup +0.207 ns, hold +0.073 ns). Its first top (T13 to G15) reached detailed routing only: G15 read -0.706 ns at global route (release 1.2's line: -0.457 ns), the APB read paths missed by 0.48 ns after the tree (C17), and its detailed route (R6) stalled at 337 violations, nearly all in rows filled to 90 to 100% beside the moved register file. The top's placement now keeps rooms free for the register file and the BIST controller during global placement and moves their registers and their 1,245 cells of logic into them (P8, T16: +0.142 ns at placement in both modes); its tree, routing and sign-off are the next runs. By estimate the block would draw about 196.9 mW (130.9 mW for the lanes and 66.0 mW for the top's own cells at G15), 2.1 mW under the target. See the Release 2.0 Layout record.
+- Release 2.0 is not made. Its lane is signed off with a size-8 tree root (S21 on L20: 32.73 mW, setup +0.207 ns, hold +0.073 ns). Its top has no routed database yet. The first top (T13 to G15) read -0.706 ns at global route, and its detailed route (R6) stalled at 337 violations, nearly all in rows filled to 90 to 100% beside the moved register file. The top's placement now keeps rooms free for the register file and the BIST controller during global placement and moves their registers and their 1,245 cells of logic into them (P8, T16: +0.142 ns at placement in both modes; the APB read paths +0.372 ns at the tree stage, C20). Its global route (G17) reads -0.716 ns on the decision-feedback loop, whose two stages now miss by the same amount, so useful skew can no longer help and the loop itself must get shorter; and its detailed route (R7) converges no faster than R6 (1,111 violations after six iterations, release 1.2's line: 22), although no rows are fuller than in release 1.2, so the cause of the slow convergence is not yet found. By estimate the block would draw about 196.9 mW (130.9 mW for the lanes and 65.9 mW for the top's own cells at G17), 2.1 mW under the target. See the Release 2.0 Layout record.
 - Release 2.0's clock trees reach the top's registers 1.1 to 1.4 ns later than release 1.2's (mean 4.24 ns at the slow corner), behind a chain of 16 delay buffers that the tree builder adds to balance the register tree with the gated branches, so more of each path's clock lies outside the common path. The lane's skew rose from 0.167 to 0.309 ns.
 - The top meets setup with 0.023 ns to spare (runs S11, S13 and S14; 0.027 ns on E6 before the grid redraw, S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns. The same flow on other placements gives -0.46 to -1.53 ns at global route (G6, G9, G10), so E6's margin came from its placement, and any layout change of the top can lose it (see the Top Loop Placement record). Four rebuilds of the top with the hot-spot variant's changes missed setup (best -0.099 ns after both ECO rounds, E8), which is why release 1.2 changes the released layout by ECO instead.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S13, S14) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views. The port skew of `clk` at the slow corner is 0.476 ns against 0.5 ns.

@@ -79,7 +79,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 
 ## Known weaknesses
 
-- Release 2.0 is not made. Its lane is signed off with a size-8 tree root (S21 on L20: 32.73 mW, setup +0.207 ns, hold +0.073 ns). Its top has no routed database yet. The first top (T13 to G15) read -0.706 ns at global route, and its detailed route (R6) stalled at 337 violations, nearly all in rows filled to 90 to 100% beside the moved register file. The top's placement now keeps rooms free for the register file and the BIST controller during global placement and moves their registers and their 1,245 cells of logic into them (P8, T16: +0.142 ns at placement in both modes; the APB read paths +0.372 ns at the tree stage, C20). Its global route (G17) reads -0.716 ns on the decision-feedback loop, whose two stages now miss by the same amount, so useful skew can no longer help and the loop itself must get shorter; and its detailed route (R7) converges about as slowly as R6 (415 violations after nine iterations; R6: 524, release 1.2's line: 5), although no rows are fuller than in release 1.2, so the cause of the slow convergence is not yet found. By estimate the block would draw about 196.9 mW (130.9 mW for the lanes and 65.9 mW for the top's own cells at G17), 2.1 mW under the target. See the Release 2.0 Layout record.
+- Release 2.0 is not made. Its lane is signed off with a size-8 tree root (S21 on L20: 32.73 mW, setup +0.207 ns, hold +0.073 ns). Its top has no routed database yet. The first top (T13 to G15) read -0.706 ns at global route, and its detailed route (R6) stalled at 337 violations, nearly all in rows filled to 90 to 100% beside the moved register file. The top's placement now keeps rooms free for the register file and the BIST controller during global placement and moves their registers and their 1,245 cells of logic into them (P8, T16: +0.142 ns at placement in both modes; the APB read paths +0.372 ns at the tree stage, C20). Its global route (G17) reads -0.716 ns on the decision-feedback loop, whose two stages now miss by the same amount, so useful skew can no longer help and the loop itself must get shorter; and its detailed route (R7) converges about as slowly as R6 (165 violations after eleven iterations; R6: 337), 155 of them again in the 300 by 200 um of the north band where the APB and JTAG pins, the APB bridge, the register file and the tap registers meet, most in the rows east of the register file's room that global placement packed when it kept the room free. By estimate the block would draw about 196.9 mW (130.9 mW for the lanes and 65.9 mW for the top's own cells at G17), 2.1 mW under the target. See the Release 2.0 Layout record.
 - Release 2.0's clock trees reach the top's registers 1.1 to 1.4 ns later than release 1.2's (mean 4.24 ns at the slow corner), behind a chain of 16 delay buffers that the tree builder adds to balance the register tree with the gated branches, so more of each path's clock lies outside the common path. The lane's skew rose from 0.167 to 0.309 ns.
 - The top meets setup with 0.023 ns to spare (runs S11, S13 and S14; 0.027 ns on E6 before the grid redraw, S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns. The same flow on other placements gives -0.46 to -1.53 ns at global route (G6, G9, G10), so E6's margin came from its placement, and any layout change of the top can lose it (see the Top Loop Placement record). Four rebuilds of the top with the hot-spot variant's changes missed setup (best -0.099 ns after both ECO rounds, E8), which is why release 1.2 changes the released layout by ECO instead.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S13, S14) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views. The port skew of `clk` at the slow corner is 0.476 ns against 0.5 ns.

@@ -240,5 +240,5 @@ The loop map of G17 (3,022 registers, 37,380 cells of loop logic) shows the loop
 
 Detailed routing of G17 (R7) was started with the loop short by 0.716 ns, as E6's line was started at -0.457 ns and closed by the final stage's ECO rounds, so that the routed top gives the block's power on the virus workload, its hold, port skew and IR drop at sign-off, and shows whether the rooms let detailed routing converge.
 
-R7 converges about as slowly as R6: 37,913 violations after the first iteration, 19,950 after the second, 18,738 after the third, 2,589 after the fourth, 1,502 after the fifth, 1,111 after the sixth, 871 after the seventh, 657 after the eighth and 415 after the ninth (R6: 37,266, 18,906, 17,658, 2,082, 874, 813, 767, 628 and 524; release 1.2's line: 35,331, 17,497, 15,665, 965, 63, 22, 18, 18 and 5), mostly Metal2 shorts and spacing again (736 shorts and 345 spacing markers of 1,502 after the fifth). The rooms took the 90 to 100% rows out of the north band, and G17's cells fill no more of any 40 um square than release 1.2's global route did (11 squares at 100% or more, against 28), so the crowded rows beside the moved register file were not the only cause of R6's slow convergence; from the sixth iteration on, R7 loses 22 to 37% of its markers an iteration, where release 1.2's line lost 93% in its fifth. After its eleventh iteration R7 had 165 markers, and its marker report puts 155 of them from 2,200 to 2,500 um and from 1,600 to 1,800 um, in the north band again: Metal2 spacing (82) and Metal2 shorts (77) around the register file's room, most of them (90) in the strip from 2,400 to 2,500 um east of it, where global placement had packed the cells that it kept out of the room (rows there filled to 97 to 108% at the tree stage), and below the room. The same 300 by 200 um of the north band, where the APB and JTAG pins, the APB bridge, the register file and the tap registers of ``u_taps`` meet, holds the markers that stay in both runs. R7 was still running when this record was written, so the top of release 2.0 has no routed database, no extraction and no sign-off yet.
+R7 converges about as slowly as R6: 37,913 violations after the first iteration, 19,950 after the second, 18,738 after the third, 2,589 after the fourth, 1,502 after the fifth, 1,111 after the sixth, 871 after the seventh, 657 after the eighth and 415 after the ninth (R6: 37,266, 18,906, 17,658, 2,082, 874, 813, 767, 628 and 524; release 1.2's line: 35,331, 17,497, 15,665, 965, 63, 22, 18, 18 and 5), mostly Metal2 shorts and spacing again (736 shorts and 345 spacing markers of 1,502 after the fifth). The rooms took the 90 to 100% rows out of the north band, and G17's cells fill no more of any 40 um square than release 1.2's global route did (11 squares at 100% or more, against 28), so the crowded rows beside the moved register file were not the only cause of R6's slow convergence; from the sixth iteration on, R7 loses 22 to 37% of its markers an iteration, where release 1.2's line lost 93% in its fifth. After its eleventh iteration R7 had 165 markers, and its marker report puts 155 of them from 2,200 to 2,500 um and from 1,600 to 1,800 um, in the north band again: Metal2 spacing (82) and Metal2 shorts (77) around the register file's room, most of them (90) in the strip from 2,400 to 2,500 um east of it, where global placement had packed the cells that it kept out of the room (rows there filled to 97 to 108% at the tree stage), and below the room. The same 300 by 200 um of the north band, where the APB and JTAG pins, the APB bridge, the register file and the tap registers of ``u_taps`` meet, holds the markers that stay in both runs. R7 went on to 96, 51, 51, 28, 28 and 23 markers after its seventeenth iteration, and was still running at the end of the session, so the top of release 2.0 has no routed database, no extraction and no sign-off yet.
 

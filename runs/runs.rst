@@ -1429,12 +1429,12 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
    * - R7
      - detailed route of G17
      - 1466bb5
-     - detailed route, running when this record was written
+     - detailed route, still running at the end of the session
      - not read
      - not read
      - not read
      - 0
-     - 165 violations after 11 iterations (R6: 337), 155 of them from 2,200 to 2,500 um and 1,600 to 1,800 um; release 1.2's line: 5 after 9
+     - 165 violations after 11 iterations (R6: 337), 155 of them from 2,200 to 2,500 um and 1,600 to 1,800 um; 23 after 17 iterations, still running (release 1.2's line: 0 after 15)
      - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2 and Release 2.0 Layout; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

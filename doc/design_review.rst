@@ -40,7 +40,7 @@ The plan was reviewed against the statement of work by working concrete cases th
    * - R6
      - A reset of one clock domain alone replays or invents an APB or JTAG transfer.
      - high
-     - Each handshake is cleared by the resets of both ends. While either end is in reset an APB access ends with ``pslverr`` and the TAP reads the core as busy.
+     - Each handshake is cleared by the resets of both ends. While the core is in reset an APB access ends with ``pslverr`` and the TAP reads the core as busy.
      - bench runs ``reset_apb``, ``reset_core``, ``reset_jtag`` and ``reset_crossing``
    * - R7
      - BIST switches the SRAMs' BIST enables while the functional ports are live, and the lanes keep adding March data into their gradient sums.

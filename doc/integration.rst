@@ -392,7 +392,7 @@ Inside the block, S8 gives setup +0.027 ns at the slow corner in ``func`` and ``
 Resets
 ------
 
-The three resets are asynchronous and active low. Each is released through a synchronizer of its own clock, except the TAP controller, which ``trst_n`` resets directly. They may come in any order and alone, and a reset of one domain neither replays nor invents a transfer in another. Hold each reset low for at least 200 ns with all three clocks running, because the minimum also clears the far ends' synchronizers. Hold ``tms`` at 1 while ``trst_n`` rises.
+The three resets are asynchronous and active low. Each is released through a synchronizer of its own clock, except the TAP controller, which ``trst_n`` resets directly. They may come in any order and alone, and a reset of one domain neither replays nor invents a transfer in another. Hold each reset low for at least its minimum below with all three clocks running, because the minimum also clears the far ends' synchronizers. Hold ``tms`` at 1 while ``trst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -403,18 +403,18 @@ The three resets are asynchronous and active low. Each is released through a syn
      - after release
    * - ``rst_n``
      - data path, registers, taps, tables, BIST controller, lanes
-     - 200 ns
-     - The synchronizer releases at the second ``clk`` edge after ``rst_n`` rises, and samples are taken from the third edge as group 0. An APB access that starts less than three ``pclk`` cycles after ``rst_n`` rises ends with ``pslverr`` and no effect.
+     - 200 ns, and at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods
+     - The synchronizer releases at the second ``clk`` edge after ``rst_n`` rises, and samples are taken from the third edge as group 0. An APB access whose setup phase the slave samples at the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr`` and no effect. One sampled at the third edge may end either way, and later ones complete normally.
    * - ``presetn``
      - APB slave
      - 200 ns
-     - An access that starts while the slave's synchronizer still holds it waits with ``pready`` low and then completes.
+     - ``pready`` stays low until the slave takes the access at the fifth ``pclk`` edge after ``presetn`` rises. The access then completes normally if ``rst_n`` rose before the third of those edges, and ends with ``pslverr`` and no effect otherwise. An access driven while ``presetn`` is low waits in the same way.
    * - ``trst_n``
      - TAP controller and its data registers
      - 200 ns
      - The TAP acts on the first rising ``tck`` edge and selects ``IDCODE``.
 
-While ``rst_n`` is low, samples are dropped, every APB access ends with ``pslverr`` and the TAP reads the core as busy. The Bethel-DFE Interface, section Where requests meet, gives the outcome of each access that meets a reset.
+While ``rst_n`` is low, samples are dropped, APB accesses end with ``pslverr`` and the TAP reads the core as busy. The Bethel-DFE Interface, section Where requests meet, gives the outcome of each access that meets a reset.
 
 Supply and IR drop
 ------------------
@@ -633,7 +633,7 @@ The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register,
      - 32 bits, ``0x1BDFE001``, selected after reset
    * - ``BIST_START``
      - 0100
-     - 1 bit, Update-DR with 1 requests a run
+     - 1 bit that captures 0. Update-DR with 1 requests a run
    * - ``BIST_STATUS``
      - 0101
      - 12 bits, captured in Capture-DR
@@ -652,13 +652,13 @@ What the block assumes of its surroundings
    * - ``clk`` source
      - The sample clock divided by eight, in phase with both data buses, with its jitter inside the 0.23 ns setup and 0.05 ns hold uncertainty, driven at least as strongly as an ``sg13g2_buf_2`` into 187.5 fF.
    * - ``pclk`` and ``tck`` sources
-     - At most 50 MHz and 20 MHz, asynchronous to ``clk``, and running during every reset.
+     - At most 50 MHz and 20 MHz, asynchronous to ``clk``, and running during every reset. ``pclk`` may stop between accesses, but not during an access.
    * - sample driver
      - Registers on ``clk`` whose data reaches the pins within 3.0 ns of the mean clock arrival at the block's registers, each pin driven like an ``sg13g2_buf_2``.
    * - symbol load
      - The decoder captures within 3.8 ns, with a hold requirement at the pins of at most 0 ns and at most 20 fF on each pin.
    * - APB master
-     - AMBA 3 APB on ``pclk`` within 45% of the period, waiting on ``pready`` and taking ``pslverr``. Every access takes at least seven ``pclk`` cycles.
+     - AMBA 3 APB on ``pclk`` within 45% of the period, waiting on ``pready`` and taking ``pslverr``. An access that reaches the core takes the APB crossing, seven ``pclk`` cycles at 50 MHz and six at 25 MHz or slower. One that ends with ``pslverr`` because the core is in reset takes two.
    * - JTAG
      - A test controller that holds ``tms`` at 1 while ``trst_n`` rises and uses ``tdo_en`` to enable ``tdo``.
    * - tester
@@ -666,7 +666,7 @@ What the block assumes of its surroundings
    * - supply ring
      - A ring along the south edge at 1.2 V that meets each of the ten tap pins from the south on TopMetal2, with the same voltage at every tap of a rail.
    * - resets
-     - Asynchronous, active low, each held low for at least 200 ns with all three clocks running.
+     - Asynchronous, active low, and held low with all three clocks running. ``rst_n`` must be held low for at least 200 ns, and for at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods. ``presetn`` and ``trst_n`` must be held low for at least 200 ns.
 
 Views
 -----

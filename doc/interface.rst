@@ -100,12 +100,12 @@ Ports
      - ``clk``, chain 8 ``pclk``
      - scan chains
 
-Symbols leave at the fixed latency given in the specification, section Pipeline and latency. ``symbol_iq`` and ``symbol_point`` hold their last values while ``symbol_valid`` is low.
+Symbols leave at the fixed latency given in the specification, section Pipeline and latency. ``symbol_iq`` and ``symbol_point`` hold their last values while ``symbol_valid`` is low. A core reset clears them to 0.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored) and live in the core clock domain. Every access takes the APB crossing, at least seven ``pclk`` cycles. Fields not listed read 0 and ignore writes. An access to an address not listed ends with ``pslverr`` and has no effect.
+Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored) and live in the core clock domain. An access that reaches the core takes the APB crossing, seven ``pclk`` cycles at 50 MHz and six at 25 MHz or slower. One that ends with ``pslverr`` because the core is in reset takes two. Fields not listed read 0 and ignore writes. An access to an address not listed ends with ``pslverr`` and has no effect. A write to a read-only register ends with ``pslverr`` and has no effect. ``BIST_CTRL`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored) and liv
    * - 0x020
      - ``STATUS``
      - RO
-     - [15:0] update events since reset, wrapping; [16] ``HOLD``, the equalizer is held by BIST
+     - [15:0] update events since reset, wrapping; [16] ``HOLD``, the equalizer is held by BIST. A BIST run does not clear the count.
    * - 0x030
      - ``BIST_CTRL``
      - WO
@@ -165,15 +165,15 @@ Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored) and liv
    * - 0x104 + 8j
      - ``FFE_TAP_Q[j]``
      - RW
-     - [19:0] ``A[j]`` Q
+     - [19:0] ``A[j]`` Q, sign-extended on read
    * - 0x180 + 8i
      - ``DFE_TAP_I[i]``
      - RW
-     - [17:0] ``D[i]`` I for post-cursor ``8+i``, ``i < 4``
+     - [17:0] ``D[i]`` I for post-cursor ``8+i``, sign-extended on read; ``i < 4``
    * - 0x184 + 8i
      - ``DFE_TAP_Q[i]``
      - RW
-     - [17:0] ``D[i]`` Q
+     - [17:0] ``D[i]`` Q, sign-extended on read
 
 The default radii and thresholds are those of DVB-S2 32APSK at code rate 3/4 (ring ratios 2.84 and 5.27) with the outer ring at 384, which is 96 sample units, and thresholds at the squared midpoints between rings in units of ``e2``.
 
@@ -187,7 +187,7 @@ Where requests meet
 
    * - case
      - outcome
-   * - A tap write while ``CTRL.ADAPT_EN`` is 1, or within the accumulator update after a snapshot
+   * - A tap write while ``CTRL.ADAPT_EN`` is 1, or within the accumulator update (the ``3*FFE_TAPS + 8`` cycles after the cycle in which the snapshot group is in stage 1, when that snapshot adapts)
      - ``pslverr``, no effect
    * - A tap write while ``ADAPT_EN`` is 0
      - The register changes at once. The filter and the product table use it from the next update event, or the one after if the write lands between a snapshot and its update event
@@ -205,14 +205,14 @@ Where requests meet
      - Dropped; ``symbol_valid`` stays low
    * - Any APB access while the core is in reset
      - ``pslverr``, no effect
-   * - An APB access that starts less than three ``pclk`` cycles after ``rst_n`` rises
-     - ``pslverr``, no effect, because the slave sees the core's reset through a two-flop synchronizer of ``pclk``. Later accesses complete normally
-   * - An APB access that starts while the slave's reset synchronizer still holds it after ``presetn`` rises
-     - ``pready`` stays low until the synchronizer releases, then the access completes normally
+   * - An APB access shortly after ``rst_n`` rises
+     - An access whose setup phase the slave samples at the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr`` and no effect. One sampled at the third edge may end either way, and later ones complete normally. An access that the slave holds after ``presetn`` follows the ``presetn`` row
+   * - An APB access while ``presetn`` is low or shortly after it rises
+     - ``pready`` stays low until the slave takes the access at the fifth ``pclk`` edge after ``presetn`` rises. The access then completes normally if ``rst_n`` rose before the third of those edges, and ends with ``pslverr`` and no effect otherwise. An access driven while ``presetn`` is low waits in the same way
    * - ``presetn`` during an access
      - The access is abandoned. If the core had already taken the request, its effect stands
    * - ``rst_n`` during an APB access
-     - The access ends with ``pslverr``; whether a write took effect before the reset is free, and the reset clears it anyway
+     - The access ends with ``pslverr``, or normally if the core answered it before the slave saw the reset (up to three ``pclk`` edges after ``rst_n`` falls). Whether a write took effect before the reset is free, and the reset clears it anyway
    * - A JTAG start in flight when ``trst_n`` falls
      - Runs if the core has seen the request, else is dropped
    * - Samples in the first cycle the core accepts after ``rst_n``
@@ -223,4 +223,4 @@ Where requests meet
 Reset lengths
 -------------
 
-Each reset must be held low for at least 200 ns with all three clocks running. Hold ``tms`` at 1 while ``trst_n`` rises.
+``rst_n`` must be held low for at least 200 ns, and for at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods. ``presetn`` and ``trst_n`` must be held low for at least 200 ns. Each minimum assumes that all three clocks run. Hold ``tms`` at 1 while ``trst_n`` rises.

@@ -237,9 +237,9 @@ Two events in every block apply the adaptation, counted by the group in stage 1:
 
 Every block has both events, with or without adaptation, so register writes reach the data path in the same way in either case. The shortest block (256 groups) leaves room for a complete refresh before the next event.
 
-A write of a tap or a setting that reaches the core before the snapshot of a block takes effect at that block's update event. One that reaches the core between the snapshot and the update event takes effect at this event or at the next one. Tap writes are refused while ``CTRL.ADAPT_EN`` is 1 or while an update of the accumulators is in progress (about 24 cycles after a snapshot), because the accumulators are then owned by the adaptation.
+A write of a tap or a setting that reaches the core before the snapshot of a block takes effect at that block's update event. One that reaches the core between the snapshot and the update event takes effect at this event or at the next one. Tap writes are refused while ``CTRL.ADAPT_EN`` is 1 or while an update of the accumulators is in progress (the ``3*FFE_TAPS + 8`` cycles after the cycle in which the snapshot group is in stage 1, when that snapshot adapts), because the accumulators are then owned by the adaptation.
 
-The largest step is a shift of 0. After a reset the filter taps are ``w[1] = 1024`` (``A[1] = 0x40000``) and 0 elsewhere, and the feedback taps are 0.
+The largest step is a shift of 0. After a reset the filter taps are ``w[1] = 1024`` (``A[1] = 0x40000``) and 0 elsewhere, and the feedback taps are 0. Until the first update event the active settings are the registers' reset values.
 
 Lane interface
 --------------
@@ -295,9 +295,9 @@ Each lane has two ``RM_IHPSG13_2P_256x16_c2_bm_bist`` macros behind the wrapper 
 
 first on port A and then on port B, never on both ports in one cycle. Data is all zeros or all ones. The controller is in the top and broadcasts the address, controls and expected value. Each lane compares the read data of each macro in the cycle after the read and keeps one sticky fail bit per macro. A run takes 5,136 cycles.
 
-A run is started by ``BIST_CTRL.START`` over APB or by the JTAG instruction ``BIST_START``. A start while a run is active is refused: an APB start then ends with ``pslverr``, and a JTAG start sets the ``REFUSED`` bit of the JTAG status. If an APB start and a JTAG start reach the controller in the same cycle, the APB start runs and the JTAG start is refused.
+A run is started by ``BIST_CTRL.START`` over APB or by the JTAG instruction ``BIST_START``. A start while a run is active is refused: an APB start then ends with ``pslverr``, and a JTAG start sets the ``REFUSED`` bit of the JTAG status. A run is active, and ``BUSY`` reads 1, from the edge that takes its start until ``mbist_hold`` falls. If an APB start and a JTAG start reach the controller in the same cycle, the APB start runs and the JTAG start is refused.
 
-A run holds the equalizer. The controller raises ``mbist_hold`` first. While it is high, ``symbol_valid`` stays low, samples are dropped, the pipeline valids, the decision history, the held error signs, the block counters, the gradient sums of both levels and the history FIFOs are cleared, and the functional SRAM ports are idle. Four cycles later the macros' ``*_BIST_EN`` rise, and the March elements start four cycles after that. At the end every MEN is held low for four cycles, ``*_BIST_EN`` fall, and ``mbist_hold`` falls four cycles later. Group counting restarts at 0 with the first valid cycle after ``mbist_hold`` falls, as after a reset, while taps, settings, the tables and the lanes' active taps are kept. An update event whose snapshot was taken before the run but whose update group never came is dropped.
+A run holds the equalizer. The controller raises ``mbist_hold`` first. While it is high, ``symbol_valid`` stays low, samples are dropped, the pipeline valids, the decision history, the held error signs, the block counters, the gradient sums of both levels and the history FIFOs are cleared, and the functional SRAM ports are idle. An accumulator update under way when a run starts completes. Four cycles later the macros' ``*_BIST_EN`` rise, and the March elements start four cycles after that. At the end every MEN is held low for four cycles, ``*_BIST_EN`` fall, and ``mbist_hold`` falls four cycles later. Group counting restarts at 0 with the first valid cycle after ``mbist_hold`` falls, as after a reset, while taps, settings, the tables and the lanes' active taps are kept. An update event whose snapshot was taken before the run but whose update group never came is dropped.
 
 The macro forbids any access in the cycle before and after a change of ``*_BIST_EN``. The four-cycle guards meet this with margin, and the BIST enable is driven by a register of its own (``bist_enable_q`` in the controller) that drives nothing else. The mode of the design (``func`` or ``bist``) is fixed by case analysis on that register alone, so every other control path of the controller is timed in both modes.
 
@@ -317,7 +317,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The TAP controlle
      - 32 bits, ``0x1BDFE001``, selected after reset
    * - ``BIST_START``
      - 0100
-     - 1 bit; Update-DR with 1 requests a BIST run
+     - 1 bit that captures 0. Update-DR with 1 requests a BIST run
    * - ``BIST_STATUS``
      - 0101
      - 12 bits, captured in Capture-DR (below)
@@ -365,8 +365,8 @@ Each reset (``rst_n``, ``presetn``, ``trst_n``) is asserted asynchronously for i
      - minimum length
    * - ``rst_n``
      - data path, registers, taps, tables, BIST controller, lanes
-     - APB accesses end with ``pslverr`` and no effect; the TAP reads ``BUSY``; JTAG starts are dropped
-     - 200 ns
+     - APB accesses end with ``pslverr`` and no effect; the TAP reads ``BUSY``; JTAG starts are dropped (``REFUSED`` is not set)
+     - 200 ns, and at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods
    * - ``presetn``
      - APB slave
      - an access in flight in the core completes there, and its acknowledge is dropped
@@ -376,7 +376,7 @@ Each reset (``rst_n``, ``presetn``, ``trst_n``) is asserted asynchronously for i
      - a start in flight completes in the core; a request not yet seen is dropped
      - 200 ns
 
-Each minimum assumes that all three clocks run, and covers the far ends' synchronizers (two ``tck`` cycles, the longest, are 100 ns). After ``rst_n`` rises between two edges of ``clk``, the reset synchronizer releases at the second edge, and samples are accepted from the third edge. An APB access that starts while the slave's own reset synchronizer still holds it waits with ``pready`` low until it releases. Samples presented while the core is in reset are dropped.
+Each minimum assumes that all three clocks run, and covers the far ends' synchronizers (three cycles of the far clock, 150 ns at 20 MHz). After ``rst_n`` rises between two edges of ``clk``, the reset synchronizer releases at the second edge, and samples are accepted from the third edge. The Bethel-DFE Interface, section Where requests meet, gives the outcome of an APB access near the release of ``presetn`` or ``rst_n``. Samples presented while the core is in reset are dropped.
 
 Modes and test
 --------------

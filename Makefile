@@ -138,7 +138,7 @@ stamp = mkdir -p $(dir $(1)); \
 	{ sha1sum $(2); echo '$(3)'; } > $(1).new; \
 	cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
-.PHONY: all lane lane-views top test cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault dfe_lane-row-strap-study signoff-bench clean-lane clean-top FORCE
+.PHONY: all lane lane-views top test status-crossing status-crossing-fault cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault dfe_lane-row-strap-study signoff-bench clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -457,6 +457,24 @@ handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)
 test:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/bethel_dfe.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_test/top
+	@$(MAKE) --no-print-directory status-crossing
+
+# The BIST status crossing into tck, and the same test shown failing on
+# release 1.2's TAP link, whose status bits were captured as they came
+status-crossing:
+	scripts/status_crossing.sh
+
+STATUS_FAULT := $(BUILD)/status_crossing_fault
+
+status-crossing-fault:
+	@rm -rf $(STATUS_FAULT) && mkdir -p $(STATUS_FAULT)
+	@git show 98bfbb8:rtl/jtag_tap_link.sv > $(STATUS_FAULT)/jtag_tap_link.sv
+	@if STATUS_CROSSING_DIR=$(STATUS_FAULT) scripts/status_crossing.sh $(STATUS_FAULT)/jtag_tap_link.sv > $(STATUS_FAULT)/run.log 2>&1; then \
+		echo "status crossing fault: the test passed release 1.2's TAP link"; exit 1; \
+	elif grep -q "^STATUS CROSSING FAIL: [0-9]* of [0-9]* captures incoherent" $(STATUS_FAULT)/run.log; then \
+		grep "^STATUS CROSSING FAIL" $(STATUS_FAULT)/run.log; echo "status crossing fault: the test failed release 1.2's TAP link, as it must"; \
+	else \
+		tail -n 20 $(STATUS_FAULT)/run.log; echo "status crossing fault: the test failed release 1.2's TAP link for another reason"; exit 1; fi
 
 # Test vectors from the reference model
 cases:

@@ -97,8 +97,8 @@ set_false_path -hold -from [get_ports trst_n]
 # Clock domain crossings
 #
 # The three clocks are asynchronous. Every crossing is a toggle through
-# synchronizer flops with its address and data held, or a single-bit status or
-# reset through a synchronizer. Each is bounded by the period of the receiving
+# synchronizer flops with its address and data held, a reset through a
+# synchronizer, or the BIST status word, which tck takes only once it is steady. Each is bounded by the period of the receiving
 # clock, which keeps the held data ahead of the toggle, and has no hold check.
 
 # Bound the APB request toggle, address and write data into the core
@@ -119,8 +119,20 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get
 # Skip hold from JTAG to core, an asynchronous crossing
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# Bound the BIST status bits and far-end reset into tck
+# Bound the BIST answer, status word and far-end reset into tck
 set_max_delay $jtag_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+
+# Bound the status word's bits into tck to half a tck period
+#
+# The bits are synchronized one by one and the word is taken only when two
+# successive tck edges agree. That holds only while every bit arrives within
+# less than one tck period of the others, and half a period leaves room for
+# both clock trees and for the synchronizers' resolution.
+set status_word_stages [get_cells -hierarchical *u_link?g_word_sync?*?u_word_sync?stage_q?0?]
+if {[llength $status_word_stages] != 12} {
+    error "expected 12 first stages of the status word, found [llength $status_word_stages]"
+}
+set_max_delay [expr {0.5 * $jtag_period}] -ignore_clock_latency -from [get_clocks clk] -to $status_word_stages
 
 # Skip hold from core to JTAG, an asynchronous crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -325,7 +325,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The TAP controlle
      - 1111 and every other code
      - 1 bit
 
-The IR captures ``0001``. The ``BIST_STATUS`` register captures ``{FAIL[7:0], REFUSED, PASS, DONE, BUSY}`` with ``BUSY`` in bit 0. ``BUSY`` is 1 while a run is active, while a start request is in flight and while the core is in reset. ``REFUSED`` is set when a JTAG start is refused and cleared by the capture that reads it. ``FAIL[2k]`` and ``FAIL[2k+1]`` are the even and odd macros of lane ``k``. The status bits cross from the core one by one through synchronizers. They change only at the start and end of a run, and the fail bits are stable once ``DONE`` is 1.
+The IR captures ``0001``. The ``BIST_STATUS`` register captures ``{FAIL[7:0], REFUSED, PASS, DONE, BUSY}`` with ``BUSY`` in bit 0. ``BUSY`` is 1 while a run is active, while a start request is in flight and while the core is in reset. ``REFUSED`` is set when a JTAG start is refused and cleared by the capture that reads it. ``FAIL[2k]`` and ``FAIL[2k+1]`` are the even and odd macros of lane ``k``. The core's status bits and its answer toggle for JTAG starts cross to ``tck`` as one word, each bit through its own two-flop synchronizer. The TAP takes the word into a register only when two successive ``tck`` edges read it alike, and the constraints keep the bits' arrivals within half a ``tck`` period of each other, so every captured status is one that the core held at one moment, and a status change shows two ``tck`` cycles after the synchronizers pass it. The fail bits are stable once ``DONE`` is 1.
 
 Clocks, resets and crossings
 ----------------------------
@@ -352,7 +352,7 @@ Clocks, resets and crossings
 
 ``clk`` is the sample clock divided by eight outside the block, and every data port is timed to it. The three clocks are asynchronous to each other.
 
-APB accesses cross to the core with a toggle request and held address and data, and the core returns the read data and the error flag with a toggle acknowledge. The TAP crosses to the core in the same way for the BIST start. A toggle passes through three flip-flops of the receiving clock, one more than the far-end reset synchronizer (two flip-flops), so that a reset of the sending side always clears the receiver before the reset toggle value arrives.
+APB accesses cross to the core with a toggle request and held address and data, and the core returns the read data and the error flag with a toggle acknowledge. The TAP crosses to the core in the same way for the BIST start. A toggle reaches the receiving logic at least three edges of the receiving clock after it changes, one more than the far-end reset synchronizer (two flip-flops), so that a reset of the sending side always clears the receiver before the reset toggle value arrives. The APB toggles and the start toggle pass through three flip-flops, and the answer toggle passes through the status word's two flip-flops and its register (at least four edges).
 
 Each reset (``rst_n``, ``presetn``, ``trst_n``) is asserted asynchronously for its own logic and released through a synchronizer of its own clock, except the TAP controller, which ``trst_n`` resets directly. Each handshake is also cleared by the reset of its far end, which passes through a two-flop synchronizer of the near clock in both directions and then acts as a synchronous clear. A reset of one domain alone therefore neither replays nor invents a transfer, and no clear reaches a running domain asynchronously.
 

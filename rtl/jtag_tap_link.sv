@@ -16,17 +16,17 @@ module jtag_tap_link (
   output logic [11:0] status
 );
 
-  logic       core_alive;
-  logic       answer_sync;
-  logic       answer_seen_q;
-  logic       answered;
-  logic       start_toggle_q;
-  logic       in_flight;
-  logic       refused_q;
-  logic       busy_sync;
-  logic       done_sync;
-  logic       pass_sync;
-  logic [7:0] fail_sync;
+  logic        core_alive;
+  logic [11:0] core_word;
+  logic [11:0] word_sync;
+  logic [11:0] word_last_q;
+  logic [11:0] word_held_q;
+  logic        answer_held;
+  logic        answer_seen_q;
+  logic        answered;
+  logic        start_toggle_q;
+  logic        in_flight;
+  logic        refused_q;
 
   // See the core reset on tck
   sync_cell #(
@@ -38,59 +38,43 @@ module jtag_tap_link (
     .q     (core_alive)
   );
 
-  // Receive the answer toggle
-  sync_cell #(
-    .STAGES(3)
-  ) u_answer_sync (
-    .clk   (tck),
-    .rst_n (tap_rst_n),
-    .d     (answer_toggle),
-    .q     (answer_sync)
-  );
+  // Bring the answer toggle and run status over bit by bit
+  assign core_word = {answer_toggle, bist_fail, bist_pass, bist_done, bist_busy};
 
-  // Bring the run status over bit by bit
-  sync_cell #(
-    .STAGES(2)
-  ) u_busy_sync (
-    .clk   (tck),
-    .rst_n (tap_rst_n),
-    .d     (bist_busy),
-    .q     (busy_sync)
-  );
-
-  sync_cell #(
-    .STAGES(2)
-  ) u_done_sync (
-    .clk   (tck),
-    .rst_n (tap_rst_n),
-    .d     (bist_done),
-    .q     (done_sync)
-  );
-
-  sync_cell #(
-    .STAGES(2)
-  ) u_pass_sync (
-    .clk   (tck),
-    .rst_n (tap_rst_n),
-    .d     (bist_pass),
-    .q     (pass_sync)
-  );
-
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_fail_sync
+  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_word_sync
     sync_cell #(
       .STAGES(2)
-    ) u_fail_sync (
+    ) u_word_sync (
       .clk   (tck),
       .rst_n (tap_rst_n),
-      .d     (bist_fail[bit_index]),
-      .q     (fail_sync[bit_index])
+      .d     (core_word[bit_index]),
+      .q     (word_sync[bit_index])
     );
   end
+
+  // Take the word once two successive edges agree
+  // The bits are synchronized one by one, so an edge near a change can catch
+  // some bits old and some new. The constraints keep their arrivals within
+  // half a tck period of each other, so only one edge can catch such a mix,
+  // and the word is held until the next edge confirms it.
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      word_last_q <= '0;
+      word_held_q <= '0;
+    end else begin
+      word_last_q <= word_sync;
+      if (word_sync == word_last_q) begin
+        word_held_q <= word_sync;
+      end
+    end
+  end
+
+  assign answer_held = word_held_q[11];
 
   // Send a start request, cleared while the core is in reset
   // A second start before the first is answered is refused here, since a double
   // toggle could cancel itself on the way.
-  assign in_flight = start_toggle_q ^ answer_sync;
+  assign in_flight = start_toggle_q ^ answer_held;
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
@@ -103,7 +87,7 @@ module jtag_tap_link (
   end
 
   // Detect the answer
-  assign answered = core_alive & (answer_sync ^ answer_seen_q);
+  assign answered = core_alive & (answer_held ^ answer_seen_q);
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
@@ -111,7 +95,7 @@ module jtag_tap_link (
     end else if (!core_alive) begin
       answer_seen_q <= 1'b0;
     end else begin
-      answer_seen_q <= answer_sync;
+      answer_seen_q <= answer_held;
     end
   end
 
@@ -128,6 +112,6 @@ module jtag_tap_link (
   end
 
   assign start_toggle = start_toggle_q;
-  assign status       = {fail_sync, refused_q, pass_sync, done_sync, busy_sync | in_flight | ~core_alive};
+  assign status       = {word_held_q[10:3], refused_q, word_held_q[2:1], word_held_q[0] | in_flight | ~core_alive};
 
 endmodule

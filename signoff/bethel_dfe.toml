@@ -121,19 +121,13 @@ reason = "start toggle through three core flops"
 # JTAG answers and BIST status back to tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag.u_core_link.answer_toggle"]
-stages = 3
-reason = "answer toggle through three tck flops"
+from = ["u_jtag.u_core_link.answer_toggle", "u_mbist.busy", "u_mbist.done", "u_mbist.pass", "u_mbist.fail"]
+reason = "the answer toggle and the BIST status bits cross as one word, each bit through its own two-flop synchronizer; tck takes the word into a register only when two successive edges read it alike, and the constraints keep the bits' arrivals within half a tck period of each other, so every word taken is one that the core held (tested by the status crossing testbench)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_jtag.u_core_link.answer_refused"]
-reason = "held while the answer toggle is in flight, and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.busy", "u_mbist.done", "u_mbist.pass", "u_mbist.fail"]
-reason = "BIST status bits, each through its own two-flop synchronizer; they change only at the start and end of a run, and the fail bits are stable once done is set"
+reason = "held while the answer toggle is in flight, and taken when the word register shows the answer"
 
 # Power on the virus workload, fed at five taps per rail on the TopMetal2
 # buses along the south edge, one at the middle of each fifth of the core

@@ -150,6 +150,9 @@ top: $(TOP)/4_place.odb
 # ECO on the final databases of both levels
 include eco/eco.mk
 
+# Release 1.3, an ECO on release 1.2's databases
+include eco/release13.mk
+
 # Synthesis
 $(BUILD)/%/1_synth.stamp: FORCE
 	@$(call stamp,$@,$(RTL_FILES) $(SCRIPTS)/synth.tcl $(LIB_SLOW) $($*_SYNTH_LIBS),$(DONT_USE_CELLS) $(CLOCK_PERIOD))
@@ -383,44 +386,48 @@ dfe_lane-final:
 	@$(MAKE) --no-print-directory $(LANE)/6_final.gds
 	@$(MAKE) --no-print-directory lane-views
 
-# Both levels to GDS, release 1.1's databases and then the ECO on them, and
-# the sign-off command on each level's ECO database with the project's own
-# checks of what the command does not measure
+# Release 1.3 of both levels, release 1.2's databases and then the ECO on
+# them, and the sign-off command on each level with the project's own checks
+# of what the command does not measure
 signoff:
-	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory eco13
 	PYTHON_EXE=$(PYTHON_EXE) SIGNOFF_BUILD=$(BUILD) scripts/signoff.sh
 
-# Flat timing of the top over its four lanes, from both levels' ECO views
-flat-timing: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.odb
-	scripts/flat_timing.sh --top-netlist $(TOP_ECO)/6_final.v --top-spef $(TOP_ECO)/6_final.spef \
-		--lane-netlist $(LANE_ECO)/6_final.v --lane-spef $(LANE_ECO)/6_final.spef --out $(BUILD)/flat
+# The databases of the release
+RELEASE_TOP := $(TOP13)
+RELEASE_LANE := $(LANE13)
 
-# Hand-off views of the top, from the ECO databases of both levels: GDS,
+# Flat timing of the top over its four lanes, from the release's databases
+flat-timing: $(RELEASE_TOP)/6_final.odb $(RELEASE_LANE)/6_final.odb
+	scripts/flat_timing.sh --top-netlist $(RELEASE_TOP)/6_final.v --top-spef $(RELEASE_TOP)/6_final.spef \
+		--lane-netlist $(RELEASE_LANE)/6_final.v --lane-spef $(RELEASE_LANE)/6_final.spef --out $(BUILD)/flat
+
+# Hand-off views of the top, from the release's databases of both levels: GDS,
 # LEF, Liberty at each corner (one corner a session), both levels' netlists
 # in one file, SPEF and the mode SDCs. The abstract's TopMetal2 obstruction
 # is cut back around the ten supply taps (eco/lef_taps.tcl), each pin gets
 # its antenna values (eco/pin_antenna.tcl), and the taps are checked open at
 # the south edge (eco/lef_taps_check.tcl).
 HANDOFF := $(BUILD)/handoff
-top_eco_env = $(call level_env,bethel_dfe) $(lane_eco_views) RESULTS_DIR=$(TOP_ECO)
-lane_eco_env = $(call level_env,dfe_lane) RESULTS_DIR=$(LANE_ECO)
+top_eco_env = $(call level_env,bethel_dfe) $(lane13_views) RESULTS_DIR=$(RELEASE_TOP)
+lane_eco_env = $(call level_env,dfe_lane) RESULTS_DIR=$(RELEASE_LANE)
 
-$(HANDOFF)/bethel_dfe_%.lib: $(TOP_ECO)/6_final.odb $(LANE_ECO)/dfe_lane.lef $(SCRIPTS)/handoff.tcl $(ECO_DIR)/lef_taps.tcl $(ECO_DIR)/pin_antenna.tcl $(ECO_DIR)/lef_taps_check.tcl
+$(HANDOFF)/bethel_dfe_%.lib: $(RELEASE_TOP)/6_final.odb $(RELEASE_LANE)/dfe_lane.lef $(SCRIPTS)/handoff.tcl $(ECO_DIR)/lef_taps.tcl $(ECO_DIR)/pin_antenna.tcl $(ECO_DIR)/lef_taps_check.tcl
 	@mkdir -p $(HANDOFF)/logs
 	@echo "hand-off view: bethel_dfe, $*"
 	@$(call run,$(top_eco_env) HANDOFF_DIR=$(HANDOFF) CORNER=$* $(OPENROAD) $(SCRIPTS)/handoff.tcl,$(HANDOFF)/logs/$*.log)
 	@$(if $(filter slow,$*),mv $(HANDOFF)/bethel_dfe.lef $(HANDOFF)/logs/bethel_dfe_abstract.lef && \
 		$(call run,LEF_IN=$(HANDOFF)/logs/bethel_dfe_abstract.lef LEF_OUT=$(HANDOFF)/logs/bethel_dfe_taps.lef \
 			$(OPENROAD) $(ECO_DIR)/lef_taps.tcl,$(HANDOFF)/logs/lef_taps.log) && \
-		$(call run,ANTENNA_ODB=$(TOP_ECO)/6_final.odb ANTENNA_LEF_IN=$(HANDOFF)/logs/bethel_dfe_taps.lef ANTENNA_LEF_OUT=$(HANDOFF)/bethel_dfe.lef \
-			ANTENNA_MACRO_LEFS=$(LANE_ECO)/dfe_lane.lef $(OPENROAD) $(ECO_DIR)/pin_antenna.tcl,$(HANDOFF)/logs/pin_antenna.log) && \
+		$(call run,ANTENNA_ODB=$(RELEASE_TOP)/6_final.odb ANTENNA_LEF_IN=$(HANDOFF)/logs/bethel_dfe_taps.lef ANTENNA_LEF_OUT=$(HANDOFF)/bethel_dfe.lef \
+			ANTENNA_MACRO_LEFS=$(RELEASE_LANE)/dfe_lane.lef $(OPENROAD) $(ECO_DIR)/pin_antenna.tcl,$(HANDOFF)/logs/pin_antenna.log) && \
 		$(call run,LEF_IN=$(HANDOFF)/bethel_dfe.lef MACRO=bethel_dfe TAP_COUNT=5 $(OPENROAD) $(ECO_DIR)/lef_taps_check.tcl,$(HANDOFF)/logs/lef_taps_check.log) && \
 		grep -h "^taps:\|^antenna: wrote\|^tap check" $(HANDOFF)/logs/lef_taps.log $(HANDOFF)/logs/pin_antenna.log $(HANDOFF)/logs/lef_taps_check.log,true)
 
 # The shared SDC is written with the reference registers that the sign-off
 # library picks, so that it reads without that library, and the port slacks
 # of the copy are compared with those of the constraints.
-$(HANDOFF)/bethel_dfe.sdc: $(TOP_ECO)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constraints/bethel_dfe.sdc constraints/bethel_dfe_func.sdc
+$(HANDOFF)/bethel_dfe.sdc: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constraints/bethel_dfe.sdc constraints/bethel_dfe_func.sdc
 	@mkdir -p $(HANDOFF)/logs
 	cp constraints/bethel_dfe_func.sdc constraints/bethel_dfe_bist.sdc constraints/bethel_dfe_shift.sdc $(HANDOFF)/
 	@echo "hand-off SDC: bethel_dfe"
@@ -434,7 +441,7 @@ $(HANDOFF)/bethel_dfe.sdc: $(TOP_ECO)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl con
 # corner.
 LANE_HANDOFF := $(HANDOFF)/dfe_lane
 
-$(LANE_HANDOFF)/dfe_lane.sdc: $(LANE_ECO)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constraints/dfe_lane.sdc constraints/dfe_lane_func.sdc
+$(LANE_HANDOFF)/dfe_lane.sdc: $(RELEASE_LANE)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl constraints/dfe_lane.sdc constraints/dfe_lane_func.sdc
 	@mkdir -p $(LANE_HANDOFF)/logs
 	cp constraints/dfe_lane_func.sdc constraints/dfe_lane_bist.sdc constraints/dfe_lane_shift.sdc $(LANE_HANDOFF)/
 	@echo "hand-off SDC: dfe_lane"
@@ -442,15 +449,15 @@ $(LANE_HANDOFF)/dfe_lane.sdc: $(LANE_ECO)/6_final.odb $(SCRIPTS)/handoff_sdc.tcl
 	@$(call run,$(lane_eco_env) HANDOFF_DIR=$(LANE_HANDOFF) CORNERS=typ HANDOFF_SDC_STEP=check $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl,$(LANE_HANDOFF)/logs/sdc_check.log)
 	@grep -A6 "^typ" $(LANE_HANDOFF)/logs/sdc_check.log
 
-handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(HANDOFF)/bethel_dfe.sdc $(TOP_ECO)/6_final.gds $(LANE_ECO)/6_final.gds $(LANE_HANDOFF)/dfe_lane.sdc
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/bethel_dfe.gds
-	cat $(LANE_ECO)/6_final.v $(TOP_ECO)/6_final.v > $(HANDOFF)/bethel_dfe.v
-	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/bethel_dfe.spef
-	cp $(LANE_ECO)/6_final.spef $(HANDOFF)/dfe_lane.spef
-	cp $(LANE_ECO)/6_final.gds $(LANE_HANDOFF)/dfe_lane.gds
-	cp $(LANE_ECO)/6_final.v $(LANE_HANDOFF)/dfe_lane.v
-	cp $(LANE_ECO)/6_final.spef $(LANE_HANDOFF)/dfe_lane.spef
-	cp $(LANE_ECO)/dfe_lane.lef $(LANE_ECO)/dfe_lane_slow.lib $(LANE_ECO)/dfe_lane_typ.lib $(LANE_ECO)/dfe_lane_fast.lib $(LANE_HANDOFF)/
+handoff: $(HANDOFF)/bethel_dfe_slow.lib $(HANDOFF)/bethel_dfe_typ.lib $(HANDOFF)/bethel_dfe_fast.lib $(HANDOFF)/bethel_dfe.sdc $(RELEASE_TOP)/6_final.gds $(RELEASE_LANE)/6_final.gds $(LANE_HANDOFF)/dfe_lane.sdc
+	cp $(RELEASE_TOP)/6_final.gds $(HANDOFF)/bethel_dfe.gds
+	cat $(RELEASE_LANE)/6_final.v $(RELEASE_TOP)/6_final.v > $(HANDOFF)/bethel_dfe.v
+	cp $(RELEASE_TOP)/6_final.spef $(HANDOFF)/bethel_dfe.spef
+	cp $(RELEASE_LANE)/6_final.spef $(HANDOFF)/dfe_lane.spef
+	cp $(RELEASE_LANE)/6_final.gds $(LANE_HANDOFF)/dfe_lane.gds
+	cp $(RELEASE_LANE)/6_final.v $(LANE_HANDOFF)/dfe_lane.v
+	cp $(RELEASE_LANE)/6_final.spef $(LANE_HANDOFF)/dfe_lane.spef
+	cp $(RELEASE_LANE)/dfe_lane.lef $(RELEASE_LANE)/dfe_lane_slow.lib $(RELEASE_LANE)/dfe_lane_typ.lib $(RELEASE_LANE)/dfe_lane_fast.lib $(LANE_HANDOFF)/
 	@ls -l $(HANDOFF) $(LANE_HANDOFF)
 
 # Model checks, then the design, testbench and mutants through signoff

@@ -1,0 +1,190 @@
+# Bethel-DFE status word ECO
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/eco.tcl
+read_corner_views
+read_db $::env(ECO_INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set prefix u_jtag.u_tap.u_link
+
+# Name an object of the TAP link as the database stores it, with the
+# brackets of the RTL's names escaped
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} "$::prefix.$name"]
+}
+
+# Find an instance of the TAP link by its name in the netlist
+proc link_inst {name} {
+    set wanted "$::prefix.$name"
+    foreach inst [$::block getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $wanted} {
+            return $inst
+        }
+    }
+    error "eco: no instance $wanted"
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+# Add a cell of the link beside an anchor instance, with its supply pins
+proc add_cell {master_name name anchor} {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master [db_name $name]]
+    [$inst findITerm VDD] connect [$::block findNet VDD]
+    [$inst findITerm VSS] connect [$::block findNet VSS]
+    lassign [$anchor getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::added $inst
+    return $inst
+}
+
+proc add_net {name} {
+    set net [odb::dbNet_create $::block [db_name $name]]
+    if {$net eq "NULL"} {
+        error "eco: net $::prefix.$name exists already"
+    }
+    return $net
+}
+
+# Give each bit's synchronizer the names that synthesis of the repaired link
+# gives it, so that the constraints and the equivalence check find it: bits 0
+# to 10 are the status bits, bit 11 the answer toggle, whose third stage
+# becomes that bit's last-word register
+set renames {}
+foreach {bit name} {0 u_busy_sync 1 u_done_sync 2 u_pass_sync} {
+    lappend renames $name.stage_q\[0\] g_word_sync\[$bit\].u_word_sync.stage_q\[0\]
+    lappend renames $name.q\$_DFF_PN0_ g_word_sync\[$bit\].u_word_sync.q\$_DFF_PN0_
+}
+for {set index 0} {$index < 8} {incr index} {
+    set bit [expr {3 + $index}]
+    lappend renames g_fail_sync\[$index\].u_fail_sync.stage_q\[0\] g_word_sync\[$bit\].u_word_sync.stage_q\[0\]
+    lappend renames g_fail_sync\[$index\].u_fail_sync.q\$_DFF_PN0_ g_word_sync\[$bit\].u_word_sync.q\$_DFF_PN0_
+}
+lappend renames u_answer_sync.stage_q\[0\] g_word_sync\[11\].u_word_sync.stage_q\[0\]
+lappend renames u_answer_sync.stage_q\[1\] g_word_sync\[11\].u_word_sync.q\$_DFF_PN0_
+lappend renames u_answer_sync.q\$_DFF_PN0_ word_last_q\[11\]
+foreach {old new} $renames {
+    set inst [link_inst $old]
+    if {![$inst rename [db_name $new]]} {
+        error "eco: $prefix.$new exists already"
+    }
+}
+puts "eco: [expr {[llength $renames] / 2}] synchronizer flops renamed"
+
+# Name each bit's held register as synthesis names it
+set held_names [dict create 0 word_held_q\[0\] 1 status\[1\] 2 status\[2\] 11 answer_held]
+for {set bit 3} {$bit <= 10} {incr bit} {
+    dict set held_names $bit status\[[expr {$bit + 1}]\]
+}
+
+set cells_before [::eco::snapshot]
+set pins_before [::eco::net_pins_all]
+remove_fillers
+::eco::layer_adjustments
+global_route -start_incremental
+
+# Move each synchronizer's loads to a held register, and give the
+# synchronizer output a net of its own
+set added {}
+set equal_inputs {}
+set held_loads {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    set second [link_inst g_word_sync\[$bit\].u_word_sync.q\$_DFF_PN0_]
+    set clock [pin_net $second CLK]
+    set reset [pin_net $second RESET_B]
+    set held [add_cell sg13g2_dfrbpq_1 [dict get $held_names $bit] $second]
+    [$held findITerm CLK] connect $clock
+    [$held findITerm RESET_B] connect $reset
+    if {$bit == 11} {
+        set synchronized [pin_net $second Q]
+        set last [link_inst word_last_q\[11\]]
+        set loads [pin_net $last Q]
+        [$last findITerm Q] disconnect
+        set last_net [add_net word_last\[11\]]
+        [$last findITerm Q] connect $last_net
+    } else {
+        set loads [pin_net $second Q]
+        [$second findITerm Q] disconnect
+        set synchronized [add_net word_sync\[$bit\]]
+        [$second findITerm Q] connect $synchronized
+        set last [add_cell sg13g2_dfrbpq_1 word_last_q\[$bit\] $second]
+        [$last findITerm CLK] connect $clock
+        [$last findITerm RESET_B] connect $reset
+        [$last findITerm D] connect $synchronized
+        set last_net [add_net word_last\[$bit\]]
+        [$last findITerm Q] connect $last_net
+    }
+    [$held findITerm Q] connect $loads
+
+    # Compare the bit with the last word
+    set same [add_cell sg13g2_xnor2_1 word_same_gate\[$bit\] $second]
+    [$same findITerm A] connect $synchronized
+    [$same findITerm B] connect $last_net
+    set same_net [add_net word_same\[$bit\]]
+    [$same findITerm Y] connect $same_net
+    lappend equal_inputs $same_net
+
+    # Load the held register when the whole word agrees
+    set select [add_cell sg13g2_mux2_1 word_next_gate\[$bit\] $second]
+    [$select findITerm A0] connect $loads
+    [$select findITerm A1] connect $synchronized
+    set next_net [add_net word_next\[$bit\]]
+    [$select findITerm X] connect $next_net
+    [$held findITerm D] connect $next_net
+    lappend held_loads $select
+    puts "eco: bit $bit held in [$held getName], [llength [$loads getITerms]] pins on its net"
+}
+
+# Reduce the twelve comparisons to the load enable
+set anchor [link_inst g_word_sync\[11\].u_word_sync.q\$_DFF_PN0_]
+set group_nets {}
+for {set group 0} {$group < 3} {incr group} {
+    set gate [add_cell sg13g2_and4_1 word_equal_gate\[$group\] $anchor]
+    foreach pin {A B C D} same_net [lrange $equal_inputs [expr {4 * $group}] [expr {4 * $group + 3}]] {
+        [$gate findITerm $pin] connect $same_net
+    }
+    set group_net [add_net word_equal_group\[$group\]]
+    [$gate findITerm X] connect $group_net
+    lappend group_nets $group_net
+}
+set gate [add_cell sg13g2_and3_2 word_equal_gate $anchor]
+foreach pin {A B C} group_net $group_nets {
+    [$gate findITerm $pin] connect $group_net
+}
+set equal_net [add_net word_equal]
+[$gate findITerm X] connect $equal_net
+foreach select $held_loads {
+    [$select findITerm S] connect $equal_net
+}
+puts "eco: [llength $added] cells added to $prefix"
+
+# Place the new cells beside their synchronizers, every other cell locked
+::eco::legalize $cells_before
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts [format "eco: %s %s at (%.2f %.2f) um" [[$inst getMaster] getName] [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Time the changed link on the constraints of the repaired RTL
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Route the changed nets
+set touched [::eco::destroy_touched $cells_before $pins_before]
+global_route -end_incremental -congestion_report_file $reports/6_status_congestion.rpt
+::eco::route_and_write 6_final

@@ -86,3 +86,19 @@ eco13: release12
 	@$(MAKE) --no-print-directory bethel_dfe-eco13
 
 .PHONY: release12 eco13 dfe_lane-eco13 bethel_dfe-eco13
+
+# The lane view check, shown failing on release 1.2's lane views, which were
+# written on the nominal wire load at every corner
+VIEW_FAULT := $(BUILD)/lane_view_fault
+
+dfe_lane-view-fault: | release12
+	@rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
+	@if scripts/lane_view_check.sh $(R12_LANE_ECO) --out $(VIEW_FAULT) > $(VIEW_FAULT)/run.log 2>&1; then \
+		echo "lane view fault: the check passed release 1.2's views"; exit 1; \
+	elif grep -q "^LANE VIEW CHECK FAIL: view dfe_lane_slow.lib does not carry its corner's wire load" $(VIEW_FAULT)/run.log; then \
+		grep "failed" $(VIEW_FAULT)/run.log | grep -v " 0 failed"; grep "^LANE VIEW CHECK FAIL" $(VIEW_FAULT)/run.log; \
+		echo "lane view fault: the check failed release 1.2's views, as it must"; \
+	else \
+		tail -n 20 $(VIEW_FAULT)/run.log; echo "lane view fault: the check failed release 1.2's views for another reason"; exit 1; fi
+
+.PHONY: dfe_lane-view-fault

@@ -23,19 +23,26 @@ check() {
     fi
 }
 
-# Pass a sign-off run only on its verdict SIGNOFF PASS. Each level is signed
-# off on its ECO database, which the configuration compares with release
-# 1.1's final database of that level.
+# Pass a sign-off run only on its verdict SIGNOFF PASS. The lane of release
+# 1.3 is release 1.2's lane ECO database, which its configuration compares
+# with release 1.1's final lane; the top is the status word ECO, which its
+# configuration compares with release 1.2's top.
+release12=$build/release12/build
 signoff_level() {
     local level=$1
-    local vars=(-D "build=$build/${level}_eco" -D "release=$build/$level" -D "start=$build/$level/6_final.odb")
+    local config vars
     if [ "$level" = bethel_dfe ]; then
-        vars+=(-D "lane=$build/dfe_lane_eco")
+        config=signoff/bethel_dfe_eco13.toml
+        vars=(-D "build=$build/bethel_dfe13" -D "lane=$build/dfe_lane13" -D "synth=$build/bethel_dfe/1_synth.v"
+              -D "start=$release12/bethel_dfe_eco/6_final.odb")
+    else
+        config=signoff/dfe_lane_eco.toml
+        vars=(-D "build=$build/dfe_lane13" -D "release=$release12/dfe_lane" -D "start=$release12/dfe_lane/6_final.odb")
     fi
     if [ -n "${SIGNOFF_RECORD:-}" ]; then
         vars+=(--record)
     fi
-    signoff run "signoff/${level}_eco.toml" "${vars[@]}" --out "$out/$level" | tee "$out/$level.verdict"
+    signoff run "$config" "${vars[@]}" --out "$out/$level" | tee "$out/$level.verdict"
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 
@@ -44,15 +51,16 @@ check lane-signoff signoff_level dfe_lane
 check top-signoff signoff_level bethel_dfe
 
 # Floorplan, scan chains and reset
-check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane_eco/6_final.odb"
-check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe_eco/6_final.odb"
-check lane-scan scripts/scan_shift.sh lane "$build/dfe_lane_eco/6_final.v"
-check top-scan scripts/scan_shift.sh top "$build/bethel_dfe_eco/6_final.v" "$build/dfe_lane_eco/6_final.v"
+check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane13/6_final.odb"
+check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe13/6_final.odb"
+check lane-scan scripts/scan_shift.sh lane "$build/dfe_lane13/6_final.v"
+check top-scan scripts/scan_shift.sh top "$build/bethel_dfe13/6_final.v" "$build/dfe_lane13/6_final.v"
 check reset-x scripts/reset_x_check.sh
+check lane-views scripts/lane_view_check.sh "$build/dfe_lane13" --out "$out/lane_views"
 
 # Flat timing across both levels
-check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe_eco/6_final.v" --top-spef "$build/bethel_dfe_eco/6_final.spef" \
-    --lane-netlist "$build/dfe_lane_eco/6_final.v" --lane-spef "$build/dfe_lane_eco/6_final.spef" --out "$build/flat"
+check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe13/6_final.v" --top-spef "$build/bethel_dfe13/6_final.spef" \
+    --lane-netlist "$build/dfe_lane13/6_final.v" --lane-spef "$build/dfe_lane13/6_final.spef" --out "$build/flat"
 
 # IR drop maps of both levels
 check lane-ir "$python" scripts/ir_map.py "$out/dfe_lane" --out "$out/dfe_lane_ir.png"

@@ -37,10 +37,27 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_bist_en]
 
 # Time the routed lane on its extracted wires and its built tree, the placed
-# lane on estimates with an ideal clock
+# lane on estimates with an ideal clock. The extraction is nominal, and
+# sign-off takes the wire capacitance as 1.12 times nominal at the slow corner
+# and 0.88 times at the fast corner, so the view reads a copy whose C_UNIT
+# line carries its corner's scale.
 if {$stage eq "6_final"} {
     set_propagated_clock [all_clocks]
-    read_spef $results/6_final.spef
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set nominal [open $results/6_final.spef]
+    set scaled [open $results/6_final_$corner.spef w]
+    while {[gets $nominal line] >= 0 && ![regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+        puts $scaled $line
+    }
+    if {[eof $nominal]} {
+        error "abstract: no C_UNIT line in $results/6_final.spef"
+    }
+    puts $scaled "*C_UNIT [expr {$value * $scale}] $unit"
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    read_spef $results/6_final_$corner.spef
+    puts "abstract: wire capacitance at $scale times nominal for the $corner corner"
 } else {
     estimate_parasitics -placement
 }

@@ -1429,12 +1429,53 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
    * - R7
      - detailed route of G17
      - 1466bb5
-     - detailed route, still running at the end of the session
+     - detailed route, stopped after 17 iterations when its machine was replaced; no routed database was written
      - not read
      - not read
      - not read
      - 0
-     - 165 violations after 11 iterations (R6: 337), 155 of them from 2,200 to 2,500 um and 1,600 to 1,800 um; 23 after 17 iterations, still running (release 1.2's line: 0 after 15)
+     - 165 violations after 11 iterations (R6: 337), 155 of them from 2,200 to 2,500 um and 1,600 to 1,800 um; 23 after 17 iterations (release 1.2's line: 0 after 15)
+     - 2848.32 x 1780.38
+
+   * - L21
+     - the lane flow of this checkout, whose stage inputs equal release 1.1's (the make of commit c514a75 took its databases as up to date), with the views at each corner's wire capacitance scale; only the slow and fast views differ from that make's
+     - 6784d75
+     - views
+     - not read (see S22)
+     - not read
+     - not read
+     - 0
+     - see S22
+     - 1936.32 x 408.24
+   * - T17
+     - a new top layout of the repaired TAP link on L21's views (release 1.1's flow)
+     - 6784d75
+     - placement
+     - +0.041
+     - 0.000
+     - +0.231 (ideal clock)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - C21
+     - clock tree of T17
+     - 6784d75
+     - clock tree with useful skew and repair
+     - -0.467 (``u_feedback.z_magnitude[82]`` to a label copy of slicer 0)
+     - -3.851
+     - +0.050 (fast)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+   * - G18
+     - global route of C21; stopped in detailed routing, since release 1.2's own line read -0.457 ns here (G6)
+     - 6784d75
+     - global route with repair and antennas
+     - -0.780 (slicer stage)
+     - -109.208
+     - +0.050 (fast)
+     - 0
+     - not run
      - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2 and Release 2.0 Layout; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -26,6 +26,8 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["placement", "outline", "ports"]
+except = ["u_jtag.u_tap.u_link.u_busy_sync.*", "u_jtag.u_tap.u_link.u_done_sync.*", "u_jtag.u_tap.u_link.u_pass_sync.*", "u_jtag.u_tap.u_link.g_fail_sync*", "u_jtag.u_tap.u_link.u_answer_sync.*"]
+reason = "the ECO renames the 25 synchronizer flops of the TAP link to the names of the repaired RTL and leaves each one where it stands"
 
 # Modes
 [[mode]]

@@ -1,7 +1,7 @@
 Bethel-DFE Design Review
 ========================
 
-The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Rows R11 to R14 come from a second review of the plan. Rows R15 to R17 come from a review of the floorplan and grid changes for the top's closure and hot spots, made on the signed layout E6 before those changes were built. Rows R18 to R21 come from a review of the supply entry of release 1.2's ECO, made on the plan of its first tap layout while that layout was drawn on a copy for an IR run (IA), and before the layout of the ECO was drawn. Rows R22 to R31 come from a review of the plan of release 2.0 (the specification's section Release 2.0), given only the statement of work and the specification. The review was made after the first lane run of release 2.0 (L16) had been started and before any top run.
+The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Rows R11 to R14 come from a second review of the plan. Rows R15 to R17 come from a review of the floorplan and grid changes for the top's closure and hot spots, made on the signed layout E6 before those changes were built. Rows R18 to R21 come from a review of the supply entry of release 1.2's ECO, made on the plan of its first tap layout while that layout was drawn on a copy for an IR run (IA), and before the layout of the ECO was drawn. Rows R22 to R31 come from a review of the plan of release 2.0 (the specification's section Release 2.0), given only the statement of work and the specification. The review was made after the first lane run of release 2.0 (L16) had been started and before any top run. Rows R32 and R33 come from a review of release 1.3's status word crossing, made on its RTL and constraints before its ECO was drawn. That review also worked the ``rst_n`` and ``trst_n`` minimums at ``tck`` of 20 MHz and 1 MHz, the skew bound against both clock trees and the derates, and status changes closer together than one ``tck`` period, and found that they hold.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,13 @@ The plan was reviewed against the statement of work by working concrete cases th
      - low
      - The list applies to every clock of the top. The port slacks of ``tdo`` and the APB ports are read in every mode at both corners.
      - the top's sign-off timing and port budget checks; ``make handoff`` SDC comparison
+   * - R32
+     - A JTAG start is refused because an APB run is active, and that run ends within about 100 ns of the refusal. The TAP takes the refused answer and the run's end word in one ``tck`` edge, the request stops being in flight at that edge, and ``REFUSED`` is set one edge later, so one capture reads ``BUSY`` 0, ``DONE`` 1 and ``REFUSED`` 0, and a host that polls until ``BUSY`` is 0 takes the APB run's result as its own. Release 1.2 has the same gap.
+     - medium
+     - The request stays in flight until the edge that takes its answer (the answer that the TAP has seen), so ``BUSY`` holds until ``REFUSED`` is set.
+     - ``make status-crossing``, refused starts near the end of a run
+   * - R33
+     - Scan shift moves the core's answer toggle and refusal flag while ``rst_n`` is high and ``tck`` runs, so the TAP can take an answer and keep ``REFUSED`` 1 or a start in flight afterwards, which ``rst_n`` does not clear.
+     - low
+     - None in the RTL. The integration notes ask for ``rst_n``, ``presetn`` and ``trst_n`` before functional use after a scan test, and ``trst_n`` clears the TAP side.
+     - none (the scan shift check covers the chains, not the TAP after a shift)

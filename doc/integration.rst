@@ -518,7 +518,7 @@ Test access
 Scan
 ~~~~
 
-Scan is inserted by the block's flow. Every core and APB flip-flop is on one of nine chains, ``scan_in[k]`` to ``scan_out[k]``. The TAP is not on a chain, because it is the test access path, and no chain passes through an SRAM. Shift at 25 MHz on ``clk`` and ``pclk`` with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` held high, since ``test_mode`` takes each reset pin straight to the flip-flops. ``tck`` stays at 20 MHz. Clock gates open on ``scan_en``.
+Scan is inserted by the block's flow. Every core and APB flip-flop is on one of nine chains, ``scan_in[k]`` to ``scan_out[k]``. The TAP is not on a chain, because it is the test access path, and no chain passes through an SRAM. Shift at 25 MHz on ``clk`` and ``pclk`` with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``presetn`` held high, since ``test_mode`` takes each reset pin straight to the flip-flops. ``tck`` stays at 20 MHz. Clock gates open on ``scan_en``. Shifting moves the core's BIST answer toggle, which the TAP can take as an answer and keep as ``REFUSED`` or as a start in flight, so assert ``rst_n``, ``presetn`` and ``trst_n`` before functional use after a scan test.
 
 .. list-table::
    :header-rows: 1

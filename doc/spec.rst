@@ -325,7 +325,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The TAP controlle
      - 1111 and every other code
      - 1 bit
 
-The IR captures ``0001``. The ``BIST_STATUS`` register captures ``{FAIL[7:0], REFUSED, PASS, DONE, BUSY}`` with ``BUSY`` in bit 0. ``BUSY`` is 1 while a run is active, while a start request is in flight and while the core is in reset. ``REFUSED`` is set when a JTAG start is refused and cleared by the capture that reads it. ``FAIL[2k]`` and ``FAIL[2k+1]`` are the even and odd macros of lane ``k``. The core's status bits and its answer toggle for JTAG starts cross to ``tck`` as one word, each bit through its own two-flop synchronizer. The TAP takes the word into a register only when two successive ``tck`` edges read it alike, and the constraints keep the bits' arrivals within half a ``tck`` period of each other, so every captured status is one that the core held at one moment, and a status change shows two ``tck`` cycles after the synchronizers pass it. The fail bits are stable once ``DONE`` is 1.
+The IR captures ``0001``. The ``BIST_STATUS`` register captures ``{FAIL[7:0], REFUSED, PASS, DONE, BUSY}`` with ``BUSY`` in bit 0. ``BUSY`` is 1 while a run is active, while a start request is in flight and while the core is in reset. ``REFUSED`` is set when a JTAG start is refused and cleared by the capture that reads it. A start stays in flight until one ``tck`` edge after the TAP takes its answer, the edge that sets ``REFUSED`` for a refused start. ``FAIL[2k]`` and ``FAIL[2k+1]`` are the even and odd macros of lane ``k``. The core's status bits and its answer toggle for JTAG starts cross to ``tck`` as one word, each bit through its own two-flop synchronizer. The TAP takes the word into a register only when two successive ``tck`` edges read it alike, and the constraints keep the bits' arrivals within half a ``tck`` period of each other, so every captured status is one that the core held at one moment, and a status change shows two ``tck`` cycles after the synchronizers pass it. The fail bits are stable once ``DONE`` is 1.
 
 Clocks, resets and crossings
 ----------------------------
@@ -495,7 +495,7 @@ The lane comes to 20,900 cells, 19,500 without buffers, so its planned size is c
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of both levels with the function, RTL and testbench of release 1.2. It must draw at most 199 mW on the power-virus window (release 1.2: 221.1 mW), and it widens the timing margins that release 1.2 met only narrowly. It carries release 1.2's supply and hand-off changes from the start: the ten supply taps are drawn by the top's grid stage, the lane gets its row straps and strip in a supply stage after routing, and both abstracts carry each pin's antenna values. The flow builds it with ``make VARIANT=r20`` into ``build/r20``, beside release 1.2.
+Release 2.0 is a new layout of both levels with the function, RTL and testbench of release 1.3. It must draw at most 199 mW on the power-virus window (release 1.2: 221.1 mW), and it widens the timing margins that release 1.2 met only narrowly. It carries release 1.2's supply and hand-off changes from the start: the ten supply taps are drawn by the top's grid stage, the lane gets its row straps and strip in a supply stage after routing, and both abstracts carry each pin's antenna values. The flow builds it with ``make VARIANT=r20`` into ``build/r20``, beside release 1.3.
 
 .. list-table::
    :header-rows: 1

@@ -129,6 +129,9 @@ for {set bit 0} {$bit < 12} {incr bit} {
         [$last findITerm Q] connect $last_net
     }
     [$held findITerm Q] connect $loads
+    if {$bit == 11} {
+        set answer_net $loads
+    }
 
     # Compare the bit with the last word
     set same [add_cell sg13g2_xnor2_1 word_same_gate\[$bit\] $second]
@@ -171,6 +174,64 @@ foreach select $held_loads {
     [$select findITerm S] connect $equal_net
 }
 puts "eco: [llength $added] cells added to $prefix"
+
+# Keep a start in flight until the edge that takes its answer
+#
+# The answer net now carries the held word's answer bit. The gates that tell
+# whether a start is in flight (the in-flight gate and the start toggle's
+# next state) move to the answer that the link has already seen, while the
+# gates that detect a new answer, which read both, and the seen register's
+# input keep the held answer.
+set seen [link_inst answer_seen_q]
+set seen_net [pin_net $seen Q]
+set seen_cone {}
+set frontier [list [pin_net $seen D]]
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [lsearch -exact $seen_cone $inst] >= 0} {
+            continue
+        }
+        lappend seen_cone $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend frontier [$input getNet]
+            }
+        }
+    }
+}
+set moved {}
+foreach iterm [$answer_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [lsearch -exact $added $inst] >= 0 || [lsearch -exact $seen_cone $inst] >= 0} {
+        continue
+    }
+    set reads_seen 0
+    set inputs 0
+    foreach other [$inst getITerms] {
+        if {[$other getNet] eq $seen_net} {
+            set reads_seen 1
+        }
+        if {[$other isInputSignal]} {
+            incr inputs
+        }
+    }
+    if {$reads_seen} {
+        continue
+    }
+    if {$inputs < 2} {
+        error "eco: [$inst getName] ([[$inst getMaster] getName]) buffers the answer, so its loads cannot be told apart"
+    }
+    $iterm disconnect
+    $iterm connect $seen_net
+    lappend moved "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+if {[llength $moved] == 0} {
+    error "eco: no in-flight gate found on the answer net"
+}
+puts "eco: in-flight gates moved to the seen answer: [join $moved {, }]"
 
 # Place the new cells beside their synchronizers, every other cell locked
 ::eco::legalize $cells_before

@@ -73,8 +73,9 @@ module jtag_tap_link (
 
   // Send a start request, cleared while the core is in reset
   // A second start before the first is answered is refused here, since a double
-  // toggle could cancel itself on the way.
-  assign in_flight = start_toggle_q ^ answer_held;
+  // toggle could cancel itself on the way. The request stays in flight until
+  // the edge that takes its answer, so that BUSY holds until REFUSED is set.
+  assign in_flight = start_toggle_q ^ answer_seen_q;
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin

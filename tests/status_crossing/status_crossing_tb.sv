@@ -15,9 +15,14 @@ module status_crossing_tb;
   localparam int START_APB  = 0;
   localparam int START_JTAG = 1;
 
-  localparam int CHANGE_START  = 0;
-  localparam int CHANGE_END    = 1;
-  localparam int CHANGE_REFUSE = 2;
+  localparam int CHANGE_START = 0;
+  localparam int CHANGE_END   = 1;
+
+  // Refusals answered from 20 clk cycles before a run end to one after it
+  localparam int     ANSWER_FIRST = -20;
+  localparam int     ANSWER_LAST  = 1;
+  localparam int     END_PHASES   = 25;
+  localparam longint END_STEP     = 2000;
 
   // Status bits: 0 BUSY, 1 DONE, 2 PASS, 3 REFUSED, 11:4 FAIL
   // Core bits: 0 busy, 1 done, 2 pass, 10:3 fail, 11 answer toggle, 12 answer refused
@@ -77,6 +82,12 @@ module status_crossing_tb;
   int     refused_state = 0;
   longint change_time = 0;
   bit     request_expected = 1'b0;
+  bit     refusal_coming = 1'b0;
+  bit     refusal_open = 1'b0;
+  longint refusal_from = 0;
+  int     refusal_reads = 0;
+  bit     end_before_refused = 1'b0;
+  int     answer_offset = 99;
   longint latency_max [0:1];
 
   int     trial_kind = START_APB;
@@ -89,10 +100,18 @@ module status_crossing_tb;
   int     incoherent_captures = 0;
   int     busy_drop_captures = 0;
   int     refused_bad_captures = 0;
+  int     unanswered_captures = 0;
+  int     refusal_errors = 0;
   int     final_errors = 0;
   int     bench_errors = 0;
   int     flight_captures = 0;
   int     refused_captures = 0;
+  int     end_flight_captures = 0;
+  int     end_refusal_trials = 0;
+  int     end_before_refused_trials = 0;
+  int     offset_trials [0:ANSWER_LAST-ANSWER_FIRST];
+  int     offset_early [0:ANSWER_LAST-ANSWER_FIRST];
+  int     offset_bad [0:ANSWER_LAST-ANSWER_FIRST];
   int     trials = 0;
   int     pattern_captures [0:PATTERNS-1];
   int     pattern_bad [0:PATTERNS-1];
@@ -135,6 +154,10 @@ module status_crossing_tb;
   logic [2:0]  start_sync = '0;
   logic        start_seen = 1'b0;
   logic        answer_due = 1'b0;
+  logic        answer_refused_due = 1'b0;
+  longint      decision_time = -1;
+  longint      answer_time = -1;
+  longint      refuse_time = -1;
   int          event_kind = -1;
   longint      event_time = -1;
   bit          event_jtag = 1'b0;
@@ -143,12 +166,33 @@ module status_crossing_tb;
   logic [11:0] held_word [0:7];
   int          held_count = 0;
 
+  // The answer toggle and answer_refused leave together one clk cycle after
+  // the decision, and answer_refused is held until the next answer, as in the
+  // core's link.
   always @(posedge clk) begin
     start_sync <= {start_sync[1:0], start_toggle_core};
     if (answer_due) begin
+      if (longint'($time) - decision_time != CLK_PERIOD) begin
+        bench_error("the answer did not leave one clk cycle after the decision");
+      end
+      answer_time = longint'($time);
       core_bits[11] <= ~core_bits[11];
+      core_bits[12] <= answer_refused_due;
       answer_due    <= 1'b0;
     end
+
+    // Refuse a JTAG start
+    if (longint'($time) == refuse_time) begin
+      take_start_request();
+      answer_refused_due <= 1'b1;
+      answer_due         <= 1'b1;
+      decision_time = longint'($time);
+      refused_state = 1;
+      change_time   = longint'($time);
+      refuse_time   = -1;
+    end
+
+    // Start or end a run
     if (longint'($time) == event_time) begin
       case (event_kind)
         CHANGE_START: begin
@@ -156,8 +200,9 @@ module status_crossing_tb;
           append_held({8'h00, 1'b0, 1'b0, 1'b0, 1'b1});
           if (event_jtag) begin
             take_start_request();
-            core_bits[12] <= 1'b0;
-            answer_due    <= 1'b1;
+            answer_refused_due <= 1'b0;
+            answer_due         <= 1'b1;
+            decision_time = longint'($time);
           end
         end
         CHANGE_END: begin
@@ -165,16 +210,16 @@ module status_crossing_tb;
           append_held({event_fail, 1'b0, event_fail == 8'h00, 1'b1, 1'b0});
           end_index = held_count - 1;
         end
-        CHANGE_REFUSE: begin
-          take_start_request();
-          core_bits[12] <= 1'b1;
-          answer_due    <= 1'b1;
-          refused_state = 1;
-        end
         default: ;
       endcase
       change_time = longint'($time);
       event_kind  = -1;
+    end
+  end
+
+  always @(core_bits[12]) begin
+    if ($time > 0 && longint'($time) != answer_time) begin
+      bench_error("answer_refused changed away from an answer");
     end
   end
 
@@ -214,9 +259,14 @@ module status_crossing_tb;
   endfunction
 
   function automatic string context_text();
-    return $sformatf("%s, %s start, skew '%s', phase %0.1f ns",
+    string text;
+    text = $sformatf("%s, %s start, skew '%s', phase %0.1f ns",
                      trial_step, trial_kind == START_JTAG ? "JTAG" : "APB",
                      pattern_name(trial_pattern), trial_phase / 1000.0);
+    if (answer_offset != 99) begin
+      text = {text, $sformatf(", refusal answered %0d clk cycles from the end", answer_offset)};
+    end
+    return text;
   endfunction
 
   task automatic bench_error(input string message);
@@ -225,12 +275,18 @@ module status_crossing_tb;
   endtask
 
   // Match a captured word against one held core word
+  // A refused start stays in flight over every word from its Update-DR until
+  // the TAP takes its answer, which can be after the run's end word. The
+  // capture that reads REFUSED comes after that, so it must not show the
+  // request in flight.
   function automatic bit word_matches(input logic [11:0] word, input int index, input longint edge_time);
     logic [11:0] held;
     held = held_word[index];
     if ({word[11:4], word[2:1]} != {held[11:4], held[2:1]}) return 1'b0;
     if (held[0]) return word[0];
-    if (word[0]) return index == flip_state && edge_time > flip_time;
+    if (word[0]) begin
+      return (index == flip_state || (refusal_open && !word[3] && index > flip_state)) && edge_time > flip_time;
+    end
     return 1'b1;
   endfunction
 
@@ -276,8 +332,24 @@ module status_crossing_tb;
       end
       last_index = lowest;
       if (word[0] && !held_word[lowest][0]) flight_captures++;
+      if (word[0] && refusal_open && lowest >= end_index) end_flight_captures++;
     end
-    if (word[3]) refused_captures++;
+    if (word[3]) begin
+      refused_captures++;
+      refusal_reads++;
+    end
+
+    // A refused start must read BUSY until REFUSED is set
+    if (refusal_open && edge_time >= refusal_from && !word[3]) begin
+      if (!word[0]) begin
+        bad = 1'b1;
+        unanswered_captures++;
+        reason = joined(reason, "BUSY 0 and REFUSED 0 after a refused start's Update-DR");
+      end else if (lowest >= end_index) begin
+        end_before_refused = 1'b1;
+      end
+    end
+    if (word[3]) refusal_open = 1'b0;
 
     // A start must not look finished before its run ends
     if (busy_hold && edge_time >= busy_hold_from) begin
@@ -347,6 +419,11 @@ module status_crossing_tb;
       busy_hold  = 1'b1;
       // Capture-DR can follow Update-DR two edges later at the earliest
       busy_hold_from = flip_time + 2 * TCK_PERIOD;
+      if (refusal_coming) begin
+        refusal_open   = 1'b1;
+        refusal_from   = busy_hold_from;
+        refusal_coming = 1'b0;
+      end
     end
   end
 
@@ -437,17 +514,22 @@ module status_crossing_tb;
   endtask
 
   task automatic begin_trial(input int kind, input int pattern, input longint phase);
-    trial_kind    = kind;
-    trial_pattern = pattern;
-    trial_phase   = phase;
-    held_word[0]  = held_word[held_count - 1];
-    held_count    = 1;
-    last_index    = 0;
-    end_index     = 99;
-    flip_state    = -1;
-    flip_time     = -1;
-    busy_hold     = 1'b0;
-    start_route   = route_random();
+    trial_kind         = kind;
+    trial_pattern      = pattern;
+    trial_phase        = phase;
+    held_word[0]       = held_word[held_count - 1];
+    held_count         = 1;
+    last_index         = 0;
+    end_index          = 99;
+    flip_state         = -1;
+    flip_time          = -1;
+    busy_hold          = 1'b0;
+    refusal_coming     = 1'b0;
+    refusal_open       = 1'b0;
+    refusal_reads      = 0;
+    end_before_refused = 1'b0;
+    answer_offset      = 99;
+    start_route        = route_random();
     trials++;
   endtask
 
@@ -483,15 +565,27 @@ module status_crossing_tb;
     check_settled("the run end");
   endtask
 
-  // Refuse a JTAG start during a run
-  // REFUSED is then read by one capture, or by every capture when read_always
-  // is set.
-  task automatic refused_trial(input int kind, input int pattern, input longint phase,
-                               input logic [7:0] fail, input bit read_always);
+  // Refuse the JTAG start of the trial at one clk edge
+  task automatic refuse_core(input longint at_time);
+    refuse_time = at_time;
+    #(at_time - longint'($time) + 1);
+    if (refuse_time != -1) bench_error("the refusal was not made");
+  endtask
+
+  // Check that a refused start was answered and read as a trial asks
+  task automatic check_refusal(input bit read_always);
+    if (refused_state == 1 || (read_always && refusal_reads != 1)) begin
+      refusal_errors++;
+      if (refusal_errors <= DETAILS) begin
+        $display("REFUSED read %0d times after one refused start (%s)", refusal_reads, context_text());
+      end
+    end
+  endtask
+
+  // Start a run with random skew and let it settle
+  task automatic start_settled(input int kind);
     longint edge_time;
     longint flip_edge;
-    longint refuse_time;
-    longint end_time;
 
     @(posedge tck);
     edge_time = longint'($time);
@@ -504,23 +598,34 @@ module status_crossing_tb;
     change_core(CHANGE_START, flip_edge + TCK_PERIOD, kind == START_JTAG, 8'h00);
     wait_settled(flip_edge + TCK_PERIOD);
     check_settled("the run start");
+  endtask
+
+  // Refuse a JTAG start during a run
+  // REFUSED is then read by one capture, or by every capture when read_always
+  // is set.
+  task automatic refused_trial(input int kind, input int pattern, input longint phase,
+                               input logic [7:0] fail, input bit read_always);
+    longint edge_time;
+    longint flip_edge;
+    longint decision;
+    longint end_time;
+
+    start_settled(kind);
 
     edge_time = longint'($time);
     trial_step = "refused start";
     trial_pattern = pattern;
     trial_phase = phase;
     flip_edge = edge_time + 2 * TCK_PERIOD;
-    refuse_time = flip_edge + TCK_PERIOD + phase;
-    set_delays(pattern, refuse_time);
-    align_clock(refuse_time);
+    decision = flip_edge + TCK_PERIOD + phase;
+    set_delays(pattern, decision + CLK_PERIOD);
+    align_clock(decision);
+    refusal_coming = 1'b1;
     send_start(flip_edge);
     status_read = read_always;
-    change_core(CHANGE_REFUSE, refuse_time, 1'b1, 8'h00);
-    wait_settled(refuse_time);
-    if (refused_state == 1) begin
-      final_errors++;
-      $display("REFUSED never captured after a refused start (%s)", context_text());
-    end
+    refuse_core(decision);
+    wait_settled(decision);
+    check_refusal(read_always);
     check_settled("the refused start");
     if (!read_always) begin
       @(negedge tck) status_read = 1'b1;
@@ -536,6 +641,60 @@ module status_crossing_tb;
     align_clock(end_time);
     change_core(CHANGE_END, end_time, 1'b0, fail);
     wait_settled(end_time);
+    @(negedge tck) status_read = 1'b0;
+    @(posedge tck);
+    check_settled("the run end");
+  endtask
+
+  // Refuse a JTAG start so that its answer leaves a given number of clk cycles
+  // from the end of the run, and capture in every tck cycle
+  // The answer can then reach the TAP in the same tck edge as the end word.
+  task automatic end_refusal_trial(input int kind, input int pattern, input longint phase,
+                                   input int offset, input logic [7:0] fail);
+    longint edge_time;
+    longint flip_edge;
+    longint end_time;
+    longint answer_edge;
+    longint first_change;
+    longint last_change;
+
+    start_settled(kind);
+
+    edge_time = longint'($time);
+    trial_step = "run end";
+    trial_pattern = pattern;
+    trial_phase = phase;
+    answer_offset = offset;
+    end_refusal_trials++;
+    flip_edge = edge_time + 2 * TCK_PERIOD;
+    end_time = flip_edge + 5 * TCK_PERIOD + phase;
+    answer_edge = end_time + offset * CLK_PERIOD;
+    first_change = answer_edge < end_time ? answer_edge : end_time;
+    last_change = answer_edge < end_time ? end_time : answer_edge;
+
+    // Schedule the refusal and the run end together, since they can share a clk edge
+    set_delays(pattern, first_change);
+    align_clock(end_time);
+    refusal_coming = 1'b1;
+    send_start(flip_edge);
+    status_read = 1'b1;
+    refuse_time = answer_edge - CLK_PERIOD;
+    event_kind = CHANGE_END;
+    event_jtag = 1'b0;
+    event_fail = fail;
+    event_time = end_time;
+
+    // Draw new delays for the later change
+    #(first_change - longint'($time) + 1);
+    if (last_change != first_change) begin
+      set_delays(pattern, last_change);
+      #(last_change - longint'($time) + 1);
+    end
+    if (refuse_time != -1 || event_kind != -1) bench_error("the refusal or the run end was not made");
+
+    wait_settled(last_change);
+    check_refusal(1'b1);
+    if (end_before_refused) end_before_refused_trials++;
     @(negedge tck) status_read = 1'b0;
     @(posedge tck);
     check_settled("the run end");
@@ -577,6 +736,8 @@ module status_crossing_tb;
   longint phase_step = 100;
   int     phase_count;
   longint phase;
+  int     end_captures;
+  int     trial_bad;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -585,7 +746,8 @@ module status_crossing_tb;
       $fatal(1);
     end
     phase_count = TCK_PERIOD / phase_step;
-    watchdog_time = (longint'(phase_count) * 2 * PATTERNS * 3000 + 50 * 4 * 2 * 5000 + 10000) * 1000;
+    watchdog_time = (longint'(phase_count) * 2 * PATTERNS * 3000 + 50 * 4 * 2 * 5000
+                     + END_PHASES * PATTERNS * (ANSWER_LAST - ANSWER_FIRST + 1) * 5000 + 10000) * 1000;
     for (int index = 0; index < PATTERNS; index++) begin
       pattern_captures[index] = 0;
       pattern_bad[index] = 0;
@@ -637,6 +799,34 @@ module status_crossing_tb;
     $display("status crossing: %0d trials, %0d captures, %0d bad, %0d settled words wrong",
              trials, captures, bad_captures, final_errors);
 
+    // Refuse JTAG starts near the end of runs, with a capture in every tck cycle
+    $display("status crossing: refused starts answered from %0d to %0d clk cycles of a run end, %0d phases",
+             ANSWER_FIRST, ANSWER_LAST, END_PHASES);
+    end_captures = captures;
+    for (int index = 0; index <= ANSWER_LAST - ANSWER_FIRST; index++) begin
+      offset_trials[index] = 0;
+      offset_early[index] = 0;
+      offset_bad[index] = 0;
+    end
+    for (int phase_index = 0; phase_index < END_PHASES; phase_index++) begin
+      for (int offset = ANSWER_FIRST; offset <= ANSWER_LAST; offset++) begin
+        for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+          trial_bad = bad_captures;
+          end_refusal_trial((phase_index + offset) % 4 == 0 ? START_JTAG : START_APB, pattern,
+                            phase_index * END_STEP, offset, fail_word(trials));
+          offset_trials[offset - ANSWER_FIRST]++;
+          offset_early[offset - ANSWER_FIRST] += end_before_refused;
+          offset_bad[offset - ANSWER_FIRST] += bad_captures - trial_bad;
+        end
+      end
+      if ((phase_index + 1) % 5 == 0) begin
+        $display({"status crossing: phase %0.1f ns done, %0d trials, %0d captures, %0d bad, %0d settled words wrong, ",
+                  "%0d refused starts not read exactly once"},
+                 phase_index * END_STEP / 1000.0, trials, captures, bad_captures, final_errors, refusal_errors);
+      end
+    end
+    end_captures = captures - end_captures;
+
     // Report
     $display("status crossing: new word first captured at most %0.1f ns after a run start, %0.1f ns after a run end",
              latency_max[0] / 1000.0, latency_max[1] / 1000.0);
@@ -645,14 +835,23 @@ module status_crossing_tb;
       $display("%-22s %10d %8d", pattern_name(index), pattern_captures[index], pattern_bad[index]);
     end
     $display("captures with BUSY from a start in flight %0d, with REFUSED %0d", flight_captures, refused_captures);
+    $display("refused starts near a run end: %0d trials, %0d captures, %0d trials and %0d captures with the end word before REFUSED",
+             end_refusal_trials, end_captures, end_before_refused_trials, end_flight_captures);
+    $display("%-22s %10s %18s %8s", "answer from end (clk)", "trials", "end before REFUSED", "bad");
+    for (int index = 0; index <= ANSWER_LAST - ANSWER_FIRST; index++) begin
+      $display("%-22d %10d %18d %8d", index + ANSWER_FIRST, offset_trials[index], offset_early[index], offset_bad[index]);
+    end
     $display("bad captures in APB-started trials %0d, JTAG-started trials %0d", kind_bad[START_APB], kind_bad[START_JTAG]);
-    if (bad_captures == 0 && final_errors == 0 && bench_errors == 0 && captures > 0) begin
+    if (bad_captures == 0 && final_errors == 0 && refusal_errors == 0 && bench_errors == 0 && captures > 0) begin
       $display("STATUS CROSSING PASS");
       $finish;
     end
     $display({"STATUS CROSSING FAIL: %0d of %0d captures incoherent, %0d with BUSY 0 in a JTAG-started run, ",
-              "%0d with REFUSED wrong, %0d settled words wrong, %0d bench errors"},
-             incoherent_captures, captures, busy_drop_captures, refused_bad_captures, final_errors, bench_errors);
+              "%0d with BUSY 0 before REFUSED after a refused start, ",
+              "%0d with REFUSED wrong, %0d settled words wrong, %0d refused starts not read exactly once, ",
+              "%0d bench errors"},
+             incoherent_captures, captures, busy_drop_captures, unanswered_captures, refused_bad_captures,
+             final_errors, refusal_errors, bench_errors);
     $fatal(1);
   end
 

@@ -147,11 +147,10 @@ lane: $(LANE)/4_place.odb $(LANE)/dfe_lane.lef $(LANE)/dfe_lane_slow.lib $(LANE)
 
 top: $(TOP)/4_place.odb
 
-# ECO on the final databases of both levels
-include eco/eco.mk
-
-# Release 1.3, an ECO on release 1.2's databases
+# Release 1.3, an ECO on release 1.2's databases, and release 1.2's ECO on
+# the final databases of both levels
 include eco/release13.mk
+include eco/eco.mk
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: FORCE

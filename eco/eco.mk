@@ -144,10 +144,13 @@ bethel_dfe-tap-fault: $(BUILD)/handoff/bethel_dfe_slow.lib $(ECO_DIR)/lef_taps_c
 			tail -n 20 $(TAP_FAULT)/$$name.log; echo "tap fault: the check failed on the $$name abstract for another reason"; exit 1; fi; \
 	done
 
-# Release 1.1's abstract of the top, written as its hand-off wrote it
-$(TAP_FAULT)/release.lef: $(TOP)/6_final.odb
+# Release 1.1's abstract of the top, written as its hand-off wrote it from
+# release 1.1's final top in release 1.2's build
+$(TAP_FAULT)/release.lef: | release12
 	@mkdir -p $(TAP_FAULT)
-	@$(call run,$(call level_env,bethel_dfe) HANDOFF_DIR=$(TAP_FAULT) CORNER=slow $(OPENROAD) $(SCRIPTS)/handoff.tcl,$(TAP_FAULT)/release_view.log)
+	@$(call run,$(call level_env,bethel_dfe) RESULTS_DIR=$(R12_TOP) MACRO_LEFS=$(R12_LANE)/dfe_lane.lef MACRO_LIBS_SLOW=$(R12_LANE)/dfe_lane_slow.lib \
+		MACRO_LIBS_TYP=$(R12_LANE)/dfe_lane_typ.lib MACRO_LIBS_FAST=$(R12_LANE)/dfe_lane_fast.lib \
+		HANDOFF_DIR=$(TAP_FAULT) CORNER=slow $(OPENROAD) $(SCRIPTS)/handoff.tcl,$(TAP_FAULT)/release_view.log)
 	@mv $(TAP_FAULT)/bethel_dfe.lef $@
 
 .PHONY: dfe_lane-antenna-fault bethel_dfe-tap-fault

@@ -671,9 +671,9 @@ What the block assumes of its surroundings
 Views
 -----
 
-The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane. The top's final stage (``make bethel_dfe-final``) repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing. It writes ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` in the top's build folder. ``make eco`` then adds release 1.2's supply metal to both levels' final databases and writes the same files into ``build/dfe_lane_eco`` and ``build/bethel_dfe_eco``.
+The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane, each on the wires at its corner's capacitance scale. The top's final stage repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing, and release 1.2's ECO adds its supply metal to both levels' final databases. ``make signoff`` builds these release 1.2 databases with the files of their own commit in ``build/release12``, then adds release 1.3's status word to the top (``build/bethel_dfe13``) and writes the lane's views again (``build/dfe_lane13``). Each folder holds ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef``.
 
-``make handoff`` collects the views of the finished block in ``build/handoff``. It reads the ECO databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
+``make handoff`` collects the views of the finished block in ``build/handoff``. It reads release 1.3's databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
 
 .. list-table::
    :header-rows: 1
@@ -732,6 +732,9 @@ Known weaknesses
    * - Thin hold margin
      - +0.022 ns at fast (S8), on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, and +0.004 ns in flat timing of both levels (E6). The thinnest port hold is ``tms`` at +0.080 ns (S8)
      - A faster corner, larger derates or more hold uncertainty than those under Clocks and modes can break hold inside the block.
+   * - Output arcs of the timing views leave out the block's own output wire
+     - At each load point the view writer takes the table's load as the whole load on an output's driver, so the wire from the driver to the pin is left out. The lane's views lie up to 98 ps below the lane's own timing at their smallest load point (0.001 pF) at slow, and the top's hierarchical timing of a lane output is optimistic by about its driver's slope times that wire (about 97 ps for ``grad_data[10]``, by estimate). The top's own views are written the same way and were not measured
+     - Inside the block the flat timing of both levels covers those paths. At chip level, time the block's outputs with the netlist and the SPEF files, or add the output wire's delay to the view.
    * - Port skew of ``clk`` near its limit
      - 0.475 ns against 0.5 ns at slow (S8)
      - Balance to the mean arrival, not to the earliest or latest port register.

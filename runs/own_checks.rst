@@ -60,6 +60,12 @@ The project's own checks were each seen to fail once on a bad input.
    * - floorplan check, scan flops on the chains
      - E6's final database with ``u_table.factor_im[0]`` taken off its chain (the next flop's scan input joined to its own)
      - ``FAIL scan_balance: ... clk has 5867 scan flops, its chains hold 5866; chains on clk hold 732 to 734 flops``, exit 1 (``scan_chains`` and ``scan_plan`` passed on it)
+   * - status crossing (``make status-crossing``)
+     - release 1.2's TAP link (``make status-crossing-fault``), and the link of 6784d75 for refused starts near a run's end
+     - ``STATUS CROSSING FAIL: 8644 of 564729 captures incoherent``, exit 1; 6784d75's link: 3,717 captures with ``BUSY`` 0 before ``REFUSED``, exit 1
+   * - lane view check (``scripts/lane_view_check.sh``)
+     - release 1.2's lane views, written on the nominal wire load at every corner (``make dfe_lane-view-fault``)
+     - ``LANE VIEW CHECK FAIL: view dfe_lane_slow.lib does not carry its corner's wire load``, 1,309 arcs at slow and 1,216 at fast matching the nominal figure, exit 1
    * - hand-off SDC (``make handoff``)
      - the hand-off copy of the shared SDC with ``u_feedback.z_data[0]`` as the reference register of ``clk``
      - ``HANDOFF SDC FAIL: 5 port slacks differ by more than 1 ps`` (input setup at slow 1.1057 against 0.9736 ns), exit 1

@@ -1478,4 +1478,25 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - not run
      - 2848.32 x 1780.38
 
-The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2 and Release 2.0 Layout; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.
+   * - S22
+     - ``signoff run signoff/dfe_lane_eco.toml -j 4`` on release 1.3's lane (release 1.2's lane ECO database, rebuilt by c514a75's make, with the views of L21's script)
+     - 2a9d465
+     - SIGNOFF PASS, 30 checks; 37.42 mW; figures equal to S14's
+     - +0.085
+     - 0.000
+     - +0.004 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+   * - E17
+     - release 1.2's databases rebuilt in ``build/release12`` by the make of commit c514a75 on 8 threads: T8, C10, G6, R3, both ECO rounds, the grid redraw and release 1.2's ECO
+     - c514a75
+     - release 1.2's final top ECO database; each stage read as on release 1.2's line (T8 +0.208, C10 +0.037, G6 -0.457, R3 -0.133, final +0.023)
+     - +0.023
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 (routing)
+     - 2848.32 x 1780.38
+
+The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2, Release 2.0 Layout and Release 1.3; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record, and release 1.3's runs from L21 on in the Release 1.3 record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

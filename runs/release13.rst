@@ -1,0 +1,148 @@
+Release 1.3: Status Word and Lane Views
+=======================================
+
+Release 1.3 repairs two faults of release 1.2 in one layout: the JTAG ``BIST_STATUS`` register could capture a status that the core never held, and the lane's slow and fast timing views carried the typical wire load. It is an ECO on release 1.2's databases. ``make signoff`` builds release 1.2's databases with the files of commit c514a75, whose ``make eco`` builds release 1.2 unchanged, in ``build/release12`` (``eco/release13.mk``), then changes the top by script (``eco/status_eco.tcl``) and writes the lane's views again, and signs off both levels.
+
+Status word
+-----------
+
+Each status bit had its own two-flop synchronizer into ``tck``, and Capture-DR took the synchronizers' outputs as they came. The constraints bounded each bit by a whole ``tck`` period, so the bits of one change could reach the TAP up to 50 ns apart, and a capture between them read, for example, ``DONE`` 1 with ``PASS`` 0 and no fail bit.
+
+The repaired TAP link synchronizes the answer toggle and the eleven status bits as one word, keeps the last word, and loads a held register only when the word equals the last one. ``BUSY``, the in-flight state and ``REFUSED`` read from the held register. The shared constraints bound the word's first stages from ``clk`` to half a ``tck`` period. With every arrival less than one period from the others, two successive equal samples give each bit's value at one common instant, so every held word is one that the core held. The answer toggle rides in the word, so the TAP sees a start answered in the same edge as it sees the run's ``BUSY``.
+
+``make status-crossing`` (``tests/status_crossing``, Icarus) skews the thirteen core bits within 0 to 25 ns in twelve patterns, moves the core's change over a whole ``tck`` period in steps of 0.1 ns at a run's start and end and at refused starts, with APB and JTAG starts, and checks every capture against the words that the core held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAP link
+     - captures
+     - incoherent
+     - ``BUSY`` 0 in a JTAG-started run
+     - verdict
+   * - release 1.2 (``make status-crossing-fault``)
+     - 347,145
+     - 7,009
+     - 1,108
+     - ``STATUS CROSSING FAIL``
+   * - release 1.3
+     - 347,145
+     - 0
+     - 0
+     - ``STATUS CROSSING PASS``
+
+Six broken copies of the repaired link (the held register loading on every edge, the in-flight state on the raw answer, a comparison over part of the word, ``BUSY`` without the in-flight state, ``REFUSED`` cleared on every edge, ``start_request`` ignored) each failed the test. The test does not model metastability (an arrival on an edge is settled by the simulator's event order, and arrivals 1 ps either side of an edge cover both outcomes), holds the core out of reset, and does not start a second JTAG run while the first is in flight.
+
+Lane views
+----------
+
+``flow/scripts/abstract.tcl`` read the nominal ``6_final.spef`` at every corner. It now reads a copy whose ``C_UNIT`` line carries the corner's scale (1.12 slow, 1.0 typical, 0.88 fast), as sign-off and the top's scripts do. On the same lane database the slow view changes in 980 lines, by up to +74 ps and -47 ps, the fast view in 979 lines, by up to +17 ps and -26 ps, and the typical view in none.
+
+``scripts/lane_view_check.sh`` times the lane flat in OpenSTA on its own scaled copies of the SPEF, at nominal and at the corner's scale, and compares every arc of each view: clock-to-output delays at the load points above the output's own wire, input setup and hold, clock latency and pin capacitance, 1,361 figures a corner, within 3 ps and 0.2 fF. The mended views come within 0.9 ps and 0.05 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - slow
+     - fast
+     - verdict
+   * - release 1.2's lane ECO (``make dfe_lane-view-fault``)
+     - 1,309 of 1,361 failed, each matching the nominal figure
+     - 1,216 failed
+     - ``LANE VIEW CHECK FAIL``
+   * - release 1.3's lane (``build/dfe_lane13``)
+     - 0 failed
+     - 0 failed
+     - ``LANE VIEW CHECK PASS``
+
+The check found a second weakness of the views. At each load point ``write_timing_model`` takes the index load as the whole load on the output's driver, so an output's own wire inside the lane is left out, and at the smallest index (0.001 pF) the views lie up to 98 ps below the lane's own figure at slow. The top's hierarchical timing of a lane output is therefore optimistic by about the driver's slope times that wire (about 97 ps for ``grad_data[10]`` at slow, by estimate). The check leaves out the 108 load points of each corner that lie below an output's own wire. The flat timing of both levels times those paths on both levels' netlists and parasitics.
+
+A new layout
+------------
+
+The first attempt was a new layout of the top from the repaired RTL with release 1.1's flow (this checkout's ``make eco``). The netlist changes only in the TAP link, but global placement moves everything, and the decision-feedback loop's slicer stage came out short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - new layout
+     - release 1.2's line
+   * - placement
+     - +0.041 ns (T17)
+     - +0.208 ns (T8)
+   * - clock tree
+     - -0.467 ns (C21)
+     - +0.037 ns (C10)
+   * - global route
+     - -0.780 ns, TNS -109.2 ns (G18)
+     - -0.457 ns (G6)
+
+On release 1.2's line the detailed route and the two ECO rounds gained 0.48 ns from G6. From G18 that would leave about -0.3 ns, and earlier layouts from G7, G9 and G10 never closed, so G18 was stopped in detailed routing and the repair was made as an ECO.
+
+Release 1.2's databases
+-----------------------
+
+The release's start is release 1.2 itself, built in this checkout's build folder by the make of commit c514a75 (whose flow, RTL and ECO for the default variant are release 1.2's, commit 98bfbb8) on 8 threads. Every stage read as on release 1.2's own line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this build
+     - release 1.2's line
+   * - placement
+     - +0.208 ns
+     - +0.208 ns (T8)
+   * - clock tree
+     - +0.037 ns
+     - +0.037 ns (C10)
+   * - global route
+     - -0.457 ns, TNS -49.287 ns
+     - -0.457 ns, TNS -49.3 ns (G6)
+   * - detailed route, extracted
+     - -0.133 ns, TNS -1.547 ns, hold +0.005 ns (fast), 0 violations
+     - -0.133 ns, TNS -1.55 ns, hold +0.005 ns (R3)
+
+The ECO
+-------
+
+``eco/status_eco.tcl`` reads release 1.2's final top database (``build/release12/build/bethel_dfe_eco/6_final.odb``) and changes only the TAP link:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells and nets
+   * - rename the 25 synchronizer flops (two stages of each status bit and three of the answer toggle) to the repaired RTL's names; the answer's third stage becomes its bit's last-word register
+     - 25 flops, in place
+   * - give each synchronizer output a net of its own and move its loads to a new held register
+     - 12 held registers
+   * - add the last-word registers, a comparator for each bit, a tree of AND gates for the load enable and a multiplexer before each held register
+     - 11 registers, 12 ``xnor2``, three ``and4`` and an ``and3``, 12 ``mux2``
+   * - move the in-flight gates from the held answer to the answer that the TAP has seen: the answer's loads outside the seen register's input cone that do not read the seen answer
+     - ``_107995_/B`` (in-flight XOR) and ``_108007_/A2`` (the start toggle's next state) on the placed copy
+   * - lock every other cell, legalize the 51 new cells, route the nets whose pins changed, fill, extract
+     - the flow's ECO procedures (``flow/scripts/eco.tcl``)
+
+Before the routed database existed, the script ran without its routing steps on release 1.2's placed top (``4_place.odb``, rebuilt here equal to T8's line: +0.208 ns), and sign-off's checks of that copy gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the ECO's copy
+     - on the unchanged copy
+   * - equiv against the synthesis of the repaired RTL
+     - PASS, 6 of 6 items
+     - FAIL, 13 registers without a partner (run against the synthesis of 6784d75's RTL, before the in-flight change)
+   * - equiv, without the in-flight move
+     - FAIL, ``refused_q``, ``start_toggle`` and ``dr_shift_q[0]`` differ
+     -
+   * - rtl, structure, crossings
+     - PASS (rtl: 260 of 17,930 points rest on random cycles, in the error path's feedback gradient)
+     -
+   * - frozen placement against the placed copy
+     - PASS, the 25 renames being the only changes
+     -

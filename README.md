@@ -6,9 +6,18 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ## Status
 
-Release 1.2 is commit 98bfbb8 (tag `v1.2`), an ECO on release 1.1's final databases of both levels. The flow's RTL and scripts are those of release 1.1, so `make` still builds its databases, and the scripts in `eco/` change them and write each level's ECO database. `make signoff` builds release 1.1's databases, runs the ECO and signs off each level's ECO database with its own configuration (`signoff/dfe_lane_eco.toml`, `signoff/bethel_dfe_eco.toml`), which includes the level's locked limits and compares the ECO database with release 1.1's in a `[frozen]` table. The release run S16, `make signoff` from a fresh clone into an empty build folder, gives SIGNOFF PASS at both levels, and every own check passed: both floorplan checks, the scan shift through every chain, the reset X check, flat timing across both levels and both IR maps. The clone built release 1.1's databases at 6c73aa9, whose flow and RTL are the same, before it was moved to 98bfbb8, and every database that it built equals the working build's byte for byte. It lies outside the folder that holds the locked limits, so the lock was compared in the working checkout's runs S14 (lane) and S15 (top), which gave the same verdicts. S14's DRC had found the top's first taps off the 5 nm grid and its joints over the slit rule's width, fixed in 9a80bb1 before S15. `make handoff` on the clone passed its SDC comparisons and the tap check.
+Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on release 1.2's databases (the Release 1.3 record):
 
-The ECO moves, adds and removes no cell and touches no signal wire, so timing is release 1.1's but for the coupling of the added metal. It changes:
+- The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
+- The lane's slow and fast timing views carried the typical wire load. They are now written at 1.12 and 0.88 times the nominal extraction, as sign-off times the wires, and `scripts/lane_view_check.sh` holds each view to the lane's own timing at its corner's scale (release 1.2's views fail it at 1,309 arcs at slow and 1,216 at fast).
+
+`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 51 cells added beside them, the two in-flight gates moved to the seen answer, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. The lane's sign-off (S22) gives SIGNOFF PASS with release 1.2's figures (setup +0.085 ns, hold +0.004 ns, 37.42 mW). The top of release 1.3 has no sign-off run on record yet, so release 1.3 is not signed off.
+
+A new layout of the top from the repaired RTL was tried first. Its placement, tree and global route (T17, C21, G18) read +0.041, -0.467 and -0.780 ns, against +0.208, +0.037 and -0.457 ns on release 1.2's line, so it was stopped and the repair made as an ECO. `make eco` in this checkout builds that new layout with release 1.2's ECO scripts on it. It is not the release.
+
+Release 1.2 is commit 98bfbb8 (tag `v1.2`), an ECO on release 1.1's final databases of both levels (the ECO for Chip Integration record), whose release run S16 gave SIGNOFF PASS at both levels with every own check passed. Its status crossing and lane views are the two faults above.
+
+Release 1.2's ECO moves, adds and removes no cell and touches no signal wire, so its timing is release 1.1's but for the coupling of the added metal. It changes, and release 1.3 keeps:
 
 - The lane: Metal5 straps over the rails of the row below the SRAM halo and a TopMetal1 strip with 22 via stacks over the VDD rail beside the SRAM corner (run L15). The lane's VSS spot goes from 0.984 to 0.604 mV and its VDD spot from 1.174 to 0.367 mV. The lane's LEF and netlist stay as they were. The straps change its Liberty views by up to 4.02 ps, and the top is signed off on the new views.
 - The top's supply pins: ten taps on TopMetal2, five per rail, 29 um wide, that reach the south die edge, so that the chip's ring can join them from the south. The VSS taps stay at the middle of each fifth. Two VDD taps lie beyond the ends of the VSS bus, and three cross it through openings, each joined beneath on TopMetal1 where the VSS bus carries almost no current (0.51, 0.04 and 1.06 mA). The busiest tap carries 51.4 mA (64.2 mA at 1.25 times the power) against the 464 mA that the technology LEF allows.
@@ -18,9 +27,9 @@ The ECO moves, adds and removes no cell and touches no signal wire, so timing is
 
 A root buffer at the `clk` pin was tried and left out: it took 0.25 ns off the insertion delay but moved the port registers apart, to a port skew of 0.504 ns against 0.5 ns (run E15).
 
-In S15 the top reads setup +0.023 ns and hold +0.022 ns, port skew 0.476 ns, and 221.1 mW on the power-virus workload. Its IR drop is 0.420% on VDD and 0.492% on VSS against its 1.0% share (release 1.1: 0.462% and 0.497%), with the sources at the new taps. The lane's is 0.087% and 0.069% against 0.6% (release 1.1: 0.098% and 0.082%).
+In S15 release 1.2's top reads setup +0.023 ns and hold +0.022 ns, port skew 0.476 ns, and 221.1 mW on the power-virus workload. Its IR drop is 0.420% on VDD and 0.492% on VSS against its 1.0% share (release 1.1: 0.462% and 0.497%), with the sources at the new taps. The lane's is 0.087% and 0.069% against 0.6% (release 1.1: 0.098% and 0.082%).
 
-Release 1.1 (commit a400f40, tag `v1.1`, run S13) is the previous release: the same placement and routing with the supply pins on the two buses and the lanes' two spots. Release 1.0 (commit cd0cbf5, tag `v1.0`, run S11) is that layout without release 1.1's supply feeds.
+Release 1.1 (commit a400f40, tag `v1.1`, run S13) came before it: the same placement and routing with the supply pins on the two buses and the lanes' two spots. Release 1.0 (commit cd0cbf5, tag `v1.0`, run S11) is that layout without release 1.1's supply feeds.
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in runs S14 and S15 on the released netlists, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic and runs BIST with a read bit held on one macro over APB and over JTAG, expecting that macro's fail bit, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. `scripts/scan_shift.sh` shifted every bit through the nine top chains (1,495, 1,494 and 76 flops long) and the two chains of the lane (761 flops each) in the own checks of S14 and S15.
 
@@ -41,11 +50,13 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 
 | target | limit | measured | status | commit, run |
 |---|---|---|---|---|
-| symbol rate (bench, workload run) | at least 532 MBd | 532.06 MBd | met | f62bd91, `make test` |
-| latency (bench) | at most 13 cycles, equal for all symbols | 8 cycles | met | f62bd91, `make test` |
-| bench runs bit-exact against the model | 12 of 12 | 12 of 12 | met | f62bd91, `make test` |
-| mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | met | f62bd91, `make test` |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | met | f62bd91, `make test` |
+| symbol rate (bench, workload run) | at least 532 MBd | 532.06 MBd | met | bf56de4, `make test` (the `signoff` part) |
+| latency (bench) | at most 13 cycles, equal for all symbols | 8 cycles | met | bf56de4, `make test` (the `signoff` part) |
+| bench runs bit-exact against the model | 12 of 12 | 12 of 12 | met | bf56de4, `make test` (the `signoff` part) |
+| mutants caught, top draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | met | bf56de4, `make test` (the `signoff` part) |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | met | bf56de4, `make test` (the `signoff` part) |
+| JTAG status crossing (own test) | every capture a status that the core held, a refused start reading `BUSY` until `REFUSED` | 564,729 captures, 0 incoherent, `STATUS CROSSING PASS`; release 1.2's link: 8,644 incoherent | met | bf56de4, `make status-crossing` and `make status-crossing-fault` |
+| lane views at each corner's wire load (own check) | every arc within 3 ps and 0.2 fF of the lane's own timing at the corner's scale | 1,361 arcs a corner, 0 failed; release 1.2's views: 1,309 (slow) and 1,216 (fast) failed | met | 2a9d465, `scripts/lane_view_check.sh` on `build/dfe_lane13` and `make dfe_lane-view-fault` |
 | placed setup slack, lane, `func` and `bist` | at least -0.38 ns | +0.369 ns | met | 69ef5de, run L4; 21868fb, run L9 |
 | placed setup slack, top, `func` and `bist` | at least -0.38 ns | +0.208 ns at sign-off's slow wire load (estimate, on the routed lane's views) | met | 9182d98, run T8 |
 | setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 40d8082, run S14 (ECO database) |
@@ -81,7 +92,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 
 - Release 2.0 is not made. Its lane is signed off with a size-8 tree root (S21 on L20: 32.73 mW, setup +0.207 ns, hold +0.073 ns). Its top has no routed database yet. The first top (T13 to G15) read -0.706 ns at global route, and its detailed route (R6) stalled at 337 violations, nearly all in rows filled to 90 to 100% beside the moved register file. The top's placement now keeps rooms free for the register file and the BIST controller during global placement and moves their registers and their 1,245 cells of logic into them (P8, T16: +0.142 ns at placement in both modes; the APB read paths +0.372 ns at the tree stage, C20). Its global route (G17) reads -0.716 ns on the decision-feedback loop, whose two stages now miss by the same amount, so useful skew can no longer help and the loop itself must get shorter; and its detailed route (R7) converges about as slowly as R6 (165 violations after eleven iterations; R6: 337), 155 of them again in the 300 by 200 um of the north band where the APB and JTAG pins, the APB bridge, the register file and the tap registers meet, most in the rows east of the register file's room that global placement packed when it kept the room free. By estimate the block would draw about 196.9 mW (130.9 mW for the lanes and 65.9 mW for the top's own cells at G17), 2.1 mW under the target. See the Release 2.0 Layout record.
 - Release 2.0's clock trees reach the top's registers 1.1 to 1.4 ns later than release 1.2's (mean 4.24 ns at the slow corner), behind a chain of 16 delay buffers that the tree builder adds to balance the register tree with the gated branches, so more of each path's clock lies outside the common path. The lane's skew rose from 0.167 to 0.309 ns.
-- The top meets setup with 0.023 ns to spare (runs S11, S13 and S14; 0.027 ns on E6 before the grid redraw, S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns. The same flow on other placements gives -0.46 to -1.53 ns at global route (G6, G9, G10), so E6's margin came from its placement, and any layout change of the top can lose it (see the Top Loop Placement record). Four rebuilds of the top with the hot-spot variant's changes missed setup (best -0.099 ns after both ECO rounds, E8), which is why release 1.2 changes the released layout by ECO instead.
+- The top meets setup with 0.023 ns to spare (runs S11, S13 and S14; 0.027 ns on E6 before the grid redraw, S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns. The same flow on other placements gives -0.46 to -1.53 ns at global route (G6, G9, G10), so E6's margin came from its placement, and any layout change of the top can lose it (see the Top Loop Placement record). Four rebuilds of the top with the hot-spot variant's changes missed setup (best -0.099 ns after both ECO rounds, E8), which is why release 1.2 changes the released layout by ECO instead. A new layout of the top from release 1.3's RTL read -0.780 ns at global route (G18), so release 1.3 is an ECO as well.
 - Hold at the fast corner is met with little margin: +0.022 ns at sign-off (S13, S14) and +0.004 ns in flat timing, where the lanes' own netlists stand in for their views. The port skew of `clk` at the slow corner is 0.476 ns against 0.5 ns.
 - `clk` still enters on the north edge with 187.5 fF at its pin on a net 976 um long. A root buffer under the pin (E15) made the port skew 0.504 ns, because the tree was balanced with the chip's driver in place, so it is not in the release.
 - The supply feeds reach only rails where the signal wires leave room for a stack: 53 of the 235 VDD rails beside the east region's channel, 39 of the west strip's 235 and 3 of the 21 rails cut by the lane's halo are fed from the far side as before. The lane's worst VDD point, 1.04 mV at its east edge, 90 um east of the last VDD strap, was not worked on.
@@ -91,7 +102,10 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 - The abstracts give each pin's antenna gate and diffusion area but no partial metal area, so the top's antenna check leaves out the lane's own metal between a pin and its gates. A stricter copy of the kit's antenna deck, in which a diode counts only for the layers that reach it, marks two nets at ratios of 200.27 and 206.19 against 200 on the top's GDS of release 1.2, as it did on E6, one of them reaching a gate inside the northern lane at its east edge. The lane has no input diodes, and neither net was repaired.
 - The `[frozen]` table's `layers` names the layers that must stay unchanged. The top's ECO draws on every layer from Metal1 to TopMetal2, so its configuration lists none and relies on `base_layers` and `netlist` to show that no cell or connection changed.
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` and wrote it back open with 0 violations reported. The round now routes every branch with a non-default rule from nothing, but the router's fault was not found, and only a sign-off run shows such an open.
-- Three mutants of the current draw survive. A missing reset on the BIST capture register of port A changes nothing that a compare reads, one on a one-cycle pulse of the JTAG crossing shows only with a core reset shorter than the specification's minimum, and a constant bit of the point table changes nothing. The faulty-SRAM part of the `bist_traffic` run holds one read bit of two of the eight macros during BIST, so faults inside the array (coupling, address decoding) are not modeled.
+- Two mutants of the current draw survive (bf56de4). A missing reset on a one-cycle pulse of the JTAG crossing (`decided_q` in the core side of the link) shows only with a core reset shorter than the specification's minimum, and a constant bit of the point table changes nothing. The faulty-SRAM part of the `bist_traffic` run holds one read bit of two of the eight macros during BIST, so faults inside the array (coupling, address decoding) are not modeled.
+- The status crossing test (`make status-crossing`) models no metastability: an arrival on a `tck` edge is settled by the simulator's event order, and arrivals 1 ps either side of an edge stand in for both outcomes. It holds the core out of reset, starts no second JTAG run while one is in flight, and does not model a refusal decided after a run's end. The answer toggle now crosses through two flip-flops and the word register instead of three flip-flops, and no MTBF figure was computed for either.
+- After a scan shift the TAP can hold `REFUSED` or a start in flight, since shifting moves the core's answer toggle, and `rst_n` does not clear the TAP side (design review R33). The integration notes ask for all three resets before functional use after a scan test.
+- The timing views written by the view writer take each table's load as the whole load on an output's driver and leave out the block's own wire to the pin. The lane's views lie up to 98 ps below the lane's own timing at their smallest load point at slow, so the top's hierarchical timing of a lane output is optimistic by about the driver's slope times that wire (about 97 ps for `grad_data[10]`, by estimate). The flat timing of both levels covers those paths. The top's own hand-off views are written the same way and were not measured.
 - The bench cannot check the SRAM rule that forbids an access in the cycle before and after a change of the BIST enable, because that needs a look inside the design. It rests on the controller's guard cycles. A BIST start from APB and from JTAG in the same core cycle cannot be aligned from the pins, so the bench sweeps 48 offsets and checks that exactly one start is refused each time.
 - The workload runs adaptation at its largest step, where it does not converge (symbol error rate 0.959). That is what a power virus needs, but its symbols carry no meaning.
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing. Each chain's lane, output, clock and length are checked on the database by the floorplan check.
@@ -103,7 +117,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 
 | command | what it does |
 |---|---|
-| `make test` | the model's own checks, then `signoff` on the lock, design, testbench, mutants and coverage |
+| `make test` | the model's own checks, then `signoff` on the lock, design, testbench, mutants and coverage, then the status crossing test (`make status-crossing`) |
 | `make lane` | the lane through global placement, with its LEF and Liberty views |
 | `make top` | the top through global placement |
 | `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, two ECO rounds and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
@@ -112,12 +126,14 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 | `make dfe_lane-row-strap-study` | sign-off's IR check on a copy of the routed lane with a Metal5 strap over each rail of the row below the SRAM halo (run L14), and a comparison of its slow view with the lane's; not part of the final database |
 | `make VARIANT=hotspot ...` | any target on the hot-spot variant (`flow/hotspot`: the lane's local straps, input diodes and antenna values; the top's moved column, new grid at the grid stage and padded tree buffers), built into `build/hotspot` |
 | `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), neither of them part of the final database |
-| `make eco` | release 1.1's databases of both levels, then the ECO on them (`eco/`) into `build/dfe_lane_eco` and `build/bethel_dfe_eco` (also `dfe_lane-eco` and `bethel_dfe-eco`) |
-| `make signoff` | `make eco`, then `signoff` on each level's ECO database and the project's own checks on the ECO databases (`scripts/signoff.sh`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`); this is the release run |
-| `make handoff` | the hand-off views of the top in `build/handoff` and of the lane in `build/handoff/dfe_lane`, from the ECO databases: GDS, LEF with the ten supply taps open and each pin's antenna values, Liberty at three corners, netlist, SPEF and SDCs, with each shared SDC's port slacks compared with the project's constraints and the taps checked |
+| `make eco` | this checkout's flow on both levels (a new layout of the top from the current RTL, not the release), then release 1.2's ECO scripts (`eco/`) on it into `build/dfe_lane_eco` and `build/bethel_dfe_eco` (also `dfe_lane-eco` and `bethel_dfe-eco`) |
+| `make eco13` | release 1.3: release 1.2's databases built by the make of commit c514a75 in `build/release12`, the lane's views again at each corner's scale into `build/dfe_lane13`, and the status word ECO on the top into `build/bethel_dfe13` (also `release12`, `dfe_lane-eco13` and `bethel_dfe-eco13`) |
+| `make signoff` | `make eco13`, then `signoff` on each level of release 1.3 and the project's own checks (`scripts/signoff.sh`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`); this is the release run |
+| `make handoff` | the hand-off views of the top in `build/handoff` and of the lane in `build/handoff/dfe_lane`, from release 1.3's databases: GDS, LEF with the ten supply taps open and each pin's antenna values, Liberty at three corners, netlist, SPEF and SDCs, with each shared SDC's port slacks compared with the project's constraints and the taps checked |
 | `make dfe_lane-antenna-fault`, `make bethel_dfe-tap-fault` | the pin antenna annotation on two bad copies of the lane's abstract, and the tap check on the uncut abstract and on release 1.1's, each of which must fail |
+| `make status-crossing-fault`, `make dfe_lane-view-fault` | the status crossing test on release 1.2's TAP link, and the lane view check on release 1.2's lane views, each of which must fail |
 | `python3 scripts/tap_currents.py build/signoff/bethel_dfe/ir --config signoff/bethel_dfe_eco.toml --landing X0,X1 ...` | each tap's and joint's current from the top's sign-off IR run |
-| `make flat-timing` | both levels' ECO netlists and parasitics timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
+| `make flat-timing` | both levels' netlists and parasitics of release 1.3 timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
 | `make cases` | the test vectors again from the reference model |
 | `python3 scripts/power_virus.py` | the power-virus window's SRAM ports and clock gates, counted on the RTL workload run |
 | `python3 scripts/open_gates_ir.py --lane build/signoff/dfe_lane --top build/signoff/bethel_dfe` | the power and IR drop of both levels with every event-driven clock gate open, from their sign-off power and IR runs |
@@ -126,9 +142,11 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 | `python3 scripts/power_breakdown.py build/signoff/dfe_lane --level dfe_lane`, and `build/signoff/bethel_dfe --level bethel_dfe --lane build/signoff/dfe_lane` | a sign-off run's power by group, unit and clock network, with the clock tree's levels, buffers, gates, wire capacitance and arrivals at each corner |
 | `bash .ci/run` | what CI runs: `make test`, the lane flow, a check of the ECO configurations, early sign-off of both levels, the floorplan check and the reset X check |
 
+The studies of the released layout (`bethel_dfe-grid-study`, `bethel_dfe-grid-fault`, `dfe_lane-row-strap-study`, `bethel_dfe-skew`, `bethel_dfe-detour`) read release 1.1's final databases, which this checkout's flow would build as the new layout, so run them in release 1.2's tree with `make -C build/release12 TARGET` after `make release12`.
+
 `make test` is the test command. Results go to `build/`, which you can link to a cache folder.
 
-The files are arranged as follows: `doc/` (specification, interface, integration notes, design review), `rtl/`, `tb/`, `model/` and `tests/cases/` (reference model and its vectors), `constraints/` (SDC by level and mode), `flow/` (Yosys and OpenROAD scripts by stage, and in `flow/hotspot` the stage scripts of the hot-spot variant), `eco/` (the ECO of release 1.2 and its make targets), `signoff/` (sign-off configurations, locked limits, open items), `scripts/` (the project's own checks) and `runs/` (run table, records and pictures).
+The files are arranged as follows: `doc/` (specification, interface, integration notes, design review), `rtl/`, `tb/`, `model/` and `tests/cases/` (reference model and its vectors), `tests/` (the project's own testbenches), `constraints/` (SDC by level and mode), `flow/` (Yosys and OpenROAD scripts by stage, and in `flow/hotspot` the stage scripts of the hot-spot variant), `eco/` (the ECOs of releases 1.2 and 1.3 and their make targets), `signoff/` (sign-off configurations, locked limits, open items), `scripts/` (the project's own checks) and `runs/` (run table, records and pictures).
 
 ## Tools
 

@@ -52,7 +52,7 @@ $(LANE13)/dfe_lane.lef: $(LANE13)/views.stamp
 		else echo "views: LEF differs from release 1.2's"; exit 1; fi
 
 $(LANE13)/dfe_lane_slow.lib $(LANE13)/dfe_lane_typ.lib $(LANE13)/dfe_lane_fast.lib: $(LANE13)/dfe_lane.lef
-$(addprefix $(LANE13)/6_final.,odb def v spef gds): $(LANE13)/dfe_lane.lef
+$(addprefix $(LANE13)/6_final.,odb def v spef gds): $(LANE13)/dfe_lane.lef ;
 
 dfe_lane-eco13: $(LANE13)/dfe_lane.lef
 

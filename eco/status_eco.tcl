@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/eco.tcl
 read_corner_views
 read_db $::env(ECO_INPUT)
+
+# Read the start's wires at each corner's scale, before any name changes
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(ECO_INPUT)]_$corner.spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
@@ -85,6 +90,12 @@ foreach {old new} $renames {
 }
 puts "eco: [expr {[llength $renames] / 2}] synchronizer flops renamed"
 
+# Time the link on the constraints of the repaired RTL, with the port
+# budgets counted from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Name each bit's held register as synthesis names it
 set held_names [dict create 0 word_held_q\[0\] 1 status\[1\] 2 status\[2\] 11 answer_held]
 for {set bit 3} {$bit <= 10} {incr bit} {
@@ -156,7 +167,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
 set anchor [link_inst g_word_sync\[11\].u_word_sync.q\$_DFF_PN0_]
 set group_nets {}
 for {set group 0} {$group < 3} {incr group} {
-    set gate [add_cell sg13g2_and4_1 word_equal_gate\[$group\] $anchor]
+    set gate [add_cell sg13g2_and4_1 word_group_gate\[$group\] $anchor]
     foreach pin {A B C D} same_net [lrange $equal_inputs [expr {4 * $group}] [expr {4 * $group + 3}]] {
         [$gate findITerm $pin] connect $same_net
     }
@@ -164,16 +175,72 @@ for {set group 0} {$group < 3} {incr group} {
     [$gate findITerm X] connect $group_net
     lappend group_nets $group_net
 }
-set gate [add_cell sg13g2_and3_2 word_equal_gate $anchor]
-foreach pin {A B C} group_net $group_nets {
-    [$gate findITerm $pin] connect $group_net
-}
-set equal_net [add_net word_equal]
-[$gate findITerm X] connect $equal_net
-foreach select $held_loads {
-    [$select findITerm S] connect $equal_net
+# Drive the twelve multiplexers from two gates, within the kit's fanout of 8
+for {set half 0} {$half < 2} {incr half} {
+    set gate [add_cell sg13g2_and3_2 word_equal_gate\[$half\] $anchor]
+    foreach pin {A B C} group_net $group_nets {
+        [$gate findITerm $pin] connect $group_net
+    }
+    set equal_net [add_net word_equal\[$half\]]
+    [$gate findITerm X] connect $equal_net
+    foreach select [lrange $held_loads [expr {6 * $half}] [expr {6 * $half + 5}]] {
+        [$select findITerm S] connect $equal_net
+    }
 }
 puts "eco: [llength $added] cells added to $prefix"
+
+# Split each buffer whose net the new registers took past the kit's fanout
+# of 8 (the tck leaves and the TAP's reset buffers) into copies that share
+# the loads by position, as the top's clock-tree stage does
+set split 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] eq [::eco::net_pins $net]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set copy_name [$driver getName]_split$group
+        set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        $copy_net setSigType [$net getSigType]
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        [$copy findITerm VDD] connect [$block findNet VDD]
+        [$copy findITerm VSS] connect [$block findNet VSS]
+        set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        lappend added $copy
+        incr split
+    }
+    puts "eco: [$driver getName] drove [llength $loads] pins, split into $groups"
+}
+puts "eco: $split buffer copies for fanout"
 
 # Keep a start in flight until the edge that takes its answer
 #
@@ -233,6 +300,13 @@ if {[llength $moved] == 0} {
 }
 puts "eco: in-flight gates moved to the seen answer: [join $moved {, }]"
 
+# Repair hold on release 1.3's lane views. Their fast corner carries 0.88
+# times the lane's wire capacitance, which takes the lanes' scan outputs
+# below the hold margin that release 1.2's views left them.
+write_timing_summary 6_final_before
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+write_timing_summary 6_final_repaired
+
 # Place the new cells beside their synchronizers, every other cell locked
 ::eco::legalize $cells_before
 set dbu [$block getDbUnitsPerMicron]
@@ -241,9 +315,6 @@ foreach inst $added {
     puts [format "eco: %s %s at (%.2f %.2f) um" [[$inst getMaster] getName] [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Time the changed link on the constraints of the repaired RTL
-read_constraints
-set_propagated_clock [all_clocks]
 
 # Route the changed nets
 set touched [::eco::destroy_touched $cells_before $pins_before]

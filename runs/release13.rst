@@ -120,10 +120,14 @@ The ECO
    * - give each synchronizer output a net of its own and move its loads to a new held register
      - 12 held registers
    * - add the last-word registers, a comparator for each bit, a tree of AND gates for the load enable and a multiplexer before each held register
-     - 11 registers, 12 ``xnor2``, three ``and4`` and an ``and3``, 12 ``mux2``
+     - 11 registers, 12 ``xnor2``, three ``and4``, two ``and3``, 12 ``mux2``
    * - move the in-flight gates from the held answer to the answer that the TAP has seen: the answer's loads outside the seen register's input cone that do not read the seen answer
      - ``_107995_/B`` (in-flight XOR) and ``_108007_/A2`` (the start toggle's next state) on the placed copy
-   * - lock every other cell, legalize the 51 new cells, route the nets whose pins changed, fill, extract
+   * - split each buffer whose net the new registers take past the kit's fanout of 8 into copies that share the loads by position, as the top's clock-tree stage does, and drive the twelve multiplexers from two ``and3`` gates
+     - seven buffer copies: two TAP reset buffers (``place24637``, 22 pins, and ``place24638``, 17) and three ``tck`` leaves (12, 10 and 9 pins)
+   * - repair hold to the flow's margin (0.05 ns) on release 1.3's lane views, on release 1.2's extracted wires at each corner's scale
+     - one hold buffer, on the scan connection from ``u_lane3/scan_out[1]`` to ``u_table.product_words[707]/SCD``
+   * - lock every other cell, legalize the new cells, route the nets whose pins changed and the long clock branches under their non-default rule, fill, extract
      - the flow's ECO procedures (``flow/scripts/eco.tcl``)
 
 Before the routed database existed, the script ran without its routing steps on release 1.2's placed top (``4_place.odb``, rebuilt here equal to T8's line: +0.208 ns), and sign-off's checks of that copy gave:
@@ -146,3 +150,21 @@ Before the routed database existed, the script ran without its routing steps on 
    * - frozen placement against the placed copy
      - PASS, the 25 renames being the only changes
      -
+
+The first ECO run (E18) had no hold repair, and its own timing summary read the SDC before ``clock_tree_built`` was set, so its port budgets counted from an ideal clock (``scan_out[6]`` at -1.541 ns). Timed again on the built tree with release 1.3's lane views, E18 read setup +0.023 ns and hold -0.006 ns at fast, on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, whose lane arc is 0.941 ns in the fast view. That path read +0.022 ns on release 1.2's views, which carried the typical wire load at the fast corner. Sign-off of E18 (run while the repair was prepared, and stopped before its end) failed that hold by 0.0058 ns in every mode, and its fanout check in ``shift`` at fast with six pins over the kit's limit of 8 (antenna diodes aside): the two TAP reset buffers and three ``tck`` leaves that the new registers had been hung on, and the load enable with its 12 multiplexers. The script now reads release 1.2's scaled extraction, reads the constraints on the built tree, splits the overloaded buffers and the load enable, and repairs hold before legalization (E20; a run E19 with the hold repair alone was stopped when E18's sign-off showed the fanout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's estimate
+     - before the repair
+     - after it
+   * - setup, slow
+     - +0.023 ns
+     - +0.023 ns
+   * - hold, slow
+     - +0.138 ns
+     - +0.210 ns
+   * - hold, fast
+     - -0.006 ns (``u_lane3/scan_out[1]`` to ``u_table.product_words[707]``)
+     - +0.050 ns

@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the databases of release 1.2 and names the run that measured it. Release 1.2 is an ECO on release 1.1's final databases: the top's E6 (placement, clock tree, routing and ECO rounds), with the supply feed of the channel column and its TopMetal2 grid redrawn by the final stage, on the lane of run L7 with the feed of the rails that its SRAM halo cuts. The ECO adds supply metal only: in the lane Metal5 straps below the SRAM halo and a TopMetal1 strip beside the SRAM corner, and at the top the ten supply taps at the south edge with the joints of the VSS bus and a feed of the west strip's VDD rails. It moves, adds and removes no cell and touches no signal wire. Run names refer to the table of the Bethel-DFE Runs. The release's sign-off run S16, ``make signoff`` from a fresh clone of commit 98bfbb8 (tag ``v1.2``), gives SIGNOFF PASS at both levels, as S15 (top) and S14 (lane) did on the working build, among its checks setup and hold in every mode at every corner, IR drop, DRC, LVS and antennas, and compares each ECO database with release 1.1's. The timing figures are release 1.1's but for the coupling of the added metal: setup +0.023 ns and hold +0.022 ns at the top. The lane's LEF and netlist are L7's, and its Liberty views differ from L7's by up to 4.02 ps.
+Every figure belongs to the databases of release 1.3 and names the run that measured it. Release 1.3 is an ECO on release 1.2's databases, which are themselves an ECO on release 1.1's: the top's E6 (placement, clock tree, routing and ECO rounds) with the channel feed and redrawn TopMetal2 grid, the lane of run L7 with the feed of the rails that its SRAM halo cuts, and release 1.2's supply metal (Metal5 straps and a TopMetal1 strip in the lane, the ten supply taps, the joints of the VSS bus and the west strip's feed at the top). Release 1.3 changes the TAP link's BIST status crossing at the top (60 cells added beside the TAP, 25 flops renamed, every other cell in place) and writes the lane's timing views at each corner's wire capacitance scale. Figures of release 1.2's runs (S14, S15, S16) and of earlier runs still hold where release 1.3 changed nothing that they measure. Run names refer to the table of the Bethel-DFE Runs.
 
 Ports in use
 ------------
@@ -707,15 +707,15 @@ In the project's constraints, the port budgets count from the mean clock arrival
    :header-rows: 1
 
    * - clock
-     - reference register in the hand-off SDC (E6)
+     - reference register in the hand-off SDC (E20)
    * - ``clk``
-     - ``u_table.product_words[207]/CLK``
+     - ``u_table.product_words[1473]/CLK``
    * - ``pclk``
      - ``u_apb.u_slave.request_addr[7]/CLK``
    * - ``tck``
-     - ``u_jtag.u_tap.u_link.g_fail_sync[1].u_fail_sync.stage_q[0]/CLK``
+     - ``u_jtag.u_tap.u_link.status[8]/CLK``
 
-``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On the ECO databases of release 1.2 all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9714 ns at slow, as in release 1.1). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The hand-off LEF's TopMetal2 obstruction is cut back around the ten taps (21 rectangles), every pin gets its antenna values (357 pins: gate areas of 0.1092 to 2.9016 um2 on 181 inputs, diffusion areas of 0.7086 to 2.0154 um2 on 165 pins, 0 on the 14 unread inputs), and ``eco/lef_taps_check.tcl`` reads the LEF back into a fresh database and finds each of the ten taps on TopMetal2, at the south edge and under no obstruction. The lane folder holds the lane ECO's views (L15) with the antenna values in its LEF, its GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
+``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On release 1.3's databases all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9706 ns at slow; 0.9714 ns in release 1.2). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The hand-off LEF's TopMetal2 obstruction is cut back around the ten taps (21 rectangles), every pin gets its antenna values (357 pins: gate areas of 0.1092 to 2.9016 um2 on 181 inputs, diffusion areas of 0.7086 to 2.0154 um2 on 165 pins, 0 on the 14 unread inputs), and ``eco/lef_taps_check.tcl`` reads the LEF back into a fresh database and finds each of the ten taps on TopMetal2, at the south edge and under no obstruction. The lane folder holds release 1.3's lane views, written at each corner's wire capacitance scale from the lane ECO's database (L15), with the antenna values in its LEF, its GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
 
 Known weaknesses
 ----------------
@@ -727,16 +727,16 @@ Known weaknesses
      - figure and run
      - what it means for you
    * - Thin setup margin on the decision-feedback loop (``u_feedback.z_magnitude`` to the slicers' label copies)
-     - +0.023 ns at slow (S13; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), and a probe without a GDS by 0.013 ns (E11)
+     - +0.023 ns at slow (S23, as in S13 to S15; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), a probe without a GDS by 0.013 ns (E11), and a new layout of release 1.3's RTL read -0.780 ns at global route (G18)
      - The views hold for E6 alone. Any new layout of the block comes with new views and figures.
    * - Thin hold margin
-     - +0.022 ns at fast (S8), on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, and +0.004 ns in flat timing of both levels (E6). The thinnest port hold is ``tms`` at +0.080 ns (S8)
+     - +0.039 ns at fast (S23), after a hold buffer on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, which read -0.006 ns on the lane's views at the fast corner's wire load, and +0.004 ns in flat timing of both levels (E20). The thinnest port hold is ``tms`` at +0.080 ns (S8)
      - A faster corner, larger derates or more hold uncertainty than those under Clocks and modes can break hold inside the block.
    * - Output arcs of the timing views leave out the block's own output wire
      - At each load point the view writer takes the table's load as the whole load on an output's driver, so the wire from the driver to the pin is left out. The lane's views lie up to 98 ps below the lane's own timing at their smallest load point (0.001 pF) at slow, and the top's hierarchical timing of a lane output is optimistic by about its driver's slope times that wire (about 97 ps for ``grad_data[10]``, by estimate). The top's own views are written the same way and were not measured
      - Inside the block the flat timing of both levels covers those paths. At chip level, time the block's outputs with the netlist and the SPEF files, or add the output wire's delay to the view.
    * - Port skew of ``clk`` near its limit
-     - 0.475 ns against 0.5 ns at slow (S8)
+     - 0.476 ns against 0.5 ns at slow (S23)
      - Balance to the mean arrival, not to the earliest or latest port register.
    * - Antenna ratio at two gates over 200 with a stricter deck
      - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS and again on the top's GDS of release 1.2, with the same two nets). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired. The abstracts give each pin's gate and diffusion area but no partial metal area

@@ -151,7 +151,7 @@ Before the routed database existed, the script ran without its routing steps on 
      - PASS, the 25 renames being the only changes
      -
 
-The first ECO run (E18) had no hold repair, and its own timing summary read the SDC before ``clock_tree_built`` was set, so its port budgets counted from an ideal clock (``scan_out[6]`` at -1.541 ns). Timed again on the built tree with release 1.3's lane views, E18 read setup +0.023 ns and hold -0.006 ns at fast, on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, whose lane arc is 0.941 ns in the fast view. That path read +0.022 ns on release 1.2's views, which carried the typical wire load at the fast corner. Sign-off of E18 (run while the repair was prepared, and stopped before its end) failed that hold by 0.0058 ns in every mode, and its fanout check in ``shift`` at fast with six pins over the kit's limit of 8 (antenna diodes aside): the two TAP reset buffers and three ``tck`` leaves that the new registers had been hung on, and the load enable with its 12 multiplexers. The script now reads release 1.2's scaled extraction, reads the constraints on the built tree, splits the overloaded buffers and the load enable, and repairs hold before legalization (E20; a run E19 with the hold repair alone was stopped when E18's sign-off showed the fanout):
+The first ECO run (E18) had no hold repair, and its own timing summary read the SDC before ``clock_tree_built`` was set, so its port budgets counted from an ideal clock (``scan_out[6]`` at -1.541 ns). Timed again on the built tree with release 1.3's lane views, E18 read setup +0.023 ns and hold -0.006 ns at fast, on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, whose lane arc is 0.941 ns in the fast view. That path read +0.022 ns on release 1.2's views, which carried the typical wire load at the fast corner. Sign-off of E18 (run while the repair was prepared, and stopped before its end) failed that hold by 0.0058 ns in every mode, and its fanout check in every mode and corner with six pins over the kit's limit of 8 (antenna diodes aside): the two TAP reset buffers and three ``tck`` leaves that the new registers had been hung on, and the load enable with its 12 multiplexers. The script now reads release 1.2's scaled extraction, reads the constraints on the built tree, splits the overloaded buffers and the load enable, and repairs hold before legalization (E20; a run E19 with the hold repair alone was stopped when E18's sign-off showed the fanout):
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,55 @@ The first ECO run (E18) had no hold repair, and its own timing summary read the 
    * - hold, fast
      - -0.006 ns (``u_lane3/scan_out[1]`` to ``u_table.product_words[707]``)
      - +0.050 ns
+
+Sign-off
+--------
+
+The top's sign-off S23 ran on E20 with release 1.3's lane views, and the own checks ran beside it on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2 (S15 and its own checks)
+     - release 1.3 (S23 and its own checks on E20)
+   * - setup, slow
+     - +0.023 ns
+     - +0.023 ns
+   * - hold, fast
+     - +0.022 ns
+     - +0.039 ns
+   * - port skew, ``clk``
+     - 0.476 ns
+     - 0.476 ns
+   * - power on the virus workload
+     - 221.1 mW
+     - 221.12 mW
+   * - IR drop, VDD and VSS
+     - 0.420%, 0.492%
+     - 0.420%, 0.492%
+   * - DRC, LVS, antennas, routing
+     - pass
+     - pass
+   * - equivalence with the resynthesized RTL, and with the RTL
+     - pass
+     - pass (``rtl``: 269 of 17,930 points rest on random cycles)
+   * - electrical
+     - pass
+     - fail: fanout 10 (``place24638``), 10 (``place24641``) and 9 (``delaybuf_10_tck``) against 8, in every mode
+   * - levels
+     - pass
+     - fail: the lane's run S22 was made before the in-flight change of ``rtl/jtag_tap_link.sv``
+   * - flat timing of both levels
+     - setup +0.023 ns, hold +0.004 ns
+     - setup +0.023 ns, hold +0.004 ns, BIST enable 19.176 ns inside its guard
+   * - floorplan, scan shift, reset X, lane views
+     - pass
+     - pass (nine top chains of 1,495, 1,494 and 76 flops)
+   * - ``make handoff``
+     - ``HANDOFF SDC PASS``, ten taps open
+     - ``HANDOFF SDC PASS`` (input setup 0.9706 ns at slow), ten taps open
+
+The verdict is ``SIGNOFF FAIL bethel_dfe_eco13 (not signed off): 29 passed; failed: electrical, levels``. The fanout fault comes from the ECO's own split: each copy of a split buffer hangs on the net of the buffer above it, so that buffer gains one load a copy, and the script did not split again up the tree as the clock-tree stage's split does. It stands in ``signoff/pending``, and the next ECO run must repeat the split until no buffer of a touched net is over. The levels fault is one of order: the lane was signed off again on the same database after S23 (S24), and the top was not run again. Release 1.3 is therefore not signed off.
+
+The steps of ``scripts/signoff.sh`` were run one by one, not the script as a whole, and ``make signoff`` was not run from a fresh checkout. The IR map of the top is ``bethel_dfe_ir_release13.png``.

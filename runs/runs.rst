@@ -1499,4 +1499,46 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0 (routing)
      - 2848.32 x 1780.38
 
+   * - E18
+     - status word ECO on E17's top ECO database (51 cells, the in-flight move), without hold repair or fanout splits
+     - f042a29
+     - ECO routed (81 nets, 0 violations), antennas repaired, filled, extracted, GDS; its sign-off run was stopped after it failed hold and fanout
+     - +0.023 (on the built tree, release 1.3's lane views)
+     - 0.000
+     - -0.006 (fast, ``u_lane3/scan_out[1]`` to ``u_table.product_words[707]/SCD``)
+     - 0
+     - 0 (routing)
+     - 2848.32 x 1780.38
+   * - E19
+     - E18's ECO with the hold repair; stopped in detailed routing when E18's sign-off showed the fanout fault
+     - the commit that follows f042a29
+     - ECO, before routing (one hold buffer)
+     - +0.023 (estimate)
+     - 0.000
+     - +0.050 (fast, estimate)
+     - not run
+     - not run
+     - 2848.32 x 1780.38
+
+   * - E20
+     - status word ECO on E17's top ECO database with the fanout splits (7 buffer copies) and the hold repair (1 buffer): release 1.3's top
+     - 2e4c055
+     - ECO routed (94 nets, 0 violations), antennas repaired, filled, extracted, GDS
+     - +0.023
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0 (routing)
+     - 2848.32 x 1780.38
+   * - S23
+     - ``signoff run signoff/bethel_dfe_eco13.toml -j 8 --record`` on E20 and release 1.3's lane
+     - 2e4c055
+     - SIGNOFF FAIL, 29 checks passed; failed: electrical (fanout 10, 10 and 9 against 8) and levels (the lane's run S22 predates bf56de4's RTL); 221.12 mW; IR 0.420% (VDD), 0.492% (VSS); port skew 0.476 ns
+     - +0.023
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
+
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2, Release 2.0 Layout and Release 1.3; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record, and release 1.3's runs from L21 on in the Release 1.3 record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

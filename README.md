@@ -11,7 +11,7 @@ Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on releas
 - The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
 - The lane's slow and fast timing views carried the typical wire load. They are now written at 1.12 and 0.88 times the nominal extraction, as sign-off times the wires, and `scripts/lane_view_check.sh` holds each view to the lane's own timing at its corner's scale (release 1.2's views fail it at 1,309 arcs at slow and 1,216 at fast).
 
-`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 51 cells added beside them, the two in-flight gates moved to the seen answer, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. The lane's sign-off (S22) gives SIGNOFF PASS with release 1.2's figures (setup +0.085 ns, hold +0.004 ns, 37.42 mW). The top of release 1.3 has no sign-off run on record yet, so release 1.3 is not signed off.
+`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, seven copies of buffers that the new registers overloaded, one hold buffer, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is not signed off. The top's sign-off run S23 on the ECO database E20 gives SIGNOFF FAIL with 29 checks passed: setup +0.023 ns, hold +0.039 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, DRC, LVS, antennas, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement all pass. Two checks fail. The fanout check finds three buffers over the kit's limit of 8 in every mode (10, 10 and 9 pins), because the ECO split the buffers that its new registers overloaded but hung the copies on the buffers above them without splitting those again; this stands in `signoff/pending`. The check of levels failed because the lane's sign-off S22 was made before the in-flight change of `rtl/jtag_tap_link.sv`; the lane was signed off again on the same database (S24) after S23. The own checks on E20 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.176 ns inside its guard) and `make handoff` (SDC comparisons at three corners, the ten taps open). `scripts/signoff.sh` as a whole was not run on release 1.3: its steps were run one by one in the working checkout, and release 1.2's databases were built there by c514a75's make (E17), not from a fresh clone.
 
 A new layout of the top from the repaired RTL was tried first. Its placement, tree and global route (T17, C21, G18) read +0.041, -0.467 and -0.780 ns, against +0.208, +0.037 and -0.457 ns on release 1.2's line, so it was stopped and the repair made as an ECO. `make eco` in this checkout builds that new layout with release 1.2's ECO scripts on it. It is not the release.
 
@@ -59,30 +59,32 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | lane views at each corner's wire load (own check) | every arc within 3 ps and 0.2 fF of the lane's own timing at the corner's scale | 1,361 arcs a corner, 0 failed; release 1.2's views: 1,309 (slow) and 1,216 (fast) failed | met | 2a9d465, `scripts/lane_view_check.sh` on `build/dfe_lane13` and `make dfe_lane-view-fault` |
 | placed setup slack, lane, `func` and `bist` | at least -0.38 ns | +0.369 ns | met | 69ef5de, run L4; 21868fb, run L9 |
 | placed setup slack, top, `func` and `bist` | at least -0.38 ns | +0.208 ns at sign-off's slow wire load (estimate, on the routed lane's views) | met | 9182d98, run T8 |
-| setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 40d8082, run S14 (ECO database) |
-| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.023 ns (slow, `func` and `bist`), hold +0.022 ns (fast), on the lane ECO's views | met | 9a80bb1, run S15 (ECO database) |
-| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | no violation | met | 9a80bb1, run S15 |
-| port skew at sign-off, top | at most 0.5 ns | 0.476 ns (`clk`, slow); 0.504 ns with a root buffer at the `clk` pin, which was left out | met | 9a80bb1, run S15; 8f76350, run E15 |
-| routing, top | no overflow, no DRC violation | 0 overflow, 0 violations, 0 opens, 0 shorts, 0 antenna violations | met | 9a80bb1, run S15 |
+| setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 40d8082, run S14; release 1.3's lane, runs S22 and S24 |
+| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.023 ns (slow, `func` and `bist`), hold +0.039 ns (fast), on release 1.3's lane views at each corner's wire load | met | 2e4c055, run S23 (E20) |
+| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | slew and capacitance met; fanout 10, 10 and 9 pins on three buffers against 8, in every mode | missed (`signoff/pending`) | 2e4c055, run S23 (E20) |
+| port skew at sign-off, top | at most 0.5 ns | 0.476 ns (`clk`, slow); 0.504 ns with a root buffer at the `clk` pin, which was left out | met | 2e4c055, run S23; 8f76350, run E15 |
+| routing, top | no overflow, no DRC violation | 0 violations, 0 opens, 0 shorts, 0 antenna violations | met | 2e4c055, run S23 |
 | ECO frozen against release 1.1 | no cell, signal wire or lane pin changed | logic, placement, outline, clock tree, netlist and base layers kept at both levels, and the lane's pins | met | 40d8082, run S14 (lane); 9a80bb1, run S15 (top) |
+| release 1.3's top frozen against release 1.2 | no cell moved or removed, outline and ports kept | passed, the 25 renamed synchronizer flops being the only placement changes | met | 2e4c055, run S23 |
+| release 1.3's top equal to its RTL | equivalence with the resynthesized RTL and with the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (269 of 17,930 points on random cycles) | met | 2e4c055, run S23 |
 | die | 1.6:1, long side east-west, at most 5,072,000 um2 | 2848.32 x 1780.38 um, 1.600:1, 5,071,092 um2 | met | 9a80bb1, run S15 |
 | lane utilization | 53% | 52.6% placed, 55.8% routed | met | 69ef5de, run L4; run L7 (the released lane's placement and routing) |
 | channels | at most 30 um | 22.7 um between lanes, 20.2 um to the regions | met | 69ef5de, run T4 |
 | lane cells | planned 20,000 (corrected from 18,000) | 20,930, 19,595 without buffers | met | 8641b6d, trial synthesis |
 | top cells of its own | at most 120,000 (twice the planned 60,000) | 60,059 without buffers and ties | met | a400f40, run S13 |
 | static IR drop, lane | 0.6% at the measured power | VDD 0.087%, VSS 0.069% at 37.42 mW over the power window (release 1.1: 0.098% and 0.082%) | met | 40d8082, run S14 |
-| static IR drop, top | 1.0% at the measured power | VDD 0.420%, VSS 0.492% at 221.1 mW over the power window, lanes included, fed at the ten new taps; 0.525% and 0.614% at 1.25 times the power (release 1.1: 0.462% and 0.497%; release 1.0: 0.517% and 0.493%) | met | 9a80bb1, run S15 |
+| static IR drop, top | 1.0% at the measured power | VDD 0.420%, VSS 0.492% at 221.1 mW over the power window, lanes included, fed at the ten taps (release 1.2: 0.420% and 0.492%) | met | 2e4c055, run S23 |
 | supply taps | five per rail on TopMetal2 along the south edge, reachable by the chip's ring | ten TopMetal2 pins of 29 um from the die edge, open in the hand-off LEF read back into OpenROAD; busiest tap 51.4 mA (64.2 mA at 1.25 times the power, 464 mA allowed), joints at most 1.06 mA | met | 9a80bb1, `make handoff` and `scripts/tap_currents.py` on S15 |
 | antenna values at the block's pins | every pin of the lane's abstract and of the hand-off LEF | 201 lane pins and 357 top pins with gate or diffusion areas; the top's antenna check covers the lane inputs, worst ratio 148.45 of 200, no diode needed | met | 9a80bb1, run S15 |
 | static IR drop with every clock gate open | 1.0% (top), 0.6% (lane) | top VDD 0.559%, VSS 0.654% at 294.3 mW (scaled, `scripts/open_gates_ir.py`); lane 0.099% and 0.079% at 42.8 mW (release 1.1: top 0.615% and 0.662%) | met | 9a80bb1, `scripts/open_gates_ir.py` on S15 and S14 |
 | hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | top: the VDD spot at the east region's west edge is gone since release 1.1, and the west strip's rail beside four repeaters goes from 5.46 to 3.21 mV; lane: the VDD spot beside the SRAM corner goes from 1.174 to 0.367 mV and the VSS spot below the SRAMs from 0.984 to 0.604 mV, the worst points now 1.04 mV at the lane's east edge and 0.833 mV at (1620, 151) um; setup and hold met in every mode and corner at both levels | met | 40d8082, runs S14 and L15 (lane); 9a80bb1, run S15 (top); a400f40, run S13 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 40d8082, run S14 |
-| DRC, LVS, antennas, top | clean | clean, clean, clean, the lane inputs included (lane inside checked by its own run) | met | 9a80bb1, run S15 |
-| flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on both ECO databases' netlists and parasitics, as on release 1.1; BIST enable 19.2 ns inside its guard | met | 9a80bb1, `scripts/flat_timing.sh` after S15 |
-| scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | 40d8082 and 9a80bb1, `scripts/scan_shift.sh` in the run of S14 (lane) and after S15 (top) |
+| DRC, LVS, antennas, top | clean | clean, clean, clean, the lane inputs included (lane inside checked by its own run) | met | 2e4c055, run S23 |
+| flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on release 1.3's netlists and parasitics; BIST enable 19.176 ns inside its guard | met | 2e4c055, `scripts/flat_timing.sh` on E20 |
+| scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | 2e4c055, `scripts/scan_shift.sh` on E20 and release 1.3's lane |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | 9a80bb1, `scripts/check_floorplan.py` after S15 |
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
-| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 not run from a fresh checkout: its steps ran one by one in the working checkout (E17 to S24) | met for release 1.2, not run for release 1.3 | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
 
 Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item is listed in `signoff/pending`.
 

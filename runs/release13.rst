@@ -217,6 +217,6 @@ The top's sign-off S23 ran on E20 with release 1.3's lane views, and the own che
      - ``HANDOFF SDC PASS``, ten taps open
      - ``HANDOFF SDC PASS`` (input setup 0.9706 ns at slow), ten taps open
 
-The verdict is ``SIGNOFF FAIL bethel_dfe_eco13 (not signed off): 29 passed; failed: electrical, levels``. The fanout fault comes from the ECO's own split: each copy of a split buffer hangs on the net of the buffer above it, so that buffer gains one load a copy, and the script did not split again up the tree as the clock-tree stage's split does. It stands in ``signoff/pending``, and the next ECO run must repeat the split until no buffer of a touched net is over. The levels fault is one of order: the lane was signed off again on the same database after S23 (S24), and the top was not run again. Release 1.3 is therefore not signed off.
+The verdict is ``SIGNOFF FAIL bethel_dfe_eco13 (not signed off): 29 passed; failed: electrical, levels``. The fanout fault comes from the ECO's own split: each copy of a split buffer hangs on the net of the buffer above it, so that buffer gains one load a copy, and the script did not split again up the tree as the clock-tree stage's split does. It stands in ``signoff/pending``, and the next ECO run must repeat the split until no buffer of a touched net is over. The levels fault is one of order: the lane was signed off again on the same database after S23 (S24, SIGNOFF PASS with S22's figures), and the top's levels check, run alone on E20 after it, passes. The whole top was not run again. Release 1.3 is therefore not signed off.
 
 The steps of ``scripts/signoff.sh`` were run one by one, not the script as a whole, and ``make signoff`` was not run from a fresh checkout. The IR map of the top is ``bethel_dfe_ir_release13.png``.

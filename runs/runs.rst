@@ -1541,4 +1541,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0 markers
      - 2848.32 x 1780.38
 
+   * - S24
+     - ``signoff run signoff/dfe_lane_eco.toml -j 8`` on release 1.3's lane again, after bf56de4's RTL; then the top's levels check alone on E20 (``--only levels``)
+     - eea18fc
+     - SIGNOFF PASS, 30 checks, figures equal to S22's; the top's levels check passes on it (SIGNOFF PARTIAL, levels only)
+     - +0.085
+     - 0.000
+     - +0.004 (fast)
+     - 0
+     - 0 markers
+     - 1936.32 x 408.24
+
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2, Release 2.0 Layout and Release 1.3; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record, and release 1.3's runs from L21 on in the Release 1.3 record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

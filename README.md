@@ -11,7 +11,7 @@ Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on releas
 - The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
 - The lane's slow and fast timing views carried the typical wire load. They are now written at 1.12 and 0.88 times the nominal extraction, as sign-off times the wires, and `scripts/lane_view_check.sh` holds each view to the lane's own timing at its corner's scale (release 1.2's views fail it at 1,309 arcs at slow and 1,216 at fast).
 
-`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, seven copies of buffers that the new registers overloaded, one hold buffer, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is not signed off. The top's sign-off run S23 on the ECO database E20 gives SIGNOFF FAIL with 29 checks passed: setup +0.023 ns, hold +0.039 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, DRC, LVS, antennas, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement all pass. Two checks fail. The fanout check finds three buffers over the kit's limit of 8 in every mode (10, 10 and 9 pins), because the ECO split the buffers that its new registers overloaded but hung the copies on the buffers above them without splitting those again; this stands in `signoff/pending`. The check of levels failed because the lane's sign-off S22 was made before the in-flight change of `rtl/jtag_tap_link.sv`; the lane was signed off again on the same database (S24) after S23. The own checks on E20 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.176 ns inside its guard) and `make handoff` (SDC comparisons at three corners, the ten taps open). `scripts/signoff.sh` as a whole was not run on release 1.3: its steps were run one by one in the working checkout, and release 1.2's databases were built there by c514a75's make (E17), not from a fresh clone.
+`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, seven copies of buffers that the new registers overloaded, one hold buffer, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is not signed off. The top's sign-off run S23 on the ECO database E20 gives SIGNOFF FAIL with 29 checks passed: setup +0.023 ns, hold +0.039 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, DRC, LVS, antennas, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement all pass. Two checks fail. The fanout check finds three buffers over the kit's limit of 8 in every mode (10, 10 and 9 pins), because the ECO split the buffers that its new registers overloaded but hung the copies on the buffers above them without splitting those again; this stands in `signoff/pending`. The check of levels failed because the lane's sign-off S22 was made before the in-flight change of `rtl/jtag_tap_link.sv`; the lane was signed off again on the same database after S23 (S24, SIGNOFF PASS), and the top's levels check, run alone after it, passes; the whole top was not run again. The own checks on E20 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.176 ns inside its guard) and `make handoff` (SDC comparisons at three corners, the ten taps open). `scripts/signoff.sh` as a whole was not run on release 1.3: its steps were run one by one in the working checkout, and release 1.2's databases were built there by c514a75's make (E17), not from a fresh clone.
 
 A new layout of the top from the repaired RTL was tried first. Its placement, tree and global route (T17, C21, G18) read +0.041, -0.467 and -0.780 ns, against +0.208, +0.037 and -0.457 ns on release 1.2's line, so it was stopped and the repair made as an ECO. `make eco` in this checkout builds that new layout with release 1.2's ECO scripts on it. It is not the release.
 
@@ -35,7 +35,7 @@ The test access works on the final netlists. Sign-off's gate-level simulation ru
 
 ### Release 2.0, in progress
 
-Release 2.0 is a new layout of both levels that must draw at most 199 mW on the power-virus workload and widen release 1.2's timing margins (the specification's section Release 2.0). It is built beside release 1.2 by the flow variant `r20` (`make VARIANT=r20 ...`, into `build/r20`), and `make signoff` still builds and signs off release 1.2. `scripts/power_breakdown.py` splits a sign-off run's power by group, unit and clock network (the Power Breakdown of Release 1.2 record). The clock trees of release 1.2 were built of size-16 buffers on every level, 48.9 mW of the block's 221.1 mW, and the new trees name size-8 trunk and size-4 leaf buffers. The plan and its review (R22 to R31) are in the specification and the design review, and the runs in the Release 2.0 Layout record.
+Release 2.0 is a new layout of both levels that must draw at most 199 mW on the power-virus workload and widen release 1.2's timing margins (the specification's section Release 2.0). It is built beside release 1.3 by the flow variant `r20` (`make VARIANT=r20 ...`, into `build/r20`), and `make signoff` builds and signs off release 1.3. `scripts/power_breakdown.py` splits a sign-off run's power by group, unit and clock network (the Power Breakdown of Release 1.2 record). The clock trees of release 1.2 were built of size-16 buffers on every level, 48.9 mW of the block's 221.1 mW, and the new trees name size-8 trunk and size-4 leaf buffers. The plan and its review (R22 to R31) are in the specification and the design review, and the runs in the Release 2.0 Layout record.
 
 | figure | release 1.2 | release 2.0 so far | target | status, run |
 |---|---|---|---|---|

@@ -191,56 +191,69 @@ puts "eco: [llength $added] cells added to $prefix"
 
 # Split each buffer whose net the new registers took past the kit's fanout
 # of 8 (the tck leaves and the TAP's reset buffers) into copies that share
-# the loads by position, as the top's clock-tree stage does
+# the loads by position, as the top's clock-tree stage does. Each copy is one
+# more load on its parent's input net, so the split repeats up the tree until
+# a pass finds no changed net over the limit.
 set split 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] eq [::eco::net_pins $net]} {
-        continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y $iterm]
+set pass 0
+set again 1
+while {$again} {
+    incr pass
+    set again 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] eq [::eco::net_pins $net]} {
+            continue
         }
-    }
-    if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        continue
-    }
-    set input [[$driver findITerm A] getNet]
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {([llength $loads] + 7) / 8}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set copy_name [$driver getName]_split$group
-        set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
-        set copy_net [odb::dbNet_create $block ${copy_name}_net]
-        $copy_net setSigType [$net getSigType]
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $copy_net
-        [$copy findITerm VDD] connect [$block findNet VDD]
-        [$copy findITerm VSS] connect [$block findNet VSS]
-        set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member x y iterm
-            $iterm disconnect
-            $iterm connect $copy_net
-            incr sum_x $x
-            incr sum_y $y
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
         }
-        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $copy setPlacementStatus PLACED
-        lappend added $copy
-        incr split
+        if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        for {set group 1} {$group < $groups} {incr group} {
+            set index $group
+            while {[$block findInst [$driver getName]_split$index] ne "NULL"} {
+                incr index
+            }
+            set copy_name [$driver getName]_split$index
+            set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+            set copy_net [odb::dbNet_create $block ${copy_name}_net]
+            $copy_net setSigType [$net getSigType]
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            [$copy findITerm VDD] connect [$block findNet VDD]
+            [$copy findITerm VSS] connect [$block findNet VSS]
+            set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $copy setPlacementStatus PLACED
+            lappend added $copy
+            incr split
+        }
+        puts "eco: pass $pass: [$driver getName] drove [llength $loads] pins, split into $groups"
+        set again 1
     }
-    puts "eco: [$driver getName] drove [llength $loads] pins, split into $groups"
 }
-puts "eco: $split buffer copies for fanout"
+puts "eco: $split buffer copies for fanout in $pass passes"
 
 # Keep a start in flight until the edge that takes its answer
 #
@@ -306,6 +319,32 @@ puts "eco: in-flight gates moved to the seen answer: [join $moved {, }]"
 write_timing_summary 6_final_before
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 write_timing_summary 6_final_repaired
+
+# Stop before routing if a cell on a new or changed net still drives more
+# loads than the kit's fanout of 8
+set overloaded {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [::eco::net_pins $net]} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 8 && $driver ne "" && [string match sg13g2_* [[$driver getMaster] getName]]} {
+        lappend overloaded "[$driver getName] ($loads)"
+    }
+}
+if {[llength $overloaded] > 0} {
+    error "eco: cells over the fanout of 8 on changed nets: [join $overloaded {, }]"
+}
+puts "eco: no cell on a new or changed net drives more than 8 loads"
 
 # Place the new cells beside their synchronizers, every other cell locked
 ::eco::legalize $cells_before

@@ -403,7 +403,7 @@ The three resets are asynchronous and active low. Each is released through a syn
      - after release
    * - ``rst_n``
      - data path, registers, taps, tables, BIST controller, lanes
-     - 200 ns, and at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods
+     - 200 ns, at least three ``pclk`` periods, and at least three ``tck`` periods plus three ``clk`` periods
      - The synchronizer releases at the second ``clk`` edge after ``rst_n`` rises, and samples are taken from the third edge as group 0. An APB access whose setup phase the slave samples at the first or second ``pclk`` edge after ``rst_n`` rises ends with ``pslverr`` and no effect. One sampled at the third edge may end either way, and later ones complete normally.
    * - ``presetn``
      - APB slave
@@ -658,7 +658,7 @@ What the block assumes of its surroundings
    * - symbol load
      - The decoder captures within 3.8 ns, with a hold requirement at the pins of at most 0 ns and at most 20 fF on each pin.
    * - APB master
-     - AMBA 3 APB on ``pclk`` within 45% of the period, waiting on ``pready`` and taking ``pslverr``. An access that reaches the core takes the APB crossing, seven ``pclk`` cycles at 50 MHz and six at 25 MHz or slower. One that ends with ``pslverr`` because the core is in reset takes two.
+     - AMBA 3 APB on ``pclk`` within 45% of the period, waiting on ``pready`` and taking ``pslverr``. An access that reaches the core takes the APB crossing, seven ``pclk`` cycles at 50 MHz and six at 25 MHz or slower. One that ends with ``pslverr`` because the core is in reset takes two, or three if ``rst_n`` fell in the ``pclk`` cycle before its setup phase.
    * - JTAG
      - A test controller that holds ``tms`` at 1 while ``trst_n`` rises and uses ``tdo_en`` to enable ``tdo``.
    * - tester
@@ -666,7 +666,7 @@ What the block assumes of its surroundings
    * - supply ring
      - A ring along the south edge at 1.2 V that meets each of the ten tap pins from the south on TopMetal2, with the same voltage at every tap of a rail.
    * - resets
-     - Asynchronous, active low, and held low with all three clocks running. ``rst_n`` must be held low for at least 200 ns, and for at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods. ``presetn`` and ``trst_n`` must be held low for at least 200 ns.
+     - Asynchronous, active low, and held low with all three clocks running. ``rst_n`` must be held low for at least 200 ns, at least three ``pclk`` periods, and at least three ``tck`` periods plus three ``clk`` periods. ``presetn`` and ``trst_n`` must be held low for at least 200 ns.
 
 Views
 -----

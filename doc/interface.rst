@@ -105,7 +105,7 @@ Symbols leave at the fixed latency given in the specification, section Pipeline 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored) and live in the core clock domain. An access that reaches the core takes the APB crossing, seven ``pclk`` cycles at 50 MHz and six at 25 MHz or slower. One that ends with ``pslverr`` because the core is in reset takes two. Fields not listed read 0 and ignore writes. An access to an address not listed ends with ``pslverr`` and has no effect. A write to a read-only register ends with ``pslverr`` and has no effect. ``BIST_CTRL`` reads 0.
+Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored) and live in the core clock domain. An access that reaches the core takes the APB crossing, seven ``pclk`` cycles at 50 MHz and six at 25 MHz or slower. One that ends with ``pslverr`` because the core is in reset takes two, or three if ``rst_n`` fell in the ``pclk`` cycle before its setup phase. Fields not listed read 0 and ignore writes. An access to an address not listed ends with ``pslverr`` and has no effect. A write to a read-only register ends with ``pslverr`` and has no effect. ``BIST_CTRL`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -223,4 +223,4 @@ Where requests meet
 Reset lengths
 -------------
 
-``rst_n`` must be held low for at least 200 ns, and for at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods. ``presetn`` and ``trst_n`` must be held low for at least 200 ns. Each minimum assumes that all three clocks run. Hold ``tms`` at 1 while ``trst_n`` rises.
+``rst_n`` must be held low for at least 200 ns, at least three ``pclk`` periods, and at least three ``tck`` periods plus three ``clk`` periods. ``presetn`` and ``trst_n`` must be held low for at least 200 ns. Each minimum assumes that all three clocks run. Hold ``tms`` at 1 while ``trst_n`` rises.

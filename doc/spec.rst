@@ -366,7 +366,7 @@ Each reset (``rst_n``, ``presetn``, ``trst_n``) is asserted asynchronously for i
    * - ``rst_n``
      - data path, registers, taps, tables, BIST controller, lanes
      - APB accesses end with ``pslverr`` and no effect; the TAP reads ``BUSY``; JTAG starts are dropped (``REFUSED`` is not set)
-     - 200 ns, and at least three ``pclk`` periods and three ``tck`` periods plus three ``clk`` periods
+     - 200 ns, at least three ``pclk`` periods, and at least three ``tck`` periods plus three ``clk`` periods
    * - ``presetn``
      - APB slave
      - an access in flight in the core completes there, and its acknowledge is dropped

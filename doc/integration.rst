@@ -707,15 +707,15 @@ In the project's constraints, the port budgets count from the mean clock arrival
    :header-rows: 1
 
    * - clock
-     - reference register in the hand-off SDC (E20)
+     - reference register in the hand-off SDC (E21)
    * - ``clk``
      - ``u_table.product_words[1473]/CLK``
    * - ``pclk``
-     - ``u_apb.u_slave.request_addr[7]/CLK``
+     - ``u_apb.u_slave.request_addr[6]/CLK``
    * - ``tck``
-     - ``u_jtag.u_tap.u_link.status[8]/CLK``
+     - ``u_jtag.u_tap.u_link.g_word_sync[8].u_word_sync.q$_DFF_PN0_/CLK``
 
-``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On release 1.3's databases all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9706 ns at slow; 0.9714 ns in release 1.2). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The hand-off LEF's TopMetal2 obstruction is cut back around the ten taps (21 rectangles), every pin gets its antenna values (357 pins: gate areas of 0.1092 to 2.9016 um2 on 181 inputs, diffusion areas of 0.7086 to 2.0154 um2 on 165 pins, 0 on the 14 unread inputs), and ``eco/lef_taps_check.tcl`` reads the LEF back into a fresh database and finds each of the ten taps on TopMetal2, at the south edge and under no obstruction. The lane folder holds release 1.3's lane views, written at each corner's wire capacitance scale from the lane ECO's database (L15), with the antenna values in its LEF, its GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
+``make handoff`` then times the ``func`` mode once with each SDC at the slow, typical and fast corners and fails if the worst slack through the input or the output ports differs by more than 1 ps. On release 1.3's databases all twelve figures agreed to 0.1 ps (``HANDOFF SDC PASS``, input setup 0.9700 ns at slow; 0.9714 ns in release 1.2). Only the ``func`` mode is compared. Note that the sign-off command loads one corner at a time and can pick a different register at each corner (``product_words[1473]`` at slow in S8), so its port slacks can differ from the hand-off SDC's by the spread of those registers' clock arrivals. The hand-off LEF's TopMetal2 obstruction is cut back around the ten taps (21 rectangles), every pin gets its antenna values (357 pins: gate areas of 0.1092 to 2.9016 um2 on 181 inputs, diffusion areas of 0.7086 to 2.0154 um2 on 165 pins, 0 on the 14 unread inputs), and ``eco/lef_taps_check.tcl`` reads the LEF back into a fresh database and finds each of the ten taps on TopMetal2, at the south edge and under no obstruction. The lane folder holds release 1.3's lane views, written at each corner's wire capacitance scale from the lane ECO's database (L15), with the antenna values in its LEF, its GDS, netlist, parasitics and mode SDCs, and the lane's shared SDC passed its check at the typical corner (``HANDOFF SDC PASS``, input setup 1.1631 ns).
 
 Known weaknesses
 ----------------
@@ -727,16 +727,16 @@ Known weaknesses
      - figure and run
      - what it means for you
    * - Thin setup margin on the decision-feedback loop (``u_feedback.z_magnitude`` to the slicers' label copies)
-     - +0.023 ns at slow (S23, as in S13 to S15; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), a probe without a GDS by 0.013 ns (E11), and a new layout of release 1.3's RTL read -0.780 ns at global route (G18)
+     - +0.023 ns at slow (S26, as in S13 to S15; +0.027 ns on E6 before the grid redraw, S8). Four layouts of the top with one more strap column missed setup, the best by 0.099 ns after its repair (E8), a probe without a GDS by 0.013 ns (E11), and a new layout of release 1.3's RTL read -0.780 ns at global route (G18)
      - The views hold for E6 alone. Any new layout of the block comes with new views and figures.
    * - Thin hold margin
-     - +0.039 ns at fast (S23), after a hold buffer on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, which read -0.006 ns on the lane's views at the fast corner's wire load, and +0.004 ns in flat timing of both levels (E20). The thinnest port hold is ``tms`` at +0.080 ns (S8)
+     - +0.037 ns at fast (S26), after a hold buffer on the scan connection from ``u_lane3/scan_out[1]`` into the top segment of chain 7, which read -0.006 ns on the lane's views at the fast corner's wire load, and +0.004 ns in flat timing of both levels (E21). The thinnest port hold is ``tms`` at +0.080 ns (S8)
      - A faster corner, larger derates or more hold uncertainty than those under Clocks and modes can break hold inside the block.
    * - Output arcs of the timing views leave out the block's own output wire
      - At each load point the view writer takes the table's load as the whole load on an output's driver, so the wire from the driver to the pin is left out. The lane's views lie up to 98 ps below the lane's own timing at their smallest load point (0.001 pF) at slow, and the top's hierarchical timing of a lane output is optimistic by about its driver's slope times that wire (about 97 ps for ``grad_data[10]``, by estimate). The top's own views are written the same way and were not measured
      - Inside the block the flat timing of both levels covers those paths. At chip level, time the block's outputs with the netlist and the SPEF files, or add the output wire's delay to the view.
    * - Port skew of ``clk`` near its limit
-     - 0.476 ns against 0.5 ns at slow (S23)
+     - 0.476 ns against 0.5 ns at slow (S26)
      - Balance to the mean arrival, not to the earliest or latest port register.
    * - Antenna ratio at two gates over 200 with a stricter deck
      - A copy of the kit's deck in which a diode counts only for the layers that reach it marks two nets at cumulative ratios of 200.27 and 206.19 against 200 (run by hand on E6's GDS and again on the top's GDS of release 1.2, with the same two nets). One is the input of a repair buffer in the east region, and the other reaches a gate inside ``u_lane0`` at its east edge, near its ``grad_data`` pins. Neither was repaired. The abstracts give each pin's gate and diffusion area but no partial metal area

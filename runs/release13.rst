@@ -123,10 +123,12 @@ The ECO
      - 11 registers, 12 ``xnor2``, three ``and4``, two ``and3``, 12 ``mux2``
    * - move the in-flight gates from the held answer to the answer that the TAP has seen: the answer's loads outside the seen register's input cone that do not read the seen answer
      - ``_107995_/B`` (in-flight XOR) and ``_108007_/A2`` (the start toggle's next state) on the placed copy
-   * - split each buffer whose net the new registers take past the kit's fanout of 8 into copies that share the loads by position, as the top's clock-tree stage does, and drive the twelve multiplexers from two ``and3`` gates
-     - seven buffer copies: two TAP reset buffers (``place24637``, 22 pins, and ``place24638``, 17) and three ``tck`` leaves (12, 10 and 9 pins)
+   * - split each buffer whose net the new registers take past the kit's fanout of 8 into copies that share the loads by position, as the top's clock-tree stage does, repeating the split up the tree until a pass finds no changed net over the limit, and drive the twelve multiplexers from two ``and3`` gates
+     - 13 buffer copies in five passes (E21): two TAP reset buffers (``place24637``, 22 pins, and ``place24638``, 17) and three ``tck`` leaves (12, 10 and 9 pins) in the first; then the buffers above them, which each copy loads by one more pin (``place24641``, ``place24638`` again and the ``tck`` buffer ``delaybuf_10_tck`` in the second, ``place24642`` and ``place24641`` in the third, ``place24642`` in the fourth). E20's script made the first pass only (seven copies)
+   * - stop before routing if a cell on a new or changed net drives more than 8 loads
+     - none in E21; with the split cut to one pass, the check stops the script on ``place24641`` (10), ``place24638`` (10) and ``delaybuf_10_tck`` (9), the three cells that run S23 failed
    * - repair hold to the flow's margin (0.05 ns) on release 1.3's lane views, on release 1.2's extracted wires at each corner's scale
-     - one hold buffer, on the scan connection from ``u_lane3/scan_out[1]`` to ``u_table.product_words[707]/SCD``
+     - three hold buffers in E21 (``sg13g2_dlygate4sd3_1``): on the scan connection from ``u_lane3/scan_out[1]`` to ``u_table.product_words[707]/SCD`` (E20's one), between the two stages of the synchronizer of word bit 5 (``FAIL[2]``), and on ``tms``; the last two follow the new ``tck`` leaf copies
    * - lock every other cell, legalize the new cells, route the nets whose pins changed and the long clock branches under their non-default rule, fill, extract
      - the flow's ECO procedures (``flow/scripts/eco.tcl``)
 
@@ -169,8 +171,8 @@ The first ECO run (E18) had no hold repair, and its own timing summary read the 
      - -0.006 ns (``u_lane3/scan_out[1]`` to ``u_table.product_words[707]``)
      - +0.050 ns
 
-Sign-off
---------
+Sign-off of E20
+---------------
 
 The top's sign-off S23 ran on E20 with release 1.3's lane views, and the own checks ran beside it on the same databases:
 
@@ -220,3 +222,44 @@ The top's sign-off S23 ran on E20 with release 1.3's lane views, and the own che
 The verdict is ``SIGNOFF FAIL bethel_dfe_eco13 (not signed off): 29 passed; failed: electrical, levels``. The fanout fault comes from the ECO's own split: each copy of a split buffer hangs on the net of the buffer above it, so that buffer gains one load a copy, and the script did not split again up the tree as the clock-tree stage's split does. It stands in ``signoff/pending``, and the next ECO run must repeat the split until no buffer of a touched net is over. The levels fault is one of order: the lane was signed off again on the same database after S23 (S24, SIGNOFF PASS with S22's figures), and the top's levels check, run alone on E20 after it, passes. The whole top was not run again. Release 1.3 is therefore not signed off.
 
 The steps of ``scripts/signoff.sh`` were run one by one, not the script as a whole, and ``make signoff`` was not run from a fresh checkout. The IR map of the top is ``bethel_dfe_ir_release13.png``.
+
+The repeated split: E21, S25 and S26
+------------------------------------
+
+``eco/status_eco.tcl`` now repeats the fanout split until a pass finds no changed net over 8, as the clock-tree stage's split does, and stops before legalization if any cell on a new or changed net still drives more than 8 loads. Before the routed run, the script ran up to legalization on release 1.2's final top (the ECO's own input) twice: as committed, it made 13 copies in five passes and the check found no cell over 8; with the split cut to one pass, the check stopped the script with ``place24641 (10), place24638 (10), delaybuf_10_tck (9)``, the three cells of S23.
+
+E21 is the ECO run of ``make bethel_dfe-eco13`` with the repeated split, on the same release 1.2 databases (E17's build) and lane views as E20: 68 cells added (52 of the status word, 13 buffer copies, three hold buffers) and three antenna diodes, 107 nets routed again in 30 minutes to 0 violations and 0 antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E20, S23
+     - E21, S25 and S26
+   * - setup, slow (flow's estimate and sign-off)
+     - +0.023 ns
+     - +0.023 ns
+   * - hold, slow and fast, sign-off
+     - +0.210 ns, +0.039 ns
+     - +0.155 ns, +0.037 ns
+   * - port skew, ``clk``
+     - 0.476 ns
+     - 0.476 ns
+   * - power on the virus workload
+     - 221.12 mW
+     - 221.13 mW
+   * - IR drop, VDD and VSS
+     - 0.420%, 0.492%
+     - 0.420%, 0.492%
+   * - fanout
+     - 10, 10 and 9 against 8
+     - none over 8
+   * - flat timing: setup, hold, BIST enable inside its guard
+     - +0.023 ns, +0.004 ns, 19.176 ns
+     - +0.023 ns, +0.004 ns, 19.175 ns
+
+S25 is ``make signoff`` in the working checkout on E21 and release 1.3's lane (``scripts/signoff.sh`` as a whole, ``SIGNOFF_RECORD=1``). The lane gave ``SIGNOFF PASS dfe_lane_eco: 29 passed``, with S22's figures. The top gave ``SIGNOFF FAIL bethel_dfe_eco13 (not signed off): 30 passed; failed: electrical``, whose one failed item is the pending row of S23: nothing failed under it any more, and the command asks for such a row to be removed. Every other check passed, the levels check among them, and every own check of the script passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check (1,361 arcs a corner, 0 failed), flat timing and both IR maps. ``signoff/pending`` was then emptied, and S26 is the top's sign-off run again on the same databases.
+
+S26 gave ``SIGNOFF PASS bethel_dfe_eco13: 31 passed``, with every figure equal to S25's (``runs/s26_bethel_dfe.verdict``; the lane's verdict of S25 is ``runs/s25_dfe_lane.verdict`` and the flat timing summary ``runs/s25_flat_timing.txt``). Release 1.3 is therefore signed off at both levels on E21 in the working checkout. ``make handoff`` on E21 passed its SDC comparisons at three corners (input setup 0.9700 ns at slow) and found the ten taps open; its ``tck`` reference register is now ``u_jtag.u_tap.u_link.g_word_sync[8].u_word_sync.q$_DFF_PN0_`` and its ``pclk`` one ``u_apb.u_slave.request_addr[6]``. The IR map of the top, ``bethel_dfe_ir_release13.png``, is drawn from S26.
+
+The release run from a fresh clone into an empty build folder was started beside these runs. It rebuilds release 1.2's databases with c514a75's make on 8 threads, which took about 3.5 hours for E17 on an otherwise idle machine, and with S25 and S26 running beside it, it had reached the top's detailed routing of release 1.2 RELEASE_RUN_STATE. It has not reached the status word ECO or sign-off, so ``make signoff`` has not been run from a clean checkout for release 1.3.

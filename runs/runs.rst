@@ -1552,4 +1552,35 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0 markers
      - 1936.32 x 408.24
 
+   * - E21
+     - status word ECO with the fanout split repeated up the tree (13 buffer copies in five passes) and the hold repair (3 buffers): release 1.3's top
+     - b4d14e5
+     - ECO routed (107 nets, 0 violations), antennas repaired (3 diodes), filled, extracted, GDS
+     - +0.023
+     - 0.000
+     - +0.037 (fast)
+     - 0
+     - 0 (routing)
+     - 2848.32 x 1780.38
+   * - S25
+     - ``make signoff`` (``scripts/signoff.sh`` as a whole, ``SIGNOFF_RECORD=1``) in the working checkout on E21 and release 1.3's lane
+     - b4d14e5
+     - lane SIGNOFF PASS (29 checks); top SIGNOFF FAIL, 30 checks passed; failed: electrical, on the pending fanout row only (nothing failed under it); every own check passed; 221.13 mW; IR 0.420% (VDD), 0.492% (VSS); port skew 0.476 ns
+     - +0.023
+     - 0.000
+     - +0.037 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
+   * - S26
+     - ``signoff run signoff/bethel_dfe_eco13.toml --record`` on E21 again, with ``signoff/pending`` emptied
+     - b6dcb24
+     - SIGNOFF PASS, 31 checks (fanout among them), figures equal to S25's: 221.13 mW; IR 0.420% (VDD), 0.492% (VSS); port skew 0.476 ns
+     - +0.023
+     - 0.000
+     - +0.037 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
+
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2, Release 2.0 Layout and Release 1.3; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record, and release 1.3's runs from L21 on in the Release 1.3 record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

@@ -31,19 +31,19 @@ bethel_dfe_eco,timed_endpoints,56591
 bethel_dfe_eco,wire_length_um,4.27894e+06
 bethel_dfe_eco13,bench_latency_cycles,8
 bethel_dfe_eco13,bench_symbol_rate_mbd,532.06
-bethel_dfe_eco13,cell_area_um2,1.08594e+06
+bethel_dfe_eco13,cell_area_um2,1.08606e+06
 bethel_dfe_eco13,core_area_um2,5.03254e+06
 bethel_dfe_eco13,die_area_um2,5.07109e+06
 bethel_dfe_eco13,excepted_endpoints,12638
 bethel_dfe_eco13,exceptions,23
-bethel_dfe_eco13,hold_slack_ns,0.038815
+bethel_dfe_eco13,hold_slack_ns,0.036979
 bethel_dfe_eco13,max_delays_ns,142.518
 bethel_dfe_eco13,period_ns,7.518
-bethel_dfe_eco13,power_mw,221.12
+bethel_dfe_eco13,power_mw,221.126
 bethel_dfe_eco13,setup_slack_ns,0.022997
 bethel_dfe_eco13,synth_cells,65567
 bethel_dfe_eco13,timed_endpoints,56729
-bethel_dfe_eco13,wire_length_um,4.29299e+06
+bethel_dfe_eco13,wire_length_um,4.29364e+06
 dfe_lane,bench_latency_cycles,8
 dfe_lane,bench_symbol_rate_mbd,532.06
 dfe_lane,cell_area_um2,307394

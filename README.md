@@ -11,7 +11,7 @@ Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on releas
 - The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
 - The lane's slow and fast timing views carried the typical wire load. They are now written at 1.12 and 0.88 times the nominal extraction, as sign-off times the wires, and `scripts/lane_view_check.sh` holds each view to the lane's own timing at its corner's scale (release 1.2's views fail it at 1,309 arcs at slow and 1,216 at fast).
 
-`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, seven copies of buffers that the new registers overloaded, one hold buffer, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is not signed off. The top's sign-off run S23 on the ECO database E20 gives SIGNOFF FAIL with 29 checks passed: setup +0.023 ns, hold +0.039 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, DRC, LVS, antennas, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement all pass. Two checks fail. The fanout check finds three buffers over the kit's limit of 8 in every mode (10, 10 and 9 pins), because the ECO split the buffers that its new registers overloaded but hung the copies on the buffers above them without splitting those again; this stands in `signoff/pending`. The check of levels failed because the lane's sign-off S22 was made before the in-flight change of `rtl/jtag_tap_link.sv`; the lane was signed off again on the same database after S23 (S24, SIGNOFF PASS), and the top's levels check, run alone after it, passes; the whole top was not run again. The own checks on E20 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.176 ns inside its guard) and `make handoff` (SDC comparisons at three corners, the ten taps open). `scripts/signoff.sh` as a whole was not run on release 1.3: its steps were run one by one in the working checkout, and release 1.2's databases were built there by c514a75's make (E17), not from a fresh clone.
+`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, 13 copies of the buffers that the new registers overloaded, split up the tree until no changed net drives more than 8 loads, three hold buffers, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is signed off at both levels on the ECO database E21, in the working checkout: the lane's run S25 (`make signoff`, release 1.2's lane figures) and the top's run S26 give SIGNOFF PASS. The top reads setup +0.023 ns, hold +0.037 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, and passes DRC, LVS, antennas, fanout, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement. The top's run in S25 failed only on a row of `signoff/pending` under which nothing failed any more, and S26 is the same run with the row removed. Every own check of S25 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.175 ns inside its guard) and both IR maps; `make handoff` on E21 passed its SDC comparisons at three corners and found the ten taps open. `make signoff` has not been run for release 1.3 from a clean checkout: a release run from a fresh clone into an empty build folder was started, and did not get past the rebuild of release 1.2's databases, which takes about 3.5 hours.
 
 A new layout of the top from the repaired RTL was tried first. Its placement, tree and global route (T17, C21, G18) read +0.041, -0.467 and -0.780 ns, against +0.208, +0.037 and -0.457 ns on release 1.2's line, so it was stopped and the repair made as an ECO. `make eco` in this checkout builds that new layout with release 1.2's ECO scripts on it. It is not the release.
 
@@ -33,9 +33,9 @@ Release 1.1 (commit a400f40, tag `v1.1`, run S13) came before it: the same place
 
 The test access works on the final netlists. Sign-off's gate-level simulation runs every bench run on the synthesized and the final netlist, from three random starts and from all ones: in runs S14 and S15 on the released netlists, `jtag` starts BIST over JTAG in mid-traffic and reads IDCODE after `trst_n` and the BIST status over JTAG, `bist_traffic` starts BIST over APB in mid-traffic and runs BIST with a read bit held on one macro over APB and over JTAG, expecting that macro's fail bit, and `registers` reads `BIST_STATUS` and `STATUS` among its register checks. `scripts/scan_shift.sh` shifted every bit through the nine top chains (1,495, 1,494 and 76 flops long) and the two chains of the lane (761 flops each) in the own checks of S14 and S15.
 
-### Release 2.0, in progress
+### Release 2.0, not made
 
-Release 2.0 is a new layout of both levels that must draw at most 199 mW on the power-virus workload and widen release 1.2's timing margins (the specification's section Release 2.0). It is built beside release 1.3 by the flow variant `r20` (`make VARIANT=r20 ...`, into `build/r20`), and `make signoff` builds and signs off release 1.3. `scripts/power_breakdown.py` splits a sign-off run's power by group, unit and clock network (the Power Breakdown of Release 1.2 record). The clock trees of release 1.2 were built of size-16 buffers on every level, 48.9 mW of the block's 221.1 mW, and the new trees name size-8 trunk and size-4 leaf buffers. The plan and its review (R22 to R31) are in the specification and the design review, and the runs in the Release 2.0 Layout record.
+Release 2.0 is a new layout of both levels that must draw at most 199 mW on the power-virus workload and widen release 1.2's timing margins (the specification's section Release 2.0). It is not made: its lane is signed off (S21), and its top stops at global route (G17) and a detailed route that did not converge (R7). It is built beside release 1.3 by the flow variant `r20` (`make VARIANT=r20 ...`, into `build/r20`), and `make signoff` builds and signs off release 1.3. `scripts/power_breakdown.py` splits a sign-off run's power by group, unit and clock network (the Power Breakdown of Release 1.2 record). The clock trees of release 1.2 were built of size-16 buffers on every level, 48.9 mW of the block's 221.1 mW, and the new trees name size-8 trunk and size-4 leaf buffers. The plan and its review (R22 to R31) are in the specification and the design review, and the runs in the Release 2.0 Layout record.
 
 | figure | release 1.2 | release 2.0 so far | target | status, run |
 |---|---|---|---|---|
@@ -59,32 +59,32 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | lane views at each corner's wire load (own check) | every arc within 3 ps and 0.2 fF of the lane's own timing at the corner's scale | 1,361 arcs a corner, 0 failed; release 1.2's views: 1,309 (slow) and 1,216 (fast) failed | met | 2a9d465, `scripts/lane_view_check.sh` on `build/dfe_lane13` and `make dfe_lane-view-fault` |
 | placed setup slack, lane, `func` and `bist` | at least -0.38 ns | +0.369 ns | met | 69ef5de, run L4; 21868fb, run L9 |
 | placed setup slack, top, `func` and `bist` | at least -0.38 ns | +0.208 ns at sign-off's slow wire load (estimate, on the routed lane's views) | met | 9182d98, run T8 |
-| setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 40d8082, run S14; release 1.3's lane, runs S22 and S24 |
-| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.023 ns (slow, `func` and `bist`), hold +0.039 ns (fast), on release 1.3's lane views at each corner's wire load | met | 2e4c055, run S23 (E20) |
-| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | slew and capacitance met; fanout 10, 10 and 9 pins on three buffers against 8, in every mode | missed (`signoff/pending`) | 2e4c055, run S23 (E20) |
-| port skew at sign-off, top | at most 0.5 ns | 0.476 ns (`clk`, slow); 0.504 ns with a root buffer at the `clk` pin, which was left out | met | 2e4c055, run S23; 8f76350, run E15 |
-| routing, top | no overflow, no DRC violation | 0 violations, 0 opens, 0 shorts, 0 antenna violations | met | 2e4c055, run S23 |
+| setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 40d8082, run S14; release 1.3's lane, b4d14e5, run S25 |
+| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.023 ns (slow, `func` and `bist`), hold +0.037 ns (fast), on release 1.3's lane views at each corner's wire load | met | b6dcb24, run S26 (E21) |
+| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | met in every mode and corner | met | b6dcb24, run S26 (E21) |
+| port skew at sign-off, top | at most 0.5 ns | 0.476 ns (`clk`, slow); 0.504 ns with a root buffer at the `clk` pin, which was left out | met | b6dcb24, run S26; 8f76350, run E15 |
+| routing, top | no overflow, no DRC violation | 0 violations, 0 opens, 0 shorts, 0 antenna violations | met | b6dcb24, run S26 |
 | ECO frozen against release 1.1 | no cell, signal wire or lane pin changed | logic, placement, outline, clock tree, netlist and base layers kept at both levels, and the lane's pins | met | 40d8082, run S14 (lane); 9a80bb1, run S15 (top) |
-| release 1.3's top frozen against release 1.2 | no cell moved or removed, outline and ports kept | passed, the 25 renamed synchronizer flops being the only placement changes | met | 2e4c055, run S23 |
-| release 1.3's top equal to its RTL | equivalence with the resynthesized RTL and with the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (269 of 17,930 points on random cycles) | met | 2e4c055, run S23 |
+| release 1.3's top frozen against release 1.2 | no cell moved or removed, outline and ports kept | passed, the 25 renamed synchronizer flops being the only placement changes | met | b6dcb24, run S26 |
+| release 1.3's top equal to its RTL | equivalence with the resynthesized RTL and with the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (269 of 17,930 points on random cycles) | met | b6dcb24, run S26 |
 | die | 1.6:1, long side east-west, at most 5,072,000 um2 | 2848.32 x 1780.38 um, 1.600:1, 5,071,092 um2 | met | 9a80bb1, run S15 |
 | lane utilization | 53% | 52.6% placed, 55.8% routed | met | 69ef5de, run L4; run L7 (the released lane's placement and routing) |
 | channels | at most 30 um | 22.7 um between lanes, 20.2 um to the regions | met | 69ef5de, run T4 |
 | lane cells | planned 20,000 (corrected from 18,000) | 20,930, 19,595 without buffers | met | 8641b6d, trial synthesis |
 | top cells of its own | at most 120,000 (twice the planned 60,000) | 60,059 without buffers and ties | met | a400f40, run S13 |
 | static IR drop, lane | 0.6% at the measured power | VDD 0.087%, VSS 0.069% at 37.42 mW over the power window (release 1.1: 0.098% and 0.082%) | met | 40d8082, run S14 |
-| static IR drop, top | 1.0% at the measured power | VDD 0.420%, VSS 0.492% at 221.1 mW over the power window, lanes included, fed at the ten taps (release 1.2: 0.420% and 0.492%) | met | 2e4c055, run S23 |
+| static IR drop, top | 1.0% at the measured power | VDD 0.420%, VSS 0.492% at 221.1 mW over the power window, lanes included, fed at the ten taps (release 1.2: 0.420% and 0.492%) | met | b6dcb24, run S26 |
 | supply taps | five per rail on TopMetal2 along the south edge, reachable by the chip's ring | ten TopMetal2 pins of 29 um from the die edge, open in the hand-off LEF read back into OpenROAD; busiest tap 51.4 mA (64.2 mA at 1.25 times the power, 464 mA allowed), joints at most 1.06 mA | met | 9a80bb1, `make handoff` and `scripts/tap_currents.py` on S15 |
 | antenna values at the block's pins | every pin of the lane's abstract and of the hand-off LEF | 201 lane pins and 357 top pins with gate or diffusion areas; the top's antenna check covers the lane inputs, worst ratio 148.45 of 200, no diode needed | met | 9a80bb1, run S15 |
 | static IR drop with every clock gate open | 1.0% (top), 0.6% (lane) | top VDD 0.559%, VSS 0.654% at 294.3 mW (scaled, `scripts/open_gates_ir.py`); lane 0.099% and 0.079% at 42.8 mW (release 1.1: top 0.615% and 0.662%) | met | 9a80bb1, `scripts/open_gates_ir.py` on S15 and S14 |
 | hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | top: the VDD spot at the east region's west edge is gone since release 1.1, and the west strip's rail beside four repeaters goes from 5.46 to 3.21 mV; lane: the VDD spot beside the SRAM corner goes from 1.174 to 0.367 mV and the VSS spot below the SRAMs from 0.984 to 0.604 mV, the worst points now 1.04 mV at the lane's east edge and 0.833 mV at (1620, 151) um; setup and hold met in every mode and corner at both levels | met | 40d8082, runs S14 and L15 (lane); 9a80bb1, run S15 (top); a400f40, run S13 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 40d8082, run S14 |
-| DRC, LVS, antennas, top | clean | clean, clean, clean, the lane inputs included (lane inside checked by its own run) | met | 2e4c055, run S23 |
-| flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on release 1.3's netlists and parasitics; BIST enable 19.176 ns inside its guard | met | 2e4c055, `scripts/flat_timing.sh` on E20 |
-| scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | 2e4c055, `scripts/scan_shift.sh` on E20 and release 1.3's lane |
+| DRC, LVS, antennas, top | clean | clean, clean, clean, the lane inputs included (lane inside checked by its own run) | met | b6dcb24, run S26 |
+| flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on release 1.3's netlists and parasitics; BIST enable 19.175 ns inside its guard | met | b4d14e5, `scripts/flat_timing.sh` on E21 in S25 |
+| scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | b4d14e5, `scripts/scan_shift.sh` on E21 and release 1.3's lane in S25 |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | 9a80bb1, `scripts/check_floorplan.py` after S15 |
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
-| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 not run from a fresh checkout: its steps ran one by one in the working checkout (E17 to S24) | met for release 1.2, not run for release 1.3 | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 not run from a fresh checkout: `make signoff` ran in the working checkout (S25, then the top again as S26), with release 1.2's databases built there by c514a75's make (E17); a fresh clone's release run did not finish its rebuild of release 1.2 | met for release 1.2, not run for release 1.3 | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
 
 Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item is listed in `signoff/pending`.
 
@@ -105,7 +105,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 - The `[frozen]` table's `layers` names the layers that must stay unchanged. The top's ECO draws on every layer from Metal1 to TopMetal2, so its configuration lists none and relies on `base_layers` and `netlist` to show that no cell or connection changed.
 - In the first version of the second ECO round (run E5) the detailed router ripped up part of the long clock branch `clknet_6_17_0_clk_regs` and wrote it back open with 0 violations reported. The round now routes every branch with a non-default rule from nothing, but the router's fault was not found, and only a sign-off run shows such an open.
 - Two mutants of the current draw survive (bf56de4). A missing reset on a one-cycle pulse of the JTAG crossing (`decided_q` in the core side of the link) shows only with a core reset shorter than the specification's minimum, and a constant bit of the point table changes nothing. The faulty-SRAM part of the `bist_traffic` run holds one read bit of two of the eight macros during BIST, so faults inside the array (coupling, address decoding) are not modeled.
-- The status crossing test (`make status-crossing`) models no metastability: an arrival on a `tck` edge is settled by the simulator's event order, and arrivals 1 ps either side of an edge stand in for both outcomes. It holds the core out of reset, starts no second JTAG run while one is in flight, and does not model a refusal decided after a run's end. The answer toggle now crosses through two flip-flops and the word register instead of three flip-flops, and no MTBF figure was computed for either.
+- The status crossing test (`make status-crossing`) models no metastability: an arrival on a `tck` edge is settled by the simulator's event order, and arrivals 1 ps either side of an edge stand in for both outcomes. It holds the core out of reset, starts no second JTAG run while one is in flight, and does not model a refusal decided after a run's end. The answer toggle now crosses through two flip-flops and the word register instead of three flip-flops, and no MTBF figure was computed for either. The ECO's hold repair put a delay cell (``sg13g2_dlygate4sd3_1``) between the two stages of word bit 5's synchronizer (``FAIL[2]``), which takes its delay off that bit's resolution time of one ``tck`` period.
 - After a scan shift the TAP can hold `REFUSED` or a start in flight, since shifting moves the core's answer toggle, and `rst_n` does not clear the TAP side (design review R33). The integration notes ask for all three resets before functional use after a scan test.
 - The timing views written by the view writer take each table's load as the whole load on an output's driver and leave out the block's own wire to the pin. The lane's views lie up to 98 ps below the lane's own timing at their smallest load point at slow, so the top's hierarchical timing of a lane output is optimistic by about the driver's slope times that wire (about 97 ps for `grad_data[10]`, by estimate). The flat timing of both levels covers those paths. The top's own hand-off views are written the same way and were not measured.
 - The bench cannot check the SRAM rule that forbids an access in the cycle before and after a change of the BIST enable, because that needs a look inside the design. It rests on the controller's guard cycles. A BIST start from APB and from JTAG in the same core cycle cannot be aligned from the pins, so the bench sweeps 48 offsets and checks that exactly one start is refused each time.

@@ -262,4 +262,4 @@ S25 is ``make signoff`` in the working checkout on E21 and release 1.3's lane (`
 
 S26 gave ``SIGNOFF PASS bethel_dfe_eco13: 31 passed``, with every figure equal to S25's (``runs/s26_bethel_dfe.verdict``; the lane's verdict of S25 is ``runs/s25_dfe_lane.verdict`` and the flat timing summary ``runs/s25_flat_timing.txt``). Release 1.3 is therefore signed off at both levels on E21 in the working checkout. ``make handoff`` on E21 passed its SDC comparisons at three corners (input setup 0.9700 ns at slow) and found the ten taps open; its ``tck`` reference register is now ``u_jtag.u_tap.u_link.g_word_sync[8].u_word_sync.q$_DFF_PN0_`` and its ``pclk`` one ``u_apb.u_slave.request_addr[6]``. The IR map of the top, ``bethel_dfe_ir_release13.png``, is drawn from S26.
 
-The release run from a fresh clone into an empty build folder was started beside these runs. It rebuilds release 1.2's databases with c514a75's make on 8 threads, which took about 3.5 hours for E17 on an otherwise idle machine, and with S25 and S26 running beside it, it had reached the top's detailed routing of release 1.2 RELEASE_RUN_STATE. It has not reached the status word ECO or sign-off, so ``make signoff`` has not been run from a clean checkout for release 1.3.
+The release run from a fresh clone into an empty build folder was started beside these runs. It rebuilds release 1.2's databases with c514a75's make on 8 threads, which took about 3.5 hours for E17 on an otherwise idle machine, and with S25 and S26 running beside it, it had reached the final stage of release 1.2's top when these records were written. Its lane database (``6_final.odb``) and its top's tree, detailed route and first ECO round (``5_cts.odb``, ``7_route.odb``, ``6_eco1.odb``) are equal byte for byte to E17's, and the lane's SPEF differs only in its date line; its global-route database differs from E17's in size by 152 bytes, which was not examined. It has not reached the status word ECO or sign-off, so ``make signoff`` has not been run from a clean checkout for release 1.3.

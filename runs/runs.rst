@@ -1582,5 +1582,15 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 2848.32 x 1780.38
+   * - M2
+     - release run of release 1.3: a fresh clone into an empty build folder, ``make release12`` on 8 threads beside S25 and S26 (the clone was brought to b6dcb24 before its ECO stage, which release 1.2's rebuild does not read)
+     - 09e09f8, then b6dcb24
+     - not finished: release 1.2's top in its final stage when the records were written; lane final database, top tree, detailed route and first ECO round equal byte for byte to E17's
+     - -0.133 (detailed route, as R3)
+     - -1.547
+     - +0.005 (fast)
+     - 0
+     - 0 (routing)
+     - 2848.32 x 1780.38
 
 The ``bist`` mode gives the same worst slack as ``func`` in L2 to L4 and in T4, because the BIST enable register only fixes the SRAMs' BIST enables. Each run that decided something has a record in this folder: Trial Synthesis, Decision-Feedback Loop Timing, Lane Placement, Lane Back End, Top Placement, Top Clock Tree, Top Routing, Top Sign-off, Top Closure, Own Checks, Clean Rebuild, Top Hot Spot, Top Loop Placement, IR Drop Before and After the Hot-Spot Work, Power Breakdown of Release 1.2, Release 2.0 Layout and Release 1.3; the release runs S11 and S13 are in the Clean Rebuild record, the supply feeds of H6 and L13 to S13 in the Top Hot Spot record, release 1.2's ECO runs L15, IA, IB, E15, E16, S14 and S15 in the ECO for Chip Integration record, and its release run S16 in the Clean Rebuild record. Release 2.0's runs from L16 on are in the Release 2.0 Layout record, and release 1.3's runs from L21 on in the Release 1.3 record. The pictures ``dfe_lane_place.png`` and ``bethel_dfe_place.png`` show L4 and T4 and ``dfe_lane_routed.png`` and ``bethel_dfe_routed.png`` show L5 and E6, each drawn by ``flow/scripts/picture.py`` from the DEF.

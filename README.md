@@ -86,7 +86,7 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
 | rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 not run from a fresh checkout: `make signoff` ran in the working checkout (S25, then the top again as S26), with release 1.2's databases built there by c514a75's make (E17); a fresh clone's release run did not finish its rebuild of release 1.2 | met for release 1.2, not run for release 1.3 | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
 
-Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item is listed in `signoff/pending`.
+Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item of a sign-off run is listed in `signoff/pending`, which is empty for release 1.3. Two items stay open outside it: `make signoff` for release 1.3 from a clean checkout, and release 2.0.
 
 The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message; commit 9182d98 is one, for the setup misses of run S3.
 

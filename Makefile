@@ -387,10 +387,13 @@ dfe_lane-final:
 
 # Release 1.3 of both levels, release 1.2's databases and then the ECO on
 # them, and the sign-off command on each level with the project's own checks
-# of what the command does not measure
+# of what the command does not measure. The lane's sign-off runs beside the
+# top's ECO, and the own checks beside the top's sign-off.
 signoff:
-	@$(MAKE) --no-print-directory eco13
-	PYTHON_EXE=$(PYTHON_EXE) SIGNOFF_BUILD=$(BUILD) scripts/signoff.sh
+	@$(MAKE) --no-print-directory release12
+	@$(MAKE) --no-print-directory bethel_dfe-synth
+	@$(MAKE) --no-print-directory dfe_lane-eco13
+	PYTHON_EXE=$(PYTHON_EXE) SIGNOFF_BUILD=$(BUILD) SIGNOFF_TOP_BUILD="$(MAKE) --no-print-directory bethel_dfe-eco13" scripts/signoff.sh
 
 # The databases of the release
 RELEASE_TOP := $(TOP13)

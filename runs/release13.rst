@@ -260,6 +260,8 @@ E21 is the ECO run of ``make bethel_dfe-eco13`` with the repeated split, on the 
 
 S25 is ``make signoff`` in the working checkout on E21 and release 1.3's lane (``scripts/signoff.sh`` as a whole, ``SIGNOFF_RECORD=1``). The lane gave ``SIGNOFF PASS dfe_lane_eco: 29 passed``, with S22's figures. The top gave ``SIGNOFF FAIL bethel_dfe_eco13 (not signed off): 30 passed; failed: electrical``, whose one failed item is the pending row of S23: nothing failed under it any more, and the command asks for such a row to be removed. Every other check passed, the levels check among them, and every own check of the script passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check (1,361 arcs a corner, 0 failed), flat timing and both IR maps. ``signoff/pending`` was then emptied, and S26 is the top's sign-off run again on the same databases.
 
-S26 gave ``SIGNOFF PASS bethel_dfe_eco13: 31 passed``, with every figure equal to S25's (``runs/s26_bethel_dfe.verdict``; the lane's verdict of S25 is ``runs/s25_dfe_lane.verdict`` and the flat timing summary ``runs/s25_flat_timing.txt``). Release 1.3 is therefore signed off at both levels on E21 in the working checkout. ``make handoff`` on E21 passed its SDC comparisons at three corners (input setup 0.9700 ns at slow) and found the ten taps open; its ``tck`` reference register is now ``u_jtag.u_tap.u_link.g_word_sync[8].u_word_sync.q$_DFF_PN0_`` and its ``pclk`` one ``u_apb.u_slave.request_addr[6]``. The IR map of the top, ``bethel_dfe_ir_release13.png``, is drawn from S26.
+S26 gave ``SIGNOFF PASS bethel_dfe_eco13: 31 passed``, with every figure equal to S25's (``runs/s26_bethel_dfe.verdict``; the lane's verdict of S25 is ``runs/s25_dfe_lane.verdict`` and the flat timing summary ``runs/s25_flat_timing.txt``). Release 1.3 is therefore signed off at both levels on E21 in the working checkout. ``make handoff`` on E21 passed its SDC comparisons at three corners (input setup 0.9700 ns at slow) and found the ten taps open; its ``tck`` reference register is now ``u_jtag.u_tap.u_link.g_word_sync[8].u_word_sync.q$_DFF_PN0_`` and its ``pclk`` one ``u_apb.u_slave.request_addr[6]``. 
 
-The release run from a fresh clone into an empty build folder was started beside these runs. It rebuilds release 1.2's databases with c514a75's make on 8 threads, which took about 3.5 hours for E17 on an otherwise idle machine, and with S25 and S26 running beside it, it had reached the final stage of release 1.2's top when these records were written. Its lane database (``6_final.odb``) and its top's tree, detailed route and first ECO round (``5_cts.odb``, ``7_route.odb``, ``6_eco1.odb``) are equal byte for byte to E17's, and the lane's SPEF differs only in its date line; its global-route database differs from E17's in size by 152 bytes, which was not examined. It has not reached the status word ECO or sign-off, so ``make signoff`` has not been run from a clean checkout for release 1.3.
+``make signoff`` now runs the lane's sign-off beside the top's ECO and the own checks beside the top's sign-off, which the top's check of levels allows, since the lane's run ends before the top's starts. S27 is ``make signoff`` in the working checkout with that change, on the same databases: ``SIGNOFF PASS`` at both levels and ``signoff: every check passed``, in 74 minutes beside the release run below (S25, with its steps in sequence, took about 90 minutes), with S26's figures (``runs/s27_bethel_dfe.verdict``, ``runs/s27_dfe_lane.verdict``, ``runs/s27_flat_timing.txt``). The IR map ``bethel_dfe_ir_release13.png`` is drawn from S27.
+
+The release run from a fresh clone into an empty build folder was started beside these runs. It rebuilds release 1.2's databases with c514a75's make on 8 threads, which took about 3.5 hours for E17 on an otherwise idle machine, and with S25 and S26 running beside it, it rebuilt release 1.2 in about 4 hours 15 minutes and went on to the status word ECO and sign-off. Its lane database (``6_final.odb``) and its top's tree, detailed route and first ECO round (``5_cts.odb``, ``7_route.odb``, ``6_eco1.odb``) are equal byte for byte to E17's, and the lane's SPEF differs only in its date line; its global-route database differs from E17's in size by 152 bytes, which was not examined. Its ECO wrote a top database equal byte for byte to E21's, and its lane's sign-off gave ``SIGNOFF PASS dfe_lane_eco: 28 passed`` (the lock comparison is not applicable in that folder, which has no copy of the locked limits beside it). The top's sign-off and the own checks were still running when these records were written, so ``make signoff`` from a clean checkout has no verdict for release 1.3.

@@ -1582,10 +1582,20 @@ Every run of the flow that decided something, at the slow corner (1.08 V, 125 C)
      - 0
      - 0 markers
      - 2848.32 x 1780.38
+   * - S27
+     - ``make signoff`` (``SIGNOFF_RECORD=1``) in the working checkout on E21 and release 1.3's lane, with the lane's sign-off beside the top's build and the own checks beside the top's sign-off
+     - 56abd92 and this change of ``scripts/signoff.sh`` and the ``signoff`` target
+     - lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), every own check passed (``signoff: every check passed``), 74 minutes beside M2; figures equal to S25's and S26's but for the mutants drawn (93.3% caught)
+     - +0.023
+     - 0.000
+     - +0.037 (fast)
+     - 0
+     - 0 markers
+     - 2848.32 x 1780.38
    * - M2
      - release run of release 1.3: a fresh clone into an empty build folder, ``make release12`` on 8 threads beside S25 and S26 (the clone was brought to b6dcb24 before its ECO stage, which release 1.2's rebuild does not read)
      - 09e09f8, then b6dcb24
-     - not finished: release 1.2's top in its final stage when the records were written; lane final database, top tree, detailed route and first ECO round equal byte for byte to E17's
+     - not finished: release 1.2 rebuilt (lane final database, top tree, detailed route and first ECO round equal byte for byte to E17's), the status word ECO's top database equal byte for byte to E21's, lane SIGNOFF PASS (28 checks; the lock comparison not applicable in that folder), the top's sign-off running when the records were written
      - -0.133 (detailed route, as R3)
      - -1.547
      - +0.005 (fast)

@@ -46,9 +46,45 @@ signoff_level() {
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 
-# Sign-off command, lane first, since the top's check of levels reads its run
-check lane-signoff signoff_level dfe_lane
-check top-signoff signoff_level bethel_dfe
+# Run a check in the background into its log; collect() waits for it and
+# notes it if it failed
+start() {
+    local name=$1
+    shift
+    echo "== $name: started"
+    "$@" > "$out/$name.log" 2>&1 &
+    pids[$name]=$!
+}
+
+collect() {
+    local name=$1
+    if wait "${pids[$name]}"; then
+        tail -n 1 "$out/$name.log"
+        echo "== $name: passed"
+    else
+        tail -n 20 "$out/$name.log"
+        echo "== $name: FAILED"
+        failed+=("$name")
+    fi
+}
+declare -A pids
+
+# The lane's sign-off runs beside the top's ECO, when the caller gives the
+# command that builds the top (SIGNOFF_TOP_BUILD), and must end before the
+# top's sign-off starts, since the top's check of levels reads its run
+start lane-signoff signoff_level dfe_lane
+if [ -n "${SIGNOFF_TOP_BUILD:-}" ]; then
+    echo "== top build: $SIGNOFF_TOP_BUILD"
+    if ! bash -c "$SIGNOFF_TOP_BUILD"; then
+        echo "signoff: the top's build failed"
+        wait "${pids[lane-signoff]}"
+        exit 1
+    fi
+fi
+collect lane-signoff
+
+# The top's sign-off beside the own checks
+start top-signoff signoff_level bethel_dfe
 
 # Floorplan, scan chains and reset
 check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane13/6_final.odb"
@@ -62,8 +98,9 @@ check lane-views scripts/lane_view_check.sh "$build/dfe_lane13" --out "$out/lane
 check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe13/6_final.v" --top-spef "$build/bethel_dfe13/6_final.spef" \
     --lane-netlist "$build/dfe_lane13/6_final.v" --lane-spef "$build/dfe_lane13/6_final.spef" --out "$build/flat"
 
-# IR drop maps of both levels
+# IR drop maps of both levels, the top's once its sign-off has ended
 check lane-ir "$python" scripts/ir_map.py "$out/dfe_lane" --out "$out/dfe_lane_ir.png"
+collect top-signoff
 check top-ir "$python" scripts/ir_map.py "$out/bethel_dfe" --out "$out/bethel_dfe_ir.png"
 
 if [ ${#failed[@]} -gt 0 ]; then

@@ -265,3 +265,8 @@ S26 gave ``SIGNOFF PASS bethel_dfe_eco13: 31 passed``, with every figure equal t
 ``make signoff`` now runs the lane's sign-off beside the top's ECO and the own checks beside the top's sign-off, which the top's check of levels allows, since the lane's run ends before the top's starts. S27 is ``make signoff`` in the working checkout with that change, on the same databases: ``SIGNOFF PASS`` at both levels and ``signoff: every check passed``, in 74 minutes beside the release run below (S25, with its steps in sequence, took about 90 minutes), with S26's figures (``runs/s27_bethel_dfe.verdict``, ``runs/s27_dfe_lane.verdict``, ``runs/s27_flat_timing.txt``). The IR map ``bethel_dfe_ir_release13.png`` is drawn from S27.
 
 The release run from a fresh clone into an empty build folder was started beside these runs. It rebuilds release 1.2's databases with c514a75's make on 8 threads, which took about 3.5 hours for E17 on an otherwise idle machine, and with S25 and S26 running beside it, it rebuilt release 1.2 in about 4 hours 15 minutes and went on to the status word ECO and sign-off. Its lane database (``6_final.odb``) and its top's tree, detailed route and first ECO round (``5_cts.odb``, ``7_route.odb``, ``6_eco1.odb``) are equal byte for byte to E17's, and the lane's SPEF differs only in its date line; its global-route database differs from E17's in size by 152 bytes, which was not examined. Its ECO wrote a top database equal byte for byte to E21's, and its lane's sign-off gave ``SIGNOFF PASS dfe_lane_eco: 28 passed`` (the lock comparison is not applicable in that folder, which has no copy of the locked limits beside it). The top's sign-off and the own checks were still running when these records were written, so ``make signoff`` from a clean checkout has no verdict for release 1.3.
+
+The release run M3
+------------------
+
+M3 is ``SIGNOFF_RECORD=1 make signoff`` at e783280 on 8 threads in a fresh clone into an empty build folder, with nothing else running on the machine. It ran for 5 hours 34 minutes and ended with ``signoff: every check passed``: the lane gave ``SIGNOFF PASS dfe_lane_eco: 28 passed`` and the top ``SIGNOFF PASS bethel_dfe_eco13: 30 passed``, in both cases with the lock comparison not applicable, since that folder has no copy of the locked limits beside it. Every own check passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.175 ns inside its guard) and both IR maps. The top's final database is equal byte for byte to E21's; its GDS differs from E21's from byte 18 on, in the library header, which was not examined further. The figures that the run wrote to ``runs/signoff.csv`` are equal to those committed from S27, and its top verdict differs from S27's only in the log folder, the lock line, the order of the checks and the mutants drawn (``runs/m3_bethel_dfe.verdict``, ``runs/m3_dfe_lane.verdict``, ``runs/m3_flat_timing.txt``). Release 1.3 is therefore signed off at both levels by ``make signoff`` from a clean checkout.

@@ -11,7 +11,7 @@ Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on releas
 - The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
 - The lane's slow and fast timing views carried the typical wire load. They are now written at 1.12 and 0.88 times the nominal extraction, as sign-off times the wires, and `scripts/lane_view_check.sh` holds each view to the lane's own timing at its corner's scale (release 1.2's views fail it at 1,309 arcs at slow and 1,216 at fast).
 
-`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, 13 copies of the buffers that the new registers overloaded, split up the tree until no changed net drives more than 8 loads, three hold buffers, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is signed off at both levels on the ECO database E21, in the working checkout: the lane's run S25 (`make signoff`, release 1.2's lane figures) and the top's run S26 give SIGNOFF PASS. The top reads setup +0.023 ns, hold +0.037 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, and passes DRC, LVS, antennas, fanout, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement. The top's run in S25 failed only on a row of `signoff/pending` under which nothing failed any more, and S26 is the same run with the row removed. S27, `make signoff` again on the same databases, passed at both levels with every own check. Every own check of S25 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.175 ns inside its guard) and both IR maps; `make handoff` on E21 passed its SDC comparisons at three corners and found the ten taps open. `make signoff` has not been run for release 1.3 from a clean checkout: a release run from a fresh clone into an empty build folder rebuilt release 1.2, wrote a top database equal byte for byte to E21's and passed the lane's sign-off, and had not ended the top's sign-off when these records were written (run M2).
+`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, 13 copies of the buffers that the new registers overloaded, split up the tree until no changed net drives more than 8 loads, three hold buffers, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is signed off at both levels on the ECO database E21, in the working checkout: the lane's run S25 (`make signoff`, release 1.2's lane figures) and the top's run S26 give SIGNOFF PASS. The top reads setup +0.023 ns, hold +0.037 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, and passes DRC, LVS, antennas, fanout, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement. The top's run in S25 failed only on a row of `signoff/pending` under which nothing failed any more, and S26 is the same run with the row removed. S27, `make signoff` again on the same databases, passed at both levels with every own check. Every own check of S25 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.175 ns inside its guard) and both IR maps; `make handoff` on E21 passed its SDC comparisons at three corners and found the ten taps open. `make signoff` from a clean checkout (run M3: a fresh clone of e783280 into an empty build folder, 8 threads, 5 hours 34 minutes) rebuilt release 1.2, wrote a top database equal byte for byte to E21's, gave SIGNOFF PASS at both levels (the lock comparison not applicable in that folder) and passed every own check.
 
 A new layout of the top from the repaired RTL was tried first. Its placement, tree and global route (T17, C21, G18) read +0.041, -0.467 and -0.780 ns, against +0.208, +0.037 and -0.457 ns on release 1.2's line, so it was stopped and the repair made as an ECO. `make eco` in this checkout builds that new layout with release 1.2's ECO scripts on it. It is not the release.
 
@@ -84,9 +84,9 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | b4d14e5, `scripts/scan_shift.sh` on E21 and release 1.3's lane in S25 |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | 9a80bb1, `scripts/check_floorplan.py` after S15 |
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
-| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 not run from a fresh checkout: `make signoff` ran in the working checkout (S25, then the top again as S26), with release 1.2's databases built there by c514a75's make (E17); a fresh clone's release run (M2) reproduced E21 byte for byte and passed the lane's sign-off, and has no top verdict | met for release 1.2, not run for release 1.3 | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16 |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 from a fresh clone into an empty build folder, the top's final database equal byte for byte to E21's, SIGNOFF PASS at both levels, every own check passed (M3) | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16; e783280, run M3 |
 
-Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item of a sign-off run is listed in `signoff/pending`, which is empty for release 1.3. Two items stay open outside it: `make signoff` for release 1.3 from a clean checkout, and release 2.0.
+Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item of a sign-off run is listed in `signoff/pending`, which is empty for release 1.3. One item stays open outside it: release 2.0.
 
 The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message; commit 9182d98 is one, for the setup misses of run S3.
 
@@ -113,7 +113,7 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing. Each chain's lane, output, clock and length are checked on the database by the floorplan check.
 - At the top of E6, the register file and BIST controller lie 416 to 525 um and 242 to 582 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 - The released flow draws the top's TopMetal2 grid twice: the grid stage draws E6's grid, so that the stages up to the ECO rounds build E6 again, and the final stage redraws it. A new layout of the top would draw the new grid at the grid stage, as the hot-spot variant does.
-- The top takes about 3 hours from synthesis to the GDS on 8 threads, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1).
+- The top takes about 3 hours from synthesis to the GDS on 8 threads, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1) for release 1.0 and 5 hours 34 minutes (run M3) for release 1.3.
 
 ## Using the repository
 

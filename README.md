@@ -11,7 +11,7 @@ Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on releas
 - The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
 - The lane's slow and fast timing views carried the typical wire load. They are now written at 1.12 and 0.88 times the nominal extraction, as sign-off times the wires, and `scripts/lane_view_check.sh` holds each view to the lane's own timing at its corner's scale (release 1.2's views fail it at 1,309 arcs at slow and 1,216 at fast).
 
-`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, 13 copies of the buffers that the new registers overloaded, split up the tree until no changed net drives more than 8 loads, three hold buffers, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is signed off at both levels on the ECO database E21, in the working checkout: the lane's run S25 (`make signoff`, release 1.2's lane figures) and the top's run S26 give SIGNOFF PASS. The top reads setup +0.023 ns, hold +0.037 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, and passes DRC, LVS, antennas, fanout, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement. The top's run in S25 failed only on a row of `signoff/pending` under which nothing failed any more, and S26 is the same run with the row removed. S27, `make signoff` again on the same databases, passed at both levels with every own check. Every own check of S25 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.175 ns inside its guard) and both IR maps; `make handoff` on E21 passed its SDC comparisons at three corners and found the ten taps open. `make signoff` from a clean checkout (run M3: a fresh clone of e783280 into an empty build folder, 8 threads, 5 hours 34 minutes) rebuilt release 1.2, wrote a top database equal byte for byte to E21's, gave SIGNOFF PASS at both levels (the lock comparison not applicable in that folder) and passed every own check.
+`make signoff` builds release 1.2's databases with the files of commit c514a75, whose `make eco` builds release 1.2 unchanged, in `build/release12` (`eco/release13.mk`). It then adds the status word to the top (`eco/status_eco.tcl`: the 25 synchronizer flops renamed to the repaired RTL's names, 52 cells of the status word added beside them, the two in-flight gates moved to the seen answer, 13 copies of the buffers that the new registers overloaded, split up the tree until no changed net drives more than 8 loads, three hold buffers, every other cell locked, the changed nets routed), writes the lane's views again into `build/dfe_lane13`, and signs off both levels: the lane, whose database is release 1.2's, with `signoff/dfe_lane_eco.toml`, and the top with `signoff/bethel_dfe_eco13.toml`, which compares the top's netlist with the synthesis of the repaired RTL and its placement with release 1.2's. Release 1.3 is signed off at both levels on the ECO database E21, in the working checkout: the lane's run S25 (`make signoff`, release 1.2's lane figures) and the top's run S26 give SIGNOFF PASS. The top reads setup +0.023 ns, hold +0.037 ns, port skew 0.476 ns, 221.1 mW, IR drop 0.420% on VDD and 0.492% on VSS, and passes DRC, LVS, antennas, fanout, equivalence with the resynthesized RTL, gate-level simulation and the frozen placement. The top's run in S25 failed only on a row of `signoff/pending` under which nothing failed any more, and S26 is the same run with the row removed. S27, `make signoff` again on the same databases, passed at both levels with every own check. Every own check of S25 passed: floorplan and scan shift at both levels (nine top chains of 1,495, 1,494 and 76 flops), the reset X check, the lane view check, flat timing (setup +0.023 ns, hold +0.004 ns at fast, BIST enable 19.175 ns inside its guard) and both IR maps; `make handoff` on E21 passed its SDC comparisons at three corners and found the ten taps open. `make signoff` from a clean checkout (run M3: a fresh clone of e783280 into an empty build folder, 8 threads, 5 hours 34 minutes) rebuilt release 1.2, wrote a top database equal byte for byte to E21's, gave SIGNOFF PASS at both levels (the lock comparison not applicable in that folder) and passed every own check. Release 1.3 is commit e783280 (tag `v1.3`), the commit that M3 built.
 
 A new layout of the top from the repaired RTL was tried first. Its placement, tree and global route (T17, C21, G18) read +0.041, -0.467 and -0.780 ns, against +0.208, +0.037 and -0.457 ns on release 1.2's line, so it was stopped and the repair made as an ECO. `make eco` in this checkout builds that new layout with release 1.2's ECO scripts on it. It is not the release.
 

@@ -138,7 +138,7 @@ stamp = mkdir -p $(dir $(1)); \
 	{ sha1sum $(2); echo '$(3)'; } > $(1).new; \
 	cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
-.PHONY: all lane lane-views top test status-crossing status-crossing-fault cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault dfe_lane-row-strap-study signoff-bench clean-lane clean-top FORCE
+.PHONY: all lane lane-views top test status-crossing status-crossing-fault tm2-wide-space tm2-wide-space-fault cases signoff flat-timing handoff bethel_dfe-grid-study bethel_dfe-grid-fault dfe_lane-row-strap-study signoff-bench clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -467,6 +467,26 @@ test:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/bethel_dfe.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_test/top
 	@$(MAKE) --no-print-directory status-crossing
+	@$(MAKE) --no-print-directory tm2-wide-space
+
+# The TopMetal2 wide-line spacing deck (TM2.bR) on small layouts, and the
+# same test shown failing on the kit deck's form of the rule, a separation
+# between TopMetal2 and its own wide parts
+tm2-wide-space:
+	$(PYTHON_EXE) tests/tm2_wide_space/run.py
+
+TM2_FAULT := $(BUILD)/tm2_wide_space_fault
+
+tm2-wide-space-fault:
+	@rm -rf $(TM2_FAULT) && mkdir -p $(TM2_FAULT)
+	@sed -e 's/^wide_wide = .*/wide_wide = topmetal2.separation(wide, space.um, projection, limits)/' \
+		-e 's/^(wide_wide + wide_narrow).output/wide_wide.output/' signoff/rules/tm2_wide_space.drc > $(TM2_FAULT)/kit_form.drc
+	@if TM2_DECK=$(TM2_FAULT)/kit_form.drc $(PYTHON_EXE) tests/tm2_wide_space/run.py > $(TM2_FAULT)/run.log 2>&1; then \
+		echo "TM2 fault: the test passed the kit's form of the rule"; exit 1; \
+	elif grep -q "^wide_wide_4: 0 TM2.bR markers, 1 expected: WRONG" $(TM2_FAULT)/run.log; then \
+		grep "WRONG\|^TM2 WIDE SPACE TEST FAIL" $(TM2_FAULT)/run.log; echo "TM2 fault: the test failed the kit's form of the rule, as it must"; \
+	else \
+		tail -n 20 $(TM2_FAULT)/run.log; echo "TM2 fault: the test failed the kit's form of the rule for another reason"; exit 1; fi
 
 # The BIST status crossing into tck, and the same test shown failing on
 # release 1.2's TAP link, whose status bits were captured as they came

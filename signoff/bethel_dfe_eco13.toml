@@ -8,7 +8,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-build = "build/bethel_dfe13"
+build = "build/bethel_dfe13_bus"
 lane = "build/dfe_lane13"
 synth = "build/bethel_dfe/1_synth.v"
 start = "build/release12/build/bethel_dfe_eco/6_final.odb"
@@ -28,6 +28,12 @@ start = "$start"
 keep = ["placement", "outline", "ports"]
 except = ["u_jtag.u_tap.u_link.u_busy_sync.*", "u_jtag.u_tap.u_link.u_done_sync.*", "u_jtag.u_tap.u_link.u_pass_sync.*", "u_jtag.u_tap.u_link.g_fail_sync*", "u_jtag.u_tap.u_link.u_answer_sync.*"]
 reason = "the ECO renames the 25 synchronizer flops of the TAP link to the names of the repaired RTL and leaves each one where it stands"
+
+# The kit's rule TM2.bR (TopMetal2 lines beside a line wider than 5.0 um,
+# over a run of more than 50.0 um, 5.0 um apart), which the kit's deck does
+# not mark between two wide lines
+[decks]
+own = ["signoff/rules/tm2_wide_space.drc"]
 
 # Modes
 [[mode]]

@@ -432,16 +432,16 @@ The block has one supply, 1.2 V nominal, and is fed only from the south edge, wh
      - centred on x = 288.67, 856.415, 1424.16, 1991.905 and 2559.65 um (the middle of each fifth of the core, on the 5 nm grid), from y = 0 to 15.78 um
    * - ``VDD`` taps (supply pins)
      - TopMetal2, 29 um
-     - centred on x = 15.5, 577.5, 1677.5, 2277.5 and 2824.5 um, from y = 0 to 19.78 um
+     - centred on x = 15.5, 577.5, 1677.5, 2277.5 and 2824.5 um, from y = 0 to 20.78 um
    * - ``VSS`` bus
      - TopMetal2, 12 um
      - y = 3.78 to 15.78 um, x = 35.00 to 2805.00 um, open at x = 558 to 597, 1658 to 1697 and 2258 to 2297 um
    * - ``VDD`` bus
      - TopMetal2, 12 um
-     - y = 19.78 to 31.78 um, x = 4.80 to 2843.52 um
+     - y = 20.78 to 32.78 um, x = 4.80 to 2843.52 um, 5 um north of the ``VSS`` bus (TM2.bR)
    * - joints under the openings
      - TopMetal1, 80 um long
-     - x = 535 to 615, 1635 to 1715 and 2235 to 2315 um, 29 um tall up to the ``VDD`` bus's north edge, stepped back 1.64 um from the ``VDD`` bridge beside its east end; the west end lies on a ``VSS`` strap's bridge, and the east end has an array of 6 by 9 TopVia2 cuts
+     - x = 535 to 615, 1635 to 1715 and 2235 to 2315 um, 29 um tall up to y = 31.78 um, stepped back 1.64 um from the ``VDD`` bridge beside its east end; the west end lies on a ``VSS`` strap's bridge, and the east end has an array of 6 by 9 TopVia2 cuts
    * - ``VDD`` straps, 29
      - TopMetal2, 29 um (27 straps) and 20 um (at 20 and 2820 um)
      - centred on x = 20 + 100k um and 2820 um; a 29 um strap runs from 19 um west of its centre to 10 um east, from y = 35.78 um to 1776.60 um

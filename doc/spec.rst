@@ -425,7 +425,7 @@ Layers and power
 
 Lanes route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps east-west (crossing the SRAMs' Metal4 supply pins) and TopMetal1 straps north-south across the whole lane height, at least 6 um wide, which are the lane's supply pins. The lane uses TopMetal1 for nothing else. The top routes signals on Metal2 to Metal5 as well. Its TopMetal1 carries only the grid under its TopMetal2 straps, and TopMetal2 carries only power.
 
-The block is fed only from the south edge, where the chip's core ring runs, through five taps per rail on TopMetal2. The top's TopMetal2 straps run north-south over every lane TopMetal1 strap of the same net, joined to it by TopVia2 along its whole length, and continue over the channels and the top's own regions, where TopMetal1 straps lie under them. They cover at least 5% of the width for each net. Two TopMetal2 buses along the south edge, one per rail, spread the taps' current to the straps: VSS is the outer bus (3.78 to 15.78 um above the die edge) and VDD the inner one (19.78 to 31.78 um). A strap column that would fall in a channel, with no TopMetal1 beneath it, is moved half a pitch into the rows beside it.
+The block is fed only from the south edge, where the chip's core ring runs, through five taps per rail on TopMetal2. The top's TopMetal2 straps run north-south over every lane TopMetal1 strap of the same net, joined to it by TopVia2 along its whole length, and continue over the channels and the top's own regions, where TopMetal1 straps lie under them. They cover at least 5% of the width for each net. Two TopMetal2 buses along the south edge, one per rail, spread the taps' current to the straps: VSS is the outer bus (3.78 to 15.78 um above the die edge) and VDD the inner one (20.78 to 32.78 um), 5 um apart, the space that the kit's rule TM2.bR asks between TopMetal2 lines wider than 5 um over a run of more than 50 um. A strap column that would fall in a channel, with no TopMetal1 beneath it, is moved half a pitch into the rows beside it.
 
 Each tap is a TopMetal2 pin of its rail, 29 um wide, that reaches the south die edge, so that the chip's ring can join it from the south on TopMetal2. The VSS taps are stubs of the VSS bus down to the die edge at the middle of each fifth of the core width (x = 288.67, 856.415, 1424.16, 1991.905 and 2559.65 um, on the 5 nm drawing grid). The VSS bus ends at the outer edges of its outermost strap bridges (x = 35 and 2805 um), and a VDD tap runs from the die edge to the VDD bus beyond each end (centred at 15.5 and 2824.5 um). Three more VDD taps (centred at 577.5, 1677.5 and 2277.5 um) cross the VSS bus through openings, 5 um clear of it on each side. Each opening lies midway between two VSS taps, where little current flows along the VSS bus, and just east of a VSS strap's TopMetal1 bridge, in the 62 um that the VDD TopMetal1 columns leave free under the VSS bus. Beneath it a TopMetal1 joint, 80 um long and at most 29 um tall (wider TopMetal1 would need slits), carries VSS from that bridge, whose TopVia2 already join it to the bus, to a landing east of the opening with an array of 6 by 9 TopVia2 cuts. No end of either bus is fed through a joint.
 

@@ -17,6 +17,7 @@ R12_TOP := $(R12_BUILD)/bethel_dfe
 R12_TOP_ECO := $(R12_BUILD)/bethel_dfe_eco
 LANE13 := $(BUILD)/dfe_lane13
 TOP13 := $(BUILD)/bethel_dfe13
+TOP13_BUS := $(BUILD)/bethel_dfe13_bus
 
 # Release 1.2's files, as its commit holds them
 $(RELEASE12)/commit: FORCE
@@ -73,10 +74,29 @@ $(TOP13)/6_final.odb: $(TOP13)/6_final.stamp | release12
 	@cat $(TOP13)/reports/6_final_summary.txt
 
 $(TOP13)/6_final.gds: $(TOP13)/6_final.odb $(SCRIPTS)/stream.py
-	@echo "stream: bethel_dfe of release 1.3"
+	@echo "stream: bethel_dfe of the status word ECO"
 	@$(call run,$(call level_env,bethel_dfe) $(lane13_views) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP13)/6_final.def $@,$(TOP13)/logs/6_final_stream.log)
 
-bethel_dfe-eco13: $(TOP13)/6_final.gds
+# Top: the VDD bus moved north to TM2.bR's 5.0 um from the VSS bus, with
+# its TopVia2 arrays, and the VDD taps carried up to it
+# (eco/south_buses.tcl); a change of TopMetal2 and TopVia2 alone
+$(TOP13_BUS)/6_final.stamp: FORCE | $(TOP13)/6_final.odb
+	@$(call stamp,$@,$(TOP13)/6_final.odb $(ECO_DIR)/south_buses.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/rc_top.tcl \
+		constraints/bethel_dfe.sdc constraints/bethel_dfe_func.sdc flow/settings.mk $(LANE13)/dfe_lane_slow.lib $(LANE13)/dfe_lane_fast.lib)
+
+$(TOP13_BUS)/6_final.odb: $(TOP13_BUS)/6_final.stamp
+	@mkdir -p $(TOP13_BUS)/logs
+	@echo "south buses: bethel_dfe"
+	@$(call run,$(call level_env,bethel_dfe) $(lane13_views) RESULTS_DIR=$(TOP13_BUS) BUS_INPUT=$(TOP13)/6_final.odb \
+		$(OPENROAD) $(ECO_DIR)/south_buses.tcl,$(TOP13_BUS)/logs/6_final.log)
+	@grep "^bus:" $(TOP13_BUS)/logs/6_final.log | grep -v "^bus:   "
+	@cat $(TOP13_BUS)/reports/6_final_summary.txt
+
+$(TOP13_BUS)/6_final.gds: $(TOP13_BUS)/6_final.odb $(SCRIPTS)/stream.py
+	@echo "stream: bethel_dfe of release 1.4"
+	@$(call run,$(call level_env,bethel_dfe) $(lane13_views) $(PYTHON_EXE) $(SCRIPTS)/stream.py bethel_dfe $(TOP13_BUS)/6_final.def $@,$(TOP13_BUS)/logs/6_final_stream.log)
+
+bethel_dfe-eco13: $(TOP13_BUS)/6_final.gds
 
 # Both levels of release 1.3, and the synthesis of the repaired RTL that the
 # top's netlist is compared with

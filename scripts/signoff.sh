@@ -33,7 +33,7 @@ signoff_level() {
     local config vars
     if [ "$level" = bethel_dfe ]; then
         config=signoff/bethel_dfe_eco13.toml
-        vars=(-D "build=$build/bethel_dfe13" -D "lane=$build/dfe_lane13" -D "synth=$build/bethel_dfe/1_synth.v"
+        vars=(-D "build=$build/bethel_dfe13_bus" -D "lane=$build/dfe_lane13" -D "synth=$build/bethel_dfe/1_synth.v"
               -D "start=$release12/bethel_dfe_eco/6_final.odb")
     else
         config=signoff/dfe_lane_eco.toml
@@ -88,14 +88,14 @@ start top-signoff signoff_level bethel_dfe
 
 # Floorplan, scan chains and reset
 check lane-floorplan openroad -python -exit scripts/check_floorplan.py "$build/dfe_lane13/6_final.odb"
-check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe13/6_final.odb"
+check top-floorplan openroad -python -exit scripts/check_floorplan.py "$build/bethel_dfe13_bus/6_final.odb"
 check lane-scan scripts/scan_shift.sh lane "$build/dfe_lane13/6_final.v"
-check top-scan scripts/scan_shift.sh top "$build/bethel_dfe13/6_final.v" "$build/dfe_lane13/6_final.v"
+check top-scan scripts/scan_shift.sh top "$build/bethel_dfe13_bus/6_final.v" "$build/dfe_lane13/6_final.v"
 check reset-x scripts/reset_x_check.sh
 check lane-views scripts/lane_view_check.sh "$build/dfe_lane13" --out "$out/lane_views"
 
 # Flat timing across both levels
-check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe13/6_final.v" --top-spef "$build/bethel_dfe13/6_final.spef" \
+check flat-timing scripts/flat_timing.sh --top-netlist "$build/bethel_dfe13_bus/6_final.v" --top-spef "$build/bethel_dfe13_bus/6_final.spef" \
     --lane-netlist "$build/dfe_lane13/6_final.v" --lane-spef "$build/dfe_lane13/6_final.spef" --out "$build/flat"
 
 # IR drop maps of both levels, the top's once its sign-off has ended

@@ -396,7 +396,7 @@ signoff:
 	PYTHON_EXE=$(PYTHON_EXE) SIGNOFF_BUILD=$(BUILD) SIGNOFF_TOP_BUILD="$(MAKE) --no-print-directory bethel_dfe-eco13" scripts/signoff.sh
 
 # The databases of the release
-RELEASE_TOP := $(TOP13)
+RELEASE_TOP := $(TOP13_BUS)
 RELEASE_LANE := $(LANE13)
 
 # Flat timing of the top over its four lanes, from the release's databases

@@ -3,7 +3,7 @@ Bethel-DFE Integration Notes
 
 Bethel-DFE is delivered as one hard block, ``bethel_dfe``, of 2848.32 x 1780.38 um. It holds the four lanes with their eight SRAMs and the top's own logic, and it sits between timing recovery and the LDPC decoder, one per chip. These notes tell you how to place it in the demodulator chip and what it expects from the chip around it. The function is given in the Bethel-DFE Specification, and the ports and registers in the Bethel-DFE Interface.
 
-Every figure belongs to the databases of release 1.3 and names the run that measured it. Release 1.3 is an ECO on release 1.2's databases, which are themselves an ECO on release 1.1's: the top's E6 (placement, clock tree, routing and ECO rounds) with the channel feed and redrawn TopMetal2 grid, the lane of run L7 with the feed of the rails that its SRAM halo cuts, and release 1.2's supply metal (Metal5 straps and a TopMetal1 strip in the lane, the ten supply taps, the joints of the VSS bus and the west strip's feed at the top). Release 1.3 changes the TAP link's BIST status crossing at the top (60 cells added beside the TAP, 25 flops renamed, every other cell in place) and writes the lane's timing views at each corner's wire capacitance scale. Figures of release 1.2's runs (S14, S15, S16) and of earlier runs still hold where release 1.3 changed nothing that they measure. Run names refer to the table of the Bethel-DFE Runs.
+Every figure belongs to the databases of release 1.4 and names the run that measured it. Release 1.4 is release 1.3 with the top's ``VDD`` bus moved 1 um north, 5 um from the ``VSS`` bus, as the kit's rule TM2.bR asks of TopMetal2 lines wider than 5 um side by side, and the ``VDD`` taps carried up to it. Release 1.3 is an ECO on release 1.2's databases, which are themselves an ECO on release 1.1's: the top's E6 (placement, clock tree, routing and ECO rounds) with the channel feed and redrawn TopMetal2 grid, the lane of run L7 with the feed of the rails that its SRAM halo cuts, and release 1.2's supply metal (Metal5 straps and a TopMetal1 strip in the lane, the ten supply taps, the joints of the VSS bus and the west strip's feed at the top). Release 1.3 changes the TAP link's BIST status crossing at the top (60 cells added beside the TAP, 25 flops renamed, every other cell in place) and writes the lane's timing views at each corner's wire capacitance scale. Figures of release 1.2's runs (S14, S15, S16), of release 1.3's and of earlier runs still hold where the later releases changed nothing that they measure; the tap and joint currents below are S15's, on taps 1 um shorter. Run names refer to the table of the Bethel-DFE Runs.
 
 Ports in use
 ------------
@@ -493,10 +493,10 @@ The static drop limit is 2% of the supply at 1.25 times the virus workload's pow
      - run
    * - top
      - 1.0%
-     - 5.04 mV (0.420%) at (2689, 1369) um
+     - 5.02 mV (0.418%) at (2689, 1369) um
      - 5.90 mV (0.492%) at (2838, 1546) um
-     - 0.525% and 0.614%
-     - S15
+     - 0.523% and 0.615%
+     - S28
    * - lane
      - 0.6%
      - 0.087% (1.04 mV)
@@ -505,10 +505,10 @@ The static drop limit is 2% of the supply at 1.25 times the virus workload's pow
      - S14
    * - both levels added
      - 1.6%
-     - 0.507%
+     - 0.505%
      - 0.561%
      - 0.63% and 0.70% (limit 2%)
-     - S14 and S15
+     - S14 and S28
 
 The sum adds the worst points of both levels, although they need not lie over each other. At 1.25 times the power it leaves 1.37% on VDD and 1.30% on VSS of the block's 2%. With every event-driven clock gate open the top's drop would be 0.559% and 0.654% at 294.3 mW (``scripts/open_gates_ir.py`` on S15), scaled with the power. That margin belongs to the block's own limit. The drop along your ring to the taps is not in these figures, so you must budget it at chip level, and any difference in voltage between the taps of one rail adds to the block's drop.
 
@@ -671,7 +671,7 @@ What the block assumes of its surroundings
 Views
 -----
 
-The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane, each on the wires at its corner's capacitance scale. The top's final stage repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing, and release 1.2's ECO adds its supply metal to both levels' final databases. ``make signoff`` builds these release 1.2 databases with the files of their own commit in ``build/release12``, then adds release 1.3's status word to the top (``build/bethel_dfe13``) and writes the lane's views again (``build/dfe_lane13``). Each folder holds ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef``.
+The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane, each on the wires at its corner's capacitance scale. The top's final stage repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing, and release 1.2's ECO adds its supply metal to both levels' final databases. ``make signoff`` builds these release 1.2 databases with the files of their own commit in ``build/release12``, then adds release 1.3's status word to the top (``build/bethel_dfe13``), moves the top's ``VDD`` bus for release 1.4 (``build/bethel_dfe13_bus``, the released top) and writes the lane's views again (``build/dfe_lane13``). Each folder holds ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef``.
 
 ``make handoff`` collects the views of the finished block in ``build/handoff``. It reads release 1.3's databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
 

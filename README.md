@@ -6,6 +6,8 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ## Status
 
+Release 1.4 is release 1.3 with the top's VDD south bus 5.0 um from its VSS bus, as the kit's rule TM2.bR asks of TopMetal2 lines wider than 5 um side by side over more than 50 um (the Release 1.4 record). Both buses are 12 um wide and run the core's width along the south edge. `make signoff` builds release 1.3's top and then runs `eco/south_buses.tcl` on it, into `build/bethel_dfe13_bus`: the VDD bus moves 1.0 um north, to 20.78 to 32.78 um above the die edge, with its 116 TopVia2 arrays, and the five VDD taps reach from the die edge to its new south edge. No cell, signal wire or other shape changes. The kit's KLayout deck does not mark two wide lines side by side, so the top's sign-off also runs the project's deck for TM2.bR (`signoff/rules/tm2_wide_space.drc`, `[decks] own` in `signoff/bethel_dfe_eco13.toml`, tested by `make tm2-wide-space`). That deck marks release 1.3's buses in four places and release 1.4's in none. Release 1.4 is signed off at both levels: M4 built it from an empty build folder in the working checkout, and S28 ran `make signoff` at 698741d on M4's databases. Both gave SIGNOFF PASS at both levels, the lock comparison included, with every own check passed. The top's figures are release 1.3's except the IR drop on VDD, which is 0.418% (release 1.3: 0.420%). `make handoff` on the new top passed its SDC comparisons and found the ten taps open. `make signoff` from a fresh clone of release 1.4 was not run. Release 1.4 is tag `v1.4`.
+
 Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on release 1.2's databases (the Release 1.3 record):
 
 - The JTAG `BIST_STATUS` register could capture a status that the core never held, because each status bit crossed into `tck` through its own synchronizer and Capture-DR took them as they came. The TAP link now takes the status bits and the answer toggle as one word, into a register only when two successive `tck` edges read it alike, with the bits' arrivals bounded to half a `tck` period of each other, and a JTAG start stays in flight until `REFUSED` is set. `make status-crossing` checks every capture of a swept, skewed crossing against the statuses that the core held (release 1.2's link fails it with 8,644 incoherent captures of 564,729).
@@ -60,38 +62,41 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | placed setup slack, lane, `func` and `bist` | at least -0.38 ns | +0.369 ns | met | 69ef5de, run L4; 21868fb, run L9 |
 | placed setup slack, top, `func` and `bist` | at least -0.38 ns | +0.208 ns at sign-off's slow wire load (estimate, on the routed lane's views) | met | 9182d98, run T8 |
 | setup and hold at sign-off, lane, every mode, slow and fast | no negative slack | setup +0.085 ns, hold +0.004 ns | met | 40d8082, run S14; release 1.3's lane, b4d14e5, run S25 |
-| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.023 ns (slow, `func` and `bist`), hold +0.037 ns (fast), on release 1.3's lane views at each corner's wire load | met | b6dcb24, run S26 (E21) |
-| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | met in every mode and corner | met | b6dcb24, run S26 (E21) |
-| port skew at sign-off, top | at most 0.5 ns | 0.476 ns (`clk`, slow); 0.504 ns with a root buffer at the `clk` pin, which was left out | met | b6dcb24, run S26; 8f76350, run E15 |
-| routing, top | no overflow, no DRC violation | 0 violations, 0 opens, 0 shorts, 0 antenna violations | met | b6dcb24, run S26 |
+| setup and hold at sign-off, top, every mode, slow, typical and fast | no negative slack | setup +0.023 ns (slow, `func` and `bist`), hold +0.037 ns (fast), on release 1.3's lane views at each corner's wire load | met | 698741d, run S28 (E22); b6dcb24, run S26 (E21) |
+| electrical limits at sign-off, top | Liberty's and the SDC's slew, capacitance and fanout | met in every mode and corner | met | 698741d, run S28 (E22); b6dcb24, run S26 (E21) |
+| port skew at sign-off, top | at most 0.5 ns | 0.476 ns (`clk`, slow); 0.504 ns with a root buffer at the `clk` pin, which was left out | met | 698741d, run S28; b6dcb24, run S26; 8f76350, run E15 |
+| routing, top | no overflow, no DRC violation | 0 violations, 0 opens, 0 shorts, 0 antenna violations | met | 698741d, run S28; b6dcb24, run S26 |
 | ECO frozen against release 1.1 | no cell, signal wire or lane pin changed | logic, placement, outline, clock tree, netlist and base layers kept at both levels, and the lane's pins | met | 40d8082, run S14 (lane); 9a80bb1, run S15 (top) |
-| release 1.3's top frozen against release 1.2 | no cell moved or removed, outline and ports kept | passed, the 25 renamed synchronizer flops being the only placement changes | met | b6dcb24, run S26 |
-| release 1.3's top equal to its RTL | equivalence with the resynthesized RTL and with the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (269 of 17,930 points on random cycles) | met | b6dcb24, run S26 |
+| release 1.4's top frozen against release 1.2 | no cell moved or removed, outline and ports kept | passed, the 25 renamed synchronizer flops being the only placement changes | met | 698741d, run S28; b6dcb24, run S26 (release 1.3) |
+| release 1.4's top equal to its RTL | equivalence with the resynthesized RTL and with the RTL | `equiv` 6 of 6, `rtl` 7 of 7 (269 of 17,930 points on random cycles) | met | 698741d, run S28; b6dcb24, run S26 (release 1.3) |
 | die | 1.6:1, long side east-west, at most 5,072,000 um2 | 2848.32 x 1780.38 um, 1.600:1, 5,071,092 um2 | met | 9a80bb1, run S15 |
 | lane utilization | 53% | 52.6% placed, 55.8% routed | met | 69ef5de, run L4; run L7 (the released lane's placement and routing) |
 | channels | at most 30 um | 22.7 um between lanes, 20.2 um to the regions | met | 69ef5de, run T4 |
 | lane cells | planned 20,000 (corrected from 18,000) | 20,930, 19,595 without buffers | met | 8641b6d, trial synthesis |
 | top cells of its own | at most 120,000 (twice the planned 60,000) | 60,059 without buffers and ties | met | a400f40, run S13 |
 | static IR drop, lane | 0.6% at the measured power | VDD 0.087%, VSS 0.069% at 37.42 mW over the power window (release 1.1: 0.098% and 0.082%) | met | 40d8082, run S14 |
-| static IR drop, top | 1.0% at the measured power | VDD 0.420%, VSS 0.492% at 221.1 mW over the power window, lanes included, fed at the ten taps (release 1.2: 0.420% and 0.492%) | met | b6dcb24, run S26 |
-| supply taps | five per rail on TopMetal2 along the south edge, reachable by the chip's ring | ten TopMetal2 pins of 29 um from the die edge, open in the hand-off LEF read back into OpenROAD; busiest tap 51.4 mA (64.2 mA at 1.25 times the power, 464 mA allowed), joints at most 1.06 mA | met | 9a80bb1, `make handoff` and `scripts/tap_currents.py` on S15 |
+| static IR drop, top | 1.0% at the measured power | VDD 0.418%, VSS 0.492% at 221.1 mW over the power window, lanes included, fed at the ten taps (release 1.3: 0.420% and 0.492%) | met | 698741d, run S28 |
+| supply taps | five per rail on TopMetal2 along the south edge, reachable by the chip's ring | ten TopMetal2 pins of 29 um from the die edge (VDD to 20.78 um, VSS to 15.78 um), open in the hand-off LEF read back into OpenROAD; busiest tap 51.4 mA (64.2 mA at 1.25 times the power, 464 mA allowed), joints at most 1.06 mA, in release 1.2's layout (not measured again) | met | d0d490d, `make handoff` on E22; 9a80bb1, `scripts/tap_currents.py` on S15 |
 | antenna values at the block's pins | every pin of the lane's abstract and of the hand-off LEF | 201 lane pins and 357 top pins with gate or diffusion areas; the top's antenna check covers the lane inputs, worst ratio 148.45 of 200, no diode needed | met | 9a80bb1, run S15 |
 | static IR drop with every clock gate open | 1.0% (top), 0.6% (lane) | top VDD 0.559%, VSS 0.654% at 294.3 mW (scaled, `scripts/open_gates_ir.py`); lane 0.099% and 0.079% at 42.8 mW (release 1.1: top 0.615% and 0.662%) | met | 9a80bb1, `scripts/open_gates_ir.py` on S15 and S14 |
 | hot spots cleared, every mode still meeting setup and hold | the top's VDD spot and the lane's spots beside its SRAMs cleared | top: the VDD spot at the east region's west edge is gone since release 1.1, and the west strip's rail beside four repeaters goes from 5.46 to 3.21 mV; lane: the VDD spot beside the SRAM corner goes from 1.174 to 0.367 mV and the VSS spot below the SRAMs from 0.984 to 0.604 mV, the worst points now 1.04 mV at the lane's east edge and 0.833 mV at (1620, 151) um; setup and hold met in every mode and corner at both levels | met | 40d8082, runs S14 and L15 (lane); 9a80bb1, run S15 (top); a400f40, run S13 |
 | DRC, LVS, antennas, lane | clean | 0 markers, clean, clean | met | 40d8082, run S14 |
-| DRC, LVS, antennas, top | clean | clean, clean, clean, the lane inputs included (lane inside checked by its own run) | met | b6dcb24, run S26 |
-| flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on release 1.3's netlists and parasitics; BIST enable 19.175 ns inside its guard | met | b4d14e5, `scripts/flat_timing.sh` on E21 in S25 |
-| scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | b4d14e5, `scripts/scan_shift.sh` on E21 and release 1.3's lane in S25 |
+| DRC, LVS, antennas, top | clean | clean, clean, clean, the lane inputs included (lane inside checked by its own run) | met | 698741d, run S28 |
+| TopMetal2 wide-line spacing, top (TM2.bR, the project's deck in sign-off's DRC) | 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um | 0 markers; the south buses 5.0 um apart (release 1.3: 4.0 um, 4 markers); the deck's test on ten small layouts passes, and fails on the kit's form of the rule | met | 698741d, run S28; aa53b56, `make tm2-wide-space` and `make tm2-wide-space-fault` |
+| flat timing across both levels (own script, sign-off's wire load) | no negative slack | setup +0.023 ns (slow), hold +0.004 ns (fast), on release 1.4's netlists and parasitics; BIST enable 19.175 ns inside its guard | met | 698741d, `scripts/flat_timing.sh` on E22 in S28 |
+| scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | 698741d, `scripts/scan_shift.sh` on E22 and release 1.3's lane in S28 |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | 9a80bb1, `scripts/check_floorplan.py` after S15 |
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
-| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 from a fresh clone into an empty build folder, the top's final database equal byte for byte to E21's, SIGNOFF PASS at both levels, every own check passed (M3) | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16; e783280, run M3 |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 from a fresh clone into an empty build folder, the top's final database equal byte for byte to E21's, SIGNOFF PASS at both levels, every own check passed (M3); release 1.4 from an empty build folder in the working checkout, SIGNOFF PASS at both levels, every own check passed (M4), not yet from a fresh clone | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16; e783280, run M3; 698741d, run M4 |
 
-Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item of a sign-off run is listed in `signoff/pending`, which is empty for release 1.3. One item stays open outside it: release 2.0.
+Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item of a sign-off run is listed in `signoff/pending`, which is empty for release 1.4. One item stays open outside it: release 2.0.
 
 The RTL is frozen at commit 8641b6d (see the specification's introduction). A later change under `rtl/` names its reason, a report, a review finding or a failing test, in its commit message; commit 9182d98 is one, for the setup misses of run S3.
 
 ## Known weaknesses
 
+- The kit's KLayout deck writes its wide-line spacing rules as a separation between a metal layer and its own wide parts, which marks nothing where both lines are wide: for TM2.bR it gave no marker on two 12 um TopMetal2 lines 4 um apart (the Release 1.4 record), and release 1.3's south buses passed the sign-off DRC in that state. The project's deck covers TM2.bR only. The same form is used by the kit's Metal1 to Metal5 rules M1.e, M1.f, Mn.e and Mn.f, which no deck of the project checks, so wide lines side by side on those layers were not checked at either level.
+- The south bus stage checks TopMetal2's spaces on its boxes, not on merged shapes; the project's deck in sign-off's DRC checks the merged layout. The tap and joint currents in the integration notes are release 1.2's (S15) and were not measured again on release 1.4, whose VDD taps are 1 um longer.
 - Release 2.0 is not made. Its lane is signed off with a size-8 tree root (S21 on L20: 32.73 mW, setup +0.207 ns, hold +0.073 ns). Its top has no routed database yet. The first top (T13 to G15) read -0.706 ns at global route, and its detailed route (R6) stalled at 337 violations, nearly all in rows filled to 90 to 100% beside the moved register file. The top's placement now keeps rooms free for the register file and the BIST controller during global placement and moves their registers and their 1,245 cells of logic into them (P8, T16: +0.142 ns at placement in both modes; the APB read paths +0.372 ns at the tree stage, C20). Its global route (G17) reads -0.716 ns on the decision-feedback loop, whose two stages now miss by the same amount, so useful skew can no longer help and the loop itself must get shorter; and its detailed route (R7) converges about as slowly as R6 (165 violations after eleven iterations; R6: 337), 155 of them again in the 300 by 200 um of the north band where the APB and JTAG pins, the APB bridge, the register file and the tap registers meet, most in the rows east of the register file's room that global placement packed when it kept the room free. By estimate the block would draw about 196.9 mW (130.9 mW for the lanes and 65.9 mW for the top's own cells at G17), 2.1 mW under the target. See the Release 2.0 Layout record.
 - Release 2.0's clock trees reach the top's registers 1.1 to 1.4 ns later than release 1.2's (mean 4.24 ns at the slow corner), behind a chain of 16 delay buffers that the tree builder adds to balance the register tree with the gated branches, so more of each path's clock lies outside the common path. The lane's skew rose from 0.167 to 0.309 ns.
 - The top meets setup with 0.023 ns to spare (runs S11, S13 and S14; 0.027 ns on E6 before the grid redraw, S9), on the decision-feedback loop's slicer stage, and only after the final stage's two ECO rounds. At global route the stage had 6.8 ns of logic and wire where the slicer alone takes 4.6 ns. The same flow on other placements gives -0.46 to -1.53 ns at global route (G6, G9, G10), so E6's margin came from its placement, and any layout change of the top can lose it (see the Top Loop Placement record). Four rebuilds of the top with the hot-spot variant's changes missed setup (best -0.099 ns after both ECO rounds, E8), which is why release 1.2 changes the released layout by ECO instead. A new layout of the top from release 1.3's RTL read -0.780 ns at global route (G18), so release 1.3 is an ECO as well.
@@ -113,13 +118,13 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 - The scan shift check simulates without delays and in two states (Verilator), so it checks the chains' order and connections but not their timing. Each chain's lane, output, clock and length are checked on the database by the floorplan check.
 - At the top of E6, the register file and BIST controller lie 416 to 525 um and 242 to 582 um below the north edge instead of at the east region's north end, because a fence for them made global placement diverge.
 - The released flow draws the top's TopMetal2 grid twice: the grid stage draws E6's grid, so that the stages up to the ECO rounds build E6 again, and the final stage redraws it. A new layout of the top would draw the new grid at the grid stage, as the hot-spot variant does.
-- The top takes about 3 hours from synthesis to the GDS on 8 threads, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1) for release 1.0 and 5 hours 34 minutes (run M3) for release 1.3.
+- The top takes about 3 hours from synthesis to the GDS on 8 threads, and `make signoff` from a clean checkout 4 hours 28 minutes (run M1) for release 1.0 and 5 hours 34 minutes (run M3) for release 1.3; release 1.4 took 2 hours 43 minutes from an empty build folder in the working checkout (M4).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the model's own checks, then `signoff` on the lock, design, testbench, mutants and coverage, then the status crossing test (`make status-crossing`) |
+| `make test` | the model's own checks, then `signoff` on the lock, design, testbench, mutants and coverage, then the status crossing test (`make status-crossing`) and the TM2.bR deck's test (`make tm2-wide-space`) |
 | `make lane` | the lane through global placement, with its LEF and Liberty views |
 | `make top` | the top through global placement |
 | `make bethel_dfe-final` | the top through clock tree (with useful skew), routing, two ECO rounds and GDS (also `dfe_lane-final`, and `-cts`, `-groute`, `-route` for single stages) |
@@ -129,13 +134,13 @@ The RTL is frozen at commit 8641b6d (see the specification's introduction). A la
 | `make VARIANT=hotspot ...` | any target on the hot-spot variant (`flow/hotspot`: the lane's local straps, input diodes and antenna values; the top's moved column, new grid at the grid stage and padded tree buffers), built into `build/hotspot` |
 | `make bethel_dfe-skew`, `make bethel_dfe-detour` | the useful-skew round on the top's final database and the detour repair after it (runs K1 to K3), neither of them part of the final database |
 | `make eco` | this checkout's flow on both levels (a new layout of the top from the current RTL, not the release), then release 1.2's ECO scripts (`eco/`) on it into `build/dfe_lane_eco` and `build/bethel_dfe_eco` (also `dfe_lane-eco` and `bethel_dfe-eco`) |
-| `make eco13` | release 1.3: release 1.2's databases built by the make of commit c514a75 in `build/release12`, the lane's views again at each corner's scale into `build/dfe_lane13`, and the status word ECO on the top into `build/bethel_dfe13` (also `release12`, `dfe_lane-eco13` and `bethel_dfe-eco13`) |
+| `make eco13` | release 1.3: release 1.2's databases built by the make of commit c514a75 in `build/release12`, the lane's views again at each corner's scale into `build/dfe_lane13`, the status word ECO on the top into `build/bethel_dfe13`, and the south bus stage on it into `build/bethel_dfe13_bus`, release 1.4's top (also `release12`, `dfe_lane-eco13` and `bethel_dfe-eco13`) |
 | `make signoff` | `make eco13`, with `signoff` on the lane beside the top's ECO, then `signoff` on the top beside the project's own checks (`scripts/signoff.sh`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`); this is the release run |
-| `make handoff` | the hand-off views of the top in `build/handoff` and of the lane in `build/handoff/dfe_lane`, from release 1.3's databases: GDS, LEF with the ten supply taps open and each pin's antenna values, Liberty at three corners, netlist, SPEF and SDCs, with each shared SDC's port slacks compared with the project's constraints and the taps checked |
+| `make handoff` | the hand-off views of the top in `build/handoff` and of the lane in `build/handoff/dfe_lane`, from release 1.4's databases: GDS, LEF with the ten supply taps open and each pin's antenna values, Liberty at three corners, netlist, SPEF and SDCs, with each shared SDC's port slacks compared with the project's constraints and the taps checked |
 | `make dfe_lane-antenna-fault`, `make bethel_dfe-tap-fault` | the pin antenna annotation on two bad copies of the lane's abstract, and the tap check on the uncut abstract and on release 1.1's, each of which must fail |
-| `make status-crossing-fault`, `make dfe_lane-view-fault` | the status crossing test on release 1.2's TAP link, and the lane view check on release 1.2's lane views, each of which must fail |
+| `make status-crossing-fault`, `make dfe_lane-view-fault`, `make tm2-wide-space-fault` | the status crossing test on release 1.2's TAP link, the lane view check on release 1.2's lane views, and the TM2.bR deck's test on the kit's form of the rule, each of which must fail |
 | `python3 scripts/tap_currents.py build/signoff/bethel_dfe/ir --config signoff/bethel_dfe_eco.toml --landing X0,X1 ...` | each tap's and joint's current from the top's sign-off IR run |
-| `make flat-timing` | both levels' netlists and parasitics of release 1.3 timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
+| `make flat-timing` | both levels' netlists and parasitics of release 1.4 timed together in sta, with the clock arrival of each level and the BIST enable's arrival at the SRAMs |
 | `make cases` | the test vectors again from the reference model |
 | `python3 scripts/power_virus.py` | the power-virus window's SRAM ports and clock gates, counted on the RTL workload run |
 | `python3 scripts/open_gates_ir.py --lane build/signoff/dfe_lane --top build/signoff/bethel_dfe` | the power and IR drop of both levels with every event-driven clock gate open, from their sign-off power and IR runs |

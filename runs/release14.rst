@@ -39,8 +39,8 @@ Runs
 
 M4 built release 1.4 from an empty build folder in the working checkout on 8 threads: ``make release12``, then ``SIGNOFF_RECORD=1 make signoff`` with ``eco/south_buses.tcl`` as committed in 698741d but for the built-tree setting of its timing summary. It took 2 hours 43 minutes (23:26 to 02:09). The lane gave ``SIGNOFF PASS dfe_lane_eco: 29 passed`` and the top ``SIGNOFF PASS bethel_dfe_eco13: 31 passed``, the lock comparison included, and every own check passed (``signoff: every check passed``). The top's DRC check ran the project's deck (``own/tm2_wide_space``: pass) and the kit's 862 rules without a marker.
 
-S28 is ``SIGNOFF_RECORD=1 make signoff`` at 698741d on M4's databases, with the stage run again first. It took 35 minutes and gave ``SIGNOFF PASS`` at both levels (lane 29 checks, top 31) and ``signoff: every check passed`` (``runs/s28_bethel_dfe.verdict``, ``runs/s28_dfe_lane.verdict``, ``runs/s28_flat_timing.txt``). The top reads setup +0.023 ns and hold +0.037 ns, port skew 0.476 ns and 221.13 mW, as in release 1.3, and its IR drop is 0.418% on VDD (5.02 mV at (2689, 1369) um; release 1.3: 0.420%) and 0.492% on VSS. ``runs/signoff.csv`` was written with its figures unchanged. Flat timing reads setup +0.023 ns and hold +0.004 ns at fast, with the BIST enable 19.175 ns inside its guard, and every own check passed. The IR map ``bethel_dfe_ir_release14.png`` is drawn from S28.
+S28 is ``SIGNOFF_RECORD=1 make signoff`` at 698741d on M4's databases, after the stage had been run again at that commit (``make bethel_dfe-eco13``). It took 35 minutes and gave ``SIGNOFF PASS`` at both levels (lane 29 checks, top 31) and ``signoff: every check passed`` (``runs/s28_bethel_dfe.verdict``, ``runs/s28_dfe_lane.verdict``, ``runs/s28_flat_timing.txt``). The top reads setup +0.023 ns and hold +0.037 ns, port skew 0.476 ns and 221.13 mW, as in release 1.3, and its IR drop is 0.418% on VDD (5.02 mV at (2689, 1369) um; release 1.3: 0.420%) and 0.492% on VSS. ``runs/signoff.csv`` was written with its figures unchanged. Flat timing reads setup +0.023 ns and hold +0.004 ns at fast, with the BIST enable 19.175 ns inside its guard, and every own check passed. The IR map ``bethel_dfe_ir_release14.png`` is drawn from S28.
 
-``make handoff`` on E22 (d0d490d) passed its SDC comparisons at three corners at both levels and found the ten taps open at the south edge, the VDD taps from 0 to 20.78 um.
+``make handoff`` on E22 (d0d490d) passed its SDC comparisons, at three corners for the top and at the typical corner for the lane, and found the ten taps open at the south edge, the VDD taps from 0 to 20.78 um.
 
 Not done: ``make signoff`` from a fresh clone of release 1.4's commit, and the tap and joint currents (``scripts/tap_currents.py``), whose figures in the integration notes are release 1.2's (S15).

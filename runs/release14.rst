@@ -43,4 +43,6 @@ S28 is ``SIGNOFF_RECORD=1 make signoff`` at 698741d on M4's databases, after the
 
 ``make handoff`` on E22 (d0d490d) passed its SDC comparisons, at three corners for the top and at the typical corner for the lane, and found the ten taps open at the south edge, the VDD taps from 0 to 20.78 um.
 
-Not done: ``make signoff`` from a fresh clone of release 1.4's commit, and the tap and joint currents (``scripts/tap_currents.py``), whose figures in the integration notes are release 1.2's (S15).
+M5 is ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of ``v1.4`` (4fad2b2) into an empty build folder on 8 threads, beside CI for its first 7 minutes. It took 3 hours 13 minutes and gave ``SIGNOFF PASS`` at both levels (lane 28 checks, top 30, the lock comparison not applicable in that folder) and ``signoff: every check passed``, with ``runs/signoff.csv`` unchanged (``runs/m5_bethel_dfe.verdict``, ``runs/m5_dfe_lane.verdict``). Its top database, DEF and netlist after the south bus stage are equal byte for byte to S28's.
+
+Not done: the tap and joint currents (``scripts/tap_currents.py``), whose figures in the integration notes are release 1.2's (S15).

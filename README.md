@@ -6,7 +6,7 @@ Bethel-DFE is a four-lane fractionally spaced equalizer with decision feedback f
 
 ## Status
 
-Release 1.4 is release 1.3 with the top's VDD south bus 5.0 um from its VSS bus, as the kit's rule TM2.bR asks of TopMetal2 lines wider than 5 um side by side over more than 50 um (the Release 1.4 record). Both buses are 12 um wide and run the core's width along the south edge. `make signoff` builds release 1.3's top and then runs `eco/south_buses.tcl` on it, into `build/bethel_dfe13_bus`: the VDD bus moves 1.0 um north, to 20.78 to 32.78 um above the die edge, with its 116 TopVia2 arrays, and the five VDD taps reach from the die edge to its new south edge. No cell, signal wire or other shape changes. The kit's KLayout deck does not mark two wide lines side by side, so the top's sign-off also runs the project's deck for TM2.bR (`signoff/rules/tm2_wide_space.drc`, `[decks] own` in `signoff/bethel_dfe_eco13.toml`, tested by `make tm2-wide-space`). That deck marks release 1.3's buses in four places and release 1.4's in none. Release 1.4 is signed off at both levels: M4 built it from an empty build folder in the working checkout, and S28 ran `make signoff` at 698741d on M4's databases. Both gave SIGNOFF PASS at both levels, the lock comparison included, with every own check passed. The top's figures are release 1.3's except the IR drop on VDD, which is 0.418% (release 1.3: 0.420%). `make handoff` on the new top passed its SDC comparisons and found the ten taps open. `make signoff` from a fresh clone of release 1.4 was not run. Release 1.4 is tag `v1.4`.
+Release 1.4 is release 1.3 with the top's VDD south bus 5.0 um from its VSS bus, as the kit's rule TM2.bR asks of TopMetal2 lines wider than 5 um side by side over more than 50 um (the Release 1.4 record). Both buses are 12 um wide and run the core's width along the south edge. `make signoff` builds release 1.3's top and then runs `eco/south_buses.tcl` on it, into `build/bethel_dfe13_bus`: the VDD bus moves 1.0 um north, to 20.78 to 32.78 um above the die edge, with its 116 TopVia2 arrays, and the five VDD taps reach from the die edge to its new south edge. No cell, signal wire or other shape changes. The kit's KLayout deck does not mark two wide lines side by side, so the top's sign-off also runs the project's deck for TM2.bR (`signoff/rules/tm2_wide_space.drc`, `[decks] own` in `signoff/bethel_dfe_eco13.toml`, tested by `make tm2-wide-space`). That deck marks release 1.3's buses in four places and release 1.4's in none. Release 1.4 is signed off at both levels: M4 built it from an empty build folder in the working checkout, and S28 ran `make signoff` at 698741d on M4's databases. Both gave SIGNOFF PASS at both levels, the lock comparison included, with every own check passed. The top's figures are release 1.3's except the IR drop on VDD, which is 0.418% (release 1.3: 0.420%). `make handoff` on the new top passed its SDC comparisons and found the ten taps open. `make signoff` from a fresh clone of `v1.4` (run M5, 3 hours 13 minutes) gave SIGNOFF PASS at both levels (the lock comparison not applicable there), passed every own check and wrote the same top database byte for byte. Release 1.4 is tag `v1.4`, commit 4fad2b2.
 
 Release 1.3 repairs two faults of release 1.2 in one layout, as an ECO on release 1.2's databases (the Release 1.3 record):
 
@@ -87,7 +87,7 @@ Release 2.0 is a new layout of both levels that must draw at most 199 mW on the 
 | scan shift through every chain (own script) | every bit | pass: nine top chains of 1,495, 1,494 and 76 flops, two lane chains of 761 | met | 698741d, `scripts/scan_shift.sh` on E22 and release 1.3's lane in S28 |
 | floorplan of the top (own script) | channels at most 30 um, regions at most 75%, chains as planned | 22.7 and 20.2 um, 28.0% and 73.9%, nine chains on their lanes, outputs and clocks, every scan flop on a chain (733 or 734 top flops a chain on `clk`) | met | 9a80bb1, `scripts/check_floorplan.py` after S15 |
 | power-virus workload (own script) | every SRAM port and every gate that the function can hold open enabled throughout the power window | 16 of 16 ports and 7 of 7 stream gates in 2,486 of 2,486 cycles; the other 220 gates open on block events only | met | 6e837a4, `scripts/power_virus.py` |
-| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 from a fresh clone into an empty build folder, the top's final database equal byte for byte to E21's, SIGNOFF PASS at both levels, every own check passed (M3); release 1.4 from an empty build folder in the working checkout, SIGNOFF PASS at both levels, every own check passed (M4), not yet from a fresh clone | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16; e783280, run M3; 698741d, run M4 |
+| rebuild from a clean checkout | `make signoff` rebuilds both levels, the ECO and their sign-off | equal databases, the verdicts and figures of L7 and S8, own checks passed (M1, from an empty build folder); releases 1.0 and 1.1 from fresh clones (S11, S13); release 1.2 from a fresh clone into an empty build folder, release 1.1's and the ECO's databases equal to the working build's, SIGNOFF PASS at both levels, every own check passed (S16) ; release 1.3 from a fresh clone into an empty build folder, the top's final database equal byte for byte to E21's, SIGNOFF PASS at both levels, every own check passed (M3); release 1.4 from an empty build folder in the working checkout, SIGNOFF PASS at both levels, every own check passed (M4), and from a fresh clone, the top's database equal byte for byte (M5) | met | 19f5a05 and 07f0d23, run M1; a400f40, run S13; 98bfbb8, run S16; e783280, run M3; 698741d, run M4; 4fad2b2, run M5 |
 
 Run names refer to the run table in `runs/`, and the ECO's runs (L15, IA, IB, E15, E16, S14, S15) have their record in the ECO for Chip Integration record. Placed figures of the top rest on the lane's views and ideal clocks at the top, so they are estimates, and so are the figures of a copy of a database (H1, H4, H6, L14, IA, IB) and the figures with every gate open (V3), which scale the drop with the power. The sign-off runs time the top on the lane's Liberty views, and the flat timing script times both levels' final netlists and parasitics together, at sign-off's wire capacitance scale. Every open item of a sign-off run is listed in `signoff/pending`, which is empty for release 1.4. One item stays open outside it: release 2.0.
 

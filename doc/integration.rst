@@ -673,7 +673,7 @@ Views
 
 The lane is built to GDS first, and the top reads the lane's LEF abstract and its Liberty views at the three corners, written from the routed and extracted lane, each on the wires at its corner's capacitance scale. The top's final stage repairs the routed top on its extracted wires in two ECO rounds, which size cells, add hold buffers and route the long clock branches again at double width and spacing, and release 1.2's ECO adds its supply metal to both levels' final databases. ``make signoff`` builds these release 1.2 databases with the files of their own commit in ``build/release12``, then adds release 1.3's status word to the top (``build/bethel_dfe13``), moves the top's ``VDD`` bus for release 1.4 (``build/bethel_dfe13_bus``, the released top) and writes the lane's views again (``build/dfe_lane13``). Each folder holds ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef``.
 
-``make handoff`` collects the views of the finished block in ``build/handoff``. It reads release 1.3's databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
+``make handoff`` collects the views of the finished block in ``build/handoff``. It reads release 1.4's databases of both levels and changes neither. Each timing view is written by a tool run that loads one corner only.
 
 .. list-table::
    :header-rows: 1
